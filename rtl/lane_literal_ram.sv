@@ -1,0 +1,29 @@
+// Lane literal code table
+
+module lane_literal_ram (
+  input  logic           clk,
+  input  logic           scan_en,
+  input  logic           ce,
+  input  logic           we,
+  input  logic [7:0]     addr,
+  input  logic [31:0]    wdata,
+  output logic [31:0]    rdata
+);
+
+  logic macro_ce;
+  logic macro_we;
+
+  // Keep the macro idle during scan shift
+  assign macro_ce = ce & ~scan_en;
+  assign macro_we = we & ~scan_en;
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,22 @@
+// fakeram7_256x32 simulation model
+
+module fakeram7_256x32 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [7:0]     addr_in,
+  input  logic [31:0]    wd_in,
+  output logic [31:0]    rd_out
+);
+
+  logic [31:0] memory [0:255];
+
+  // Write at the edge, or register the read word and hold it
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule
