@@ -1,0 +1,312 @@
+Interfaces
+==========
+
+This page lists every port of the top ``kinvara_lzc`` and of the lane partition ``lzc_lane``, with what is seen on
+them, and the outcome wherever two requests meet on one address or resource. Packet and frame formats are in
+:doc:`specification`.
+
+Every port is synchronous to the rising edge of ``clk``. "Cycle t" is the time between edges t and t+1, and a value
+"in cycle t" is captured at edge t+1.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 1.176 ns in ``func``, 10 ns in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - synchronous reset, active low, at least 16 cycles
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - west
+     - record or configuration data, byte j in bits 8j+7:8j
+   * - ``s_axis_tkeep``
+     - in
+     - 16
+     - west
+     - valid bytes, read on the last beat of a record only
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - west
+     - last beat of a packet
+   * - ``s_axis_tuser``
+     - in
+     - 4
+     - west
+     - packet kind, read on the first beat
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - west
+     - beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - west
+     - beat accepted when both are high
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - east
+     - frame data
+   * - ``m_axis_tkeep``
+     - out
+     - 16
+     - east
+     - valid bytes, all ones except on a frame's last beat
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - east
+     - last beat of a frame
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - east
+     - beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - east
+     - beat taken when both are high
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 20
+     - south
+     - chain inputs: 3:0 top, 4i+7:4i+4 lane i
+   * - ``scan_out``
+     - out
+     - 20
+     - south
+     - chain outputs, numbered as ``scan_in``
+   * - ``st_idle``
+     - out
+     - 1
+     - south
+     - nothing held anywhere: no packet, record, frame or bank request in flight
+   * - ``st_error``
+     - out
+     - 1
+     - south
+     - set by a cut record, an unknown packet or a configuration packet of the wrong length, cleared only by reset
+
+Both AXI4-Stream interfaces follow the usual rules: ``tvalid`` never waits for ``tready``, and a beat's data does not
+change while ``tvalid`` is high and ``tready`` low. Both are registered at the ports. ``s_axis_tready`` may rise and fall
+in any cycle, and ``m_axis`` sends one frame per packet, with no gap required between packets.
+
+Lane ports
+----------
+
+Every lane port is driven by, or captured in, a flip-flop beside its pin. All ports are on the lane's inner edge (east in
+the lane's own frame).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``rin_valid``
+     - in
+     - 1
+     - beat valid; ``rin`` has no ready and cannot stall
+   * - ``rin_data``
+     - in
+     - 64
+     - record bytes (byte j in bits 8j+7:8j) or one table entry (bits 31:0)
+   * - ``rin_last``
+     - in
+     - 1
+     - last beat of a record or table
+   * - ``rin_bytes``
+     - in
+     - 3
+     - valid bytes minus 1 on a record's last beat, 7 on its other beats
+   * - ``rin_kind``
+     - in
+     - 3
+     - 0 record, 1 record that was cut (last beat only), 2 literal table, 3 to 5 FSE table for literal lengths,
+       match lengths, offsets, 6 dictionary status (bit 0 set when the dictionary and the index are both loaded);
+       7 is ignored
+   * - ``rin_credit``
+     - out
+     - 1
+     - one pulse for each record the lane can take
+   * - ``rout_valid``
+     - out
+     - 1
+     - frame beat valid
+   * - ``rout_data``
+     - out
+     - 64
+     - frame bytes, the header first
+   * - ``rout_last``
+     - out
+     - 1
+     - last beat of a frame
+   * - ``rout_bytes``
+     - out
+     - 3
+     - valid bytes minus 1 on a frame's last beat, 7 on its other beats
+   * - ``rout_head_valid``
+     - out
+     - 1
+     - a finished frame waits to be sent
+   * - ``rout_head_beats``
+     - out
+     - 7
+     - beats of that frame, 2 to 65
+   * - ``rout_head_tag``
+     - out
+     - 1
+     - toggles each time a new frame becomes the head
+   * - ``rout_credit``
+     - in
+     - 1
+     - one pulse for each beat the lane may send
+   * - ``bk_ireq_valid``
+     - out
+     - 1
+     - index request
+   * - ``bk_ireq_addr``
+     - out
+     - 13
+     - index bucket; bank in bits 1:0
+   * - ``bk_dreq_valid``
+     - out
+     - 1
+     - dictionary request
+   * - ``bk_dreq_addr``
+     - out
+     - 10
+     - dictionary line; bank in bits 1:0
+   * - ``bk_own``
+     - in
+     - 2
+     - the bank this lane owns for the request it decides in the cycle after sampling
+   * - ``bk_irsp_valid``
+     - in
+     - 1
+     - index response with data; low for a rejected request
+   * - ``bk_irsp_data``
+     - in
+     - 39
+     - index word
+   * - ``bk_drsp_valid``
+     - in
+     - 1
+     - dictionary response with data; low for a rejected request
+   * - ``bk_drsp_data``
+     - in
+     - 256
+     - dictionary line, byte j in bits 8j+7:8j
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock, and the lane's own registered reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan shift enable and the lane's four chains
+   * - ``st_idle``
+     - out
+     - 1
+     - no record held that is not yet coded, and no bank request in flight
+
+Record input (``rin``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The distributor sends a record only to a lane from which it holds an unused ``rin_credit``, and each record uses one
+credit. The beats of a record follow each other without a gap. A lane gives two credits after reset and one more each
+time a record's input words are freed. Table beats need no credit: they are sent only during a configuration barrier,
+when the lane codes nothing, and the lane writes one entry per beat.
+
+Frame output (``rout``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane sends beat k of its head frame some cycles after the k-th credit for that frame, never before. After the last
+beat the next finished frame becomes the head: ``rout_head_tag`` toggles in the same cycle that the new count appears.
+The merger never gives more credits than the head frame has beats, and it reads a count only when the tag differs from
+the tag of the frame it last credited in that lane.
+
+Bank ports
+~~~~~~~~~~
+
+A request whose register launches it at edge t is answered by the response that the lane's data register captures at
+edge t + 6, that is, ``bk_*rsp_*`` in cycle t + 5. The top drives ``bk_own`` in cycle t - 2 for a request launched at
+edge t. Each lane may launch one index and one dictionary request at every edge.
+
+Status
+~~~~~~
+
+No register can be read through the ports. ``st_idle`` and ``st_error`` are the only status, and the tables, the
+dictionary and the index are written only by configuration packets.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that meet
+     - outcome
+   * - an index or dictionary bank
+     - two or more lanes in one cycle
+     - the owner of that cycle wins, then owner + 1, owner + 2, owner + 3 (mod 4); every loser gets a response with
+       ``valid`` low at the fixed latency and retries in its own cycle
+   * - an index or dictionary bank
+     - the owner and a non-owner
+     - the owner wins
+   * - an index or dictionary bank
+     - a configuration write and a lane request
+     - the write wins; the barrier ensures that no lane request is in flight
+   * - the dispatch of records
+     - a configuration packet behind records
+     - every earlier record is coded before the first configuration write; later records wait for the packet's last
+       beat
+   * - the history port
+     - ingest, match, output, bit packer, own candidate, hash window in one cycle
+     - served in that order of priority, one a cycle; the others hold their request
+   * - a hash head
+     - the read for position q and the write for an earlier position of the same bucket in one cycle
+     - the read returns the earlier position (a bypass), so the result never depends on the SRAM's read-during-write
+       behaviour
+   * - a line buffer entry
+     - two positions needing one line
+     - the second takes a reference and sends no request; the entry accepts the data and reissues a rejected request
+       while any reference remains, whatever happens to the position that caused it
+   * - a line buffer entry
+     - the oldest unresolved position and younger positions when no entry is free
+     - the oldest takes over an entry it does not refer to; the younger positions drop that reference and request the
+       line again
+   * - a position slot
+     - the oldest unresolved position and a younger one for the last free slot
+     - the oldest takes it
+   * - the order FIFO
+     - frames finished in other orders by different lanes
+     - frames leave in record order
+   * - a lane's head frame
+     - a new head while credits for the old one are in flight
+     - the tag separates the two frames

@@ -1,0 +1,475 @@
+Kinvara-LZC specification
+=========================
+
+Kinvara-LZC compresses key-value records of 64 to 512 bytes on their way to the flash write buffer. Each record is
+matched against a 32 KB dictionary that was trained offline and against its own earlier bytes. Literals are coded with
+a preset Huffman table, and literal lengths, match lengths and offsets with three preset FSE tables. Every record gives
+exactly one frame.
+
+The block has four identical compression lanes (``lzc_lane``) and a top (``kinvara_lzc``). The top holds the record
+distributor, the shared dictionary and its hash index in eight SRAM banks, the bank crossbar with its arbiters, and the
+in-order output merger. It runs on one clock, ``clk``, at 850 MHz in ASAP7. The lane is hardened once and placed four
+times.
+
+The ports and registers are listed in :doc:`interface`. This document gives the function, the formats and the rules
+that the testbench and the reference model (``model/``) check.
+
+Data flow
+---------
+
+A record enters on ``s_axis`` as a packet of 128-bit beats. The distributor sends it whole, as 64-bit beats on ``rin``,
+to one lane that holds a record credit, and writes that lane's number into the order FIFO. The lane stores the record in
+its history, finds matches, codes the frame into its frame ring and announces the frame's beat count on
+``rout_head_beats``. The merger pops the order FIFO, gives that lane exactly as many ``rout_credit`` pulses as the frame
+has beats, packs the 64-bit beats into 128-bit beats and sends the frame on ``m_axis`` as one packet. Frames therefore
+leave in record order whatever lane compressed them.
+
+Inside a lane, in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``lane_ingest``
+     - Gathers four record beats into a 32-byte word of the input ring. Writes table entries into the table SRAMs.
+   * - ``lane_hash``
+     - Reads the record back, hashes the four bytes at every position, reads and updates the hash heads and chains in
+       position order, and keeps a queue of eight hashed positions. Issues index requests, first for a queued
+       position whose bank the lane owns.
+   * - ``lane_positions``
+     - Holds ``LANE_POSITIONS`` positions in flight and a line buffer of ``LANE_POSITIONS`` 32-byte entries, tagged by
+       line address and counted by reference.
+   * - ``lane_match``
+     - Compares 32 bytes of the record with 32 bytes of a candidate in one cycle and decides whether to go on.
+   * - ``lane_select``
+     - Resolves positions strictly in order, picks the longest candidate and emits literals and sequences.
+   * - ``lane_entropy``
+     - Codes literals with the literal code table and the three sequence codes with the FSE tables.
+   * - ``lane_bitpack``
+     - Packs the coded bits into 32-byte words of the frame ring.
+   * - ``lane_output``
+     - Announces the oldest finished frame and sends its beats as credits arrive.
+   * - ``lane_bank_port``
+     - Holds the bank request and data registers at the pins and tells rejects from data.
+
+The parse of a record is a function of the record, the dictionary, the hash index and the tables alone. Bank
+conflicts, retries, the lane chosen, back-pressure and reset history change timing only and never change a frame. This
+is what lets the model check every frame bit for bit.
+
+Packets on the record input
+---------------------------
+
+``s_axis_tuser`` gives the packet kind. It is sampled on the first beat of a packet and ignored on the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - packet
+     - beats
+     - content of beat k
+   * - 0
+     - record
+     - 1 to 32 (more are cut)
+     - record bytes 16k to 16k+15, byte j in ``tdata[8j+7:8j]``
+   * - 1
+     - dictionary
+     - 2048
+     - dictionary bytes 16k to 16k+15
+   * - 2
+     - hash index
+     - 8192
+     - index word of bucket k in ``tdata[38:0]``
+   * - 3
+     - literal code table
+     - 256
+     - entry of byte value k in ``tdata[31:0]``
+   * - 4, 5, 6
+     - FSE table for literal lengths, match lengths, offsets
+     - 64
+     - entry k in ``tdata[27:0]``
+   * - 7 to 15
+     - unknown
+     - any
+     - discarded
+
+The unused high bits of a table beat are ignored. ``tkeep`` is read only on the last beat of a record: the count of its
+set bits gives the number of valid bytes in that beat, taken from byte 0 upwards. Every other beat of a record counts
+as 16 bytes, and ``tkeep`` is not read on configuration packets.
+
+A record of more than 512 bytes is cut after byte 512. The rest of the packet is accepted and discarded, the frame's
+``cut`` bit is set and ``st_error`` is set. A last beat whose ``tkeep`` has no set bit counts as 16 bytes.
+
+A configuration packet is a barrier. The distributor stops dispatch, waits until every lane has finished coding every
+record it holds (frames may still wait in the frame rings), and then writes the packet. The dictionary and the index
+go through the crossbar's configuration port into the banks. Table packets are broadcast on ``rin`` to all four lanes,
+one entry per beat. After a dictionary or index packet the distributor sends every lane one dictionary status beat,
+which tells the lanes whether both are loaded. Dispatch resumes after the packet's last beat.
+
+A configuration packet with exactly the number of beats in the table above sets that table's loaded flag. One with any
+other number writes the entries that fit, clears the loaded flag and sets ``st_error``. An unknown packet is discarded
+and sets ``st_error``. The loaded flags are cleared by reset, while the SRAM contents survive it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - loaded flags
+     - effect while any is clear
+   * - dictionary, hash index (top)
+     - no dictionary candidate is used
+   * - literal table, three FSE tables (each lane)
+     - every frame is a stored frame
+
+Frame format
+------------
+
+A frame is one ``m_axis`` packet. Its first 8 bytes are the header. The payload follows, the bitstream of a
+compressed frame or the record bytes of a stored frame. Byte j of a 128-bit beat is ``tdata[8j+7:8j]``, and the last
+beat's ``tkeep`` has one set bit for each valid byte, from byte 0 upwards.
+
+.. list-table:: Frame header (64 bits, little-endian)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - frame type: 0 compressed, 1 stored
+   * - 2
+     - ``cut``: the record was longer than 512 bytes and was cut
+   * - 7:3
+     - zero
+   * - 17:8
+     - record length in bytes, 1 to 512
+   * - 31:18
+     - zero
+   * - 44:32
+     - payload length in bits (compressed), or 8 times the record length (stored)
+   * - 63:45
+     - zero
+
+The payload of a compressed frame is ``ceil(bits / 8)`` bytes, and the unused high bits of its last byte are zero. A
+stored frame's payload is the record itself.
+
+Bitstream
+~~~~~~~~~
+
+The bitstream is written from bit 0 upwards. Bit i lies in payload byte i / 8 at bit i mod 8. A field of n bits with
+value v puts v[0] at the next free bit and v[n-1] last. The coder writes, in this order:
+
+#. For each sequence, in parse order:
+
+   #. the literal codes of its literals, in order;
+   #. the FSE state bits of the literal length code, then of the match length code, then of the offset code;
+   #. the extra bits of the literal length, then of the match length, then of the offset.
+
+#. The literal codes of the trailing literals, in order.
+#. The trailer: the offset table's final state, the match length table's final state and the literal length table's
+   final state (6 bits each, the state minus 64), the trailing literal count (10 bits) and the sequence count
+   (8 bits).
+
+A decoder reads the stream backwards from its end, which is why the header gives its length in bits. The FSE states of
+the last sequence give its three codes before any of its bits are read, and each Huffman code is met from its first
+(most significant) bit.
+
+Sequence codes
+~~~~~~~~~~~~~~
+
+A sequence is a literal length ``ll`` (0 to 512), a match length ``ml`` (4 to 512) and an offset ``of`` (1 to 33,279).
+Each value is coded as a code, through its FSE table, and extra bits. With ``n = bitlen(v)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - v
+     - code
+     - extra bits
+   * - literal length
+     - ``ll``
+     - v if v < 8, else n + 4 (8 to 14)
+     - none if v < 8, else v - 2^(n-1) in n - 1 bits
+   * - match length
+     - ``ml - 4``
+     - v if v < 8, else n + 4 (8 to 13)
+     - none if v < 8, else v - 2^(n-1) in n - 1 bits
+   * - offset
+     - ``of``
+     - n - 1 (0 to 15)
+     - v - 2^(n-1) in n - 1 bits
+
+An own-history match from position c to the current position p has ``of = p - c``. The dictionary stands before the
+record, so a dictionary match from dictionary position d has ``of = p + 32768 - d``.
+
+Literal codes
+~~~~~~~~~~~~~
+
+Entry b of the literal code table gives the code of byte value b: its length in bits 20:16 (1 to 16) and its value in
+bits 15:0, right-aligned. The code is written as a field of that length, so its most significant bit is written last.
+The table builder makes a canonical, length-limited (12 bits) Huffman code in which every byte value has a code.
+
+FSE coding
+~~~~~~~~~~
+
+Each FSE table codes 16 symbols with a table log of 6 (64 states, written here as x = 64 to 127). Its 64 entries are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - ``next[k]``: the state table, as the new state minus 64
+   * - 16:6
+     - ``delta_bits[s]`` for symbol s = k (k < 16), unsigned
+   * - 23:17
+     - ``delta_find[s]`` for symbol s = k (k < 16), two's complement
+   * - 27:24
+     - zero
+
+Every table starts a frame in state x = 64. A symbol s is coded as:
+
+.. code-block:: text
+
+   nbits = (x + delta_bits[s]) >> 8
+   write the low nbits bits of x
+   x     = 64 + next[(x >> nbits) + delta_find[s]]
+
+The builder derives the tables from normalized counts f[s] (summing to 64) in the usual tANS way. Symbols are spread
+over the 64 slots with a step of 43, starting at slot 0, in symbol order; ``next`` lists, for each symbol in turn, the
+slots that hold it in increasing order; for a symbol with f[s] = 1, ``delta_bits = (6 << 8) - 64``; otherwise with
+``m = 6 - floor(log2(f[s] - 1))``, ``delta_bits = (m << 8) - (f[s] << m)``; and ``delta_find[s]`` is the sum of the counts of
+the symbols before s, minus f[s]. A symbol with f[s] = 0 never occurs in a frame that the tables can code, and the
+builder gives every symbol at least one count.
+
+Stored frames
+~~~~~~~~~~~~~
+
+A frame is stored when any lane table is not loaded, or when the compressed payload would have ``ceil(bits / 8)`` bytes
+or more than the record has. The lane may stop coding as soon as the bit count reaches 8 times the record length,
+because the outcome is then fixed.
+
+Hashes and the hash index
+-------------------------
+
+At position p of a record, ``v`` is the 32-bit little-endian word of bytes p to p+3, and
+``m = (v * 0x9E3779B1) mod 2^32``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hash
+     - bucket
+     - check
+   * - own (hash heads)
+     - ``m[31:23]``, 512 buckets
+     - ``m[22:18]``, 5 bits
+   * - dictionary (hash index)
+     - ``m[31:19]``, 8192 buckets, bank ``m[20:19]``
+     - ``m[18:10]``, 9 bits
+
+A hash index word holds ``check`` in bits 38:30, candidate A in bits 29:15 and candidate B in bits 14:0 (dictionary
+positions 0 to 32,767). Bucket B lies in index bank B mod 4 at address B / 4. The index builder fills each bucket
+from the dictionary positions whose four bytes hash to it: it keeps the check value with the most positions (the
+lowest check wins a tie), puts the latest such position in A and the one before it in B (B equals A if there is only
+one), and leaves a bucket that no position reaches at zero.
+
+Dictionary line L (bytes 32L to 32L+31) lies in dictionary bank L mod 4 at address L / 4.
+
+Parse rule
+----------
+
+A record of n bytes is parsed from position 0. At each position p the lane looks at up to four candidates, takes the
+longest and either emits a match or a literal.
+
+Hash heads and chains
+~~~~~~~~~~~~~~~~~~~~~
+
+For every position q from 0 to n - 4, in order and whatever the parse, ``lane_hash`` looks up the own bucket of q.
+The head of that bucket, if it was written earlier in the same record, is q's head candidate. The chain entry of q is
+set to that head (or to invalid), and the head is set to q with q's own check. The heads are marked invalid at the
+start of every record, so heads from earlier records, and heads that survive a reset, are never used.
+
+Candidates of position p
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Positions n - 3 to n - 1 have no candidate. For p from 0 to n - 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - taken when
+   * - head h
+     - the head of p's own bucket is valid and its check equals p's own check
+   * - chain
+     - h was taken, the chain entry of h is valid and its check equals p's own check
+   * - index A and B
+     - the dictionary and the index are loaded and the index word's check equals p's dictionary check
+
+An own candidate always lies before p, because heads and chains only point backwards within the record.
+
+The match length of an own candidate c is the largest L with ``p + L <= n`` and ``record[c + i] == record[p + i]`` for
+every i < L. A match may overlap p. The match length of a dictionary candidate d also has ``d + L <= 32768``, so a match
+stops at the end of the dictionary.
+
+Choice
+~~~~~~
+
+The best candidate is the one with the longest match. Of equal lengths the one with the smaller offset wins, and of
+equal offsets (A equal to B) the first in the order head, chain, A, B. If the best length is 4 or more, the lane emits a
+match of that length and goes on at ``p + L``; the positions it covers are squashed. Otherwise p is a literal and the
+lane goes on at p + 1. Literals between matches form the ``ll`` of the next sequence, and those after the last match
+are the trailing literals.
+
+Lanes
+-----
+
+History
+~~~~~~~
+
+Each lane has one 64-word history SRAM of 32 bytes a word. Words 0 to 31 form the input ring and words 32 to 63 the frame
+ring. Both are word-granular and free in order. A record takes ``ceil(n / 32)`` input words, its last word zero-filled
+beyond the record. A frame's payload takes ``ceil(bytes / 32)`` frame words. A lane returns a record credit on
+``rin_credit`` each time at least 16 input words are free beyond those that its outstanding credits reserve, so it holds
+at most two credits and accepts records of up to 512 bytes at any time. A compressed payload is shorter than its record,
+so it never needs more than 16 frame words, and the oldest record of a lane can always finish.
+
+The history port makes one access per cycle. Its users, in priority order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - priority
+     - user
+     - most frequent use
+   * - 1
+     - ``lane_ingest``: a complete input word
+     - one access in 4 cycles, because ``rin`` carries 8 bytes a cycle and cannot stall
+   * - 2
+     - ``lane_match``: the record word of the current step
+     - one access a step
+   * - 3
+     - ``lane_output``: a frame or stored record word for the output
+     - one access in 4 cycles
+   * - 4
+     - ``lane_bitpack``: a finished frame word
+     - one access for 32 payload bytes
+   * - 5
+     - ``lane_positions``: a word of an own-history candidate
+     - two accesses for each own candidate
+   * - 6
+     - ``lane_hash``: the next record word to hash
+     - one access for 32 positions
+
+A user that loses holds its request. Ingest holds one complete word and gathers the next, so it never overflows. The
+bit packer and the output have buffers of their own and stall the coder or the output when these are full.
+
+Positions and line buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hashed position waits in ``lane_hash``'s queue of eight. Each cycle the oldest queued position whose index bank the
+lane owns is issued; a position without a dictionary lookup (index not loaded, or no candidate to fetch) is issued as
+soon as it is oldest. Issue takes a slot of ``lane_positions``. The last free slot is taken only by the oldest
+unresolved position, so younger positions can never hold every slot.
+
+A position checks its index word and takes references to the lines that its candidates need: lines L and L+1 for a
+dictionary candidate that is not 32-byte aligned, the two history words for an own candidate. A line that an entry
+holds or awaits is shared by reference; otherwise a free entry is allocated and the entry issues the request. The
+entry owns its request. It accepts the returning data whatever the state of the position that caused it, and reissues
+a rejected request, only in a cycle whose ``bk_own`` names its bank, while any position refers to it.
+
+If the oldest unresolved position needs a line and no entry is free, it takes over an entry that it does not itself
+refer to. The younger positions that referred to that entry drop the reference and ask for the line again when they
+become oldest. A squashed position drops its references; its slot is held until every response for it has returned.
+
+Match extension
+~~~~~~~~~~~~~~~
+
+``lane_match`` works on the oldest unresolved position. A step compares the registered 32-byte record word with the
+aligned 32 bytes of the candidate, counts the matching bytes from the position up to the first difference, the record's
+end or the dictionary's end, and decides whether the next step is needed. The count, the decision and the next history
+address are computed in the cycle after the history word is registered. The candidate window for the next step is
+aligned one cycle earlier. A step that needs a line not yet in the line buffer waits for it.
+
+Frame output
+~~~~~~~~~~~~
+
+``lane_output`` shows its oldest finished frame on ``rout_head_valid`` and ``rout_head_beats`` (the header beat plus
+the payload beats) and toggles ``rout_head_tag`` each time a new frame becomes the head. It sends one beat on ``rout``
+for each ``rout_credit`` it receives, in order, and moves to the next frame after the last beat.
+
+Top
+---
+
+Distributor
+~~~~~~~~~~~
+
+A record goes to the lane with the fewest queued bytes among those that hold a record credit (the lowest lane number
+wins a tie). A lane's queued bytes grow by a record's length when it is dispatched and shrink by it when the merger
+has sent its frame. If no lane holds a credit, or the order FIFO is full, ``s_axis_tready`` is low.
+
+Bank crossbar and protocol
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane may send one index request and one dictionary request per cycle. Every request is answered exactly
+``BANK_LATENCY`` = 6 cycles after the lane's request register launched it, with ``valid`` high and data, or with
+``valid`` low if it lost arbitration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock edge
+     - place
+     - stage
+   * - 0
+     - lane
+     - request register launches ``bk_*req``
+   * - 1
+     - top, beside the lane
+     - request register
+   * - 2
+     - top, beside the bank
+     - request register
+   * - 3
+     - bank
+     - arbiter grants, SRAM latches the address
+   * - 4
+     - spine
+     - read word through the return mux, registered
+   * - 5
+     - top, beside the lane
+     - return register
+   * - 6
+     - lane
+     - data register captures ``bk_*rsp``
+
+For a request launched at edge t, lane i owns index bank and dictionary bank (i + t) mod 4, t counted from the end
+of reset. The top drives ``bk_own`` with the owned bank two cycles ahead, so that the lane's registered copy names the
+bank for the request it is deciding. Each bank's arbiter grants the owner first, then the other requesters in the order
+owner + 1, owner + 2, owner + 3 (mod 4). A lane reissues a rejected request only in a cycle whose ``bk_own`` names its
+bank, where it cannot lose, so no request waits more than ``BANK_LATENCY`` + 4 cycles. A configuration write wins over
+lane requests in its cycle, although the barrier leaves none.
+
+Merger
+~~~~~~
+
+The merger pops the order FIFO, waits for that lane's ``rout_head_valid`` with a ``rout_head_tag`` different from the
+last one it credited in that lane, and gives it exactly ``rout_head_beats`` credits. It may credit the next frame's
+lane while the current frame's last beats are in flight. Beats are packed in pairs into ``m_axis`` beats, and each
+frame starts a new beat.
+
+Clock, reset and test
+---------------------
+
+``clk`` is the only functional clock: 850 MHz (1.176 ns) in mode ``func`` and 100 MHz (10 ns) in mode ``shift``.
+
+``rst_n`` is active low and synchronous to ``clk``. The top registers it twice and gives each lane its own registered
+copy, which the lane registers once more. A reset must be held for at least 16 cycles, which covers these three stages,
+the bank pipeline and every handshake. While reset is asserted and for 4 cycles after it ends, ``s_axis_tready`` is
+low and ``m_axis_tvalid`` is low. Reset clears every record, frame, credit, position, queue and pipeline register and the
+loaded flags; ``st_error`` is cleared. The SRAM contents survive.
+
+Every flip-flop is a scan flip-flop with a synchronous reset. The top has 20 scan chains, four of its own and four in
+each lane, none crossing a level. In mode ``shift``, ``scan_en`` is 1 and every SRAM's enables are held low.
+``lzc_clock_gate`` wraps the kit's clock gate, whose test enable is ``scan_en``.
