@@ -1,0 +1,1 @@
+"""Kinvara-LZC reference model."""

@@ -1,0 +1,151 @@
+"""Parse of one record."""
+
+from dataclasses import dataclass
+
+from . import hashing
+from .tables import DICTIONARY_BYTES, index_fields
+
+MAXIMUM_RECORD = 512
+MINIMUM_MATCH = 4
+CANDIDATE_ORDER = ("head", "chain", "A", "B")
+
+
+@dataclass(frozen=True)
+class Literal:
+    byte: int
+
+    def text(self):
+        return f"L {self.byte:02x}"
+
+
+@dataclass(frozen=True)
+class Match:
+    length: int
+    offset: int
+
+    def text(self):
+        return f"M {self.length} {self.offset}"
+
+
+@dataclass(frozen=True)
+class RecordEnd:
+    length: int
+    cut: int
+
+    def text(self):
+        return f"E {self.length} {self.cut}"
+
+
+@dataclass(frozen=True)
+class Candidate:
+    kind: str
+    source: int
+    offset: int
+    length: int
+
+
+@dataclass
+class Position:
+    """What the lane knows about one position before the choice."""
+
+    position: int
+    own_bucket: int
+    own_check: int
+    head: int
+    chain_entry: int
+    dictionary_bucket: int
+    dictionary_check: int
+    index_word: int
+    candidates: list
+
+
+def own_length(record, source, position):
+    length = 0
+    while position + length < len(record) and record[source + length] == record[position + length]:
+        length += 1
+    return length
+
+
+def dictionary_length(record, dictionary, source, position):
+    length = 0
+    while (position + length < len(record) and source + length < DICTIONARY_BYTES
+           and dictionary[source + length] == record[position + length]):
+        length += 1
+    return length
+
+
+def hash_record(record):
+    """Run the hash heads and chains over every position, whatever the parse."""
+    count = max(len(record) - 3, 0)
+    mixed = [hashing.mix(record, position) for position in range(count)]
+    buckets = [hashing.own_bucket(value) for value in mixed]
+    checks = [hashing.own_check(value) for value in mixed]
+    heads = {}
+    head_of = [None] * count
+    chain = [None] * count
+    for position in range(count):
+        head = heads.get(buckets[position])
+        head_of[position] = head
+        chain[position] = head
+        heads[buckets[position]] = position
+    return mixed, buckets, checks, head_of, chain
+
+
+def positions(record, configuration):
+    """Hashes, candidates and match lengths of every position that can start a match."""
+    mixed, buckets, checks, head_of, chain = hash_record(record)
+    dictionary = configuration.dictionary
+    usable = configuration.dictionary_usable
+    result = []
+    for position in range(len(mixed)):
+        candidates = []
+
+        # take own candidates
+        head = head_of[position]
+        if head is not None and checks[head] == checks[position]:
+            candidates.append(Candidate("head", head, position - head, own_length(record, head, position)))
+            link = chain[head]
+            if link is not None and checks[link] == checks[position]:
+                candidates.append(Candidate("chain", link, position - link, own_length(record, link, position)))
+
+        # take dictionary candidates
+        bucket = hashing.dictionary_bucket(mixed[position])
+        check = hashing.dictionary_check(mixed[position])
+        word = configuration.index[bucket]
+        if usable:
+            word_check, first, second = index_fields(word)
+            if word_check == check:
+                for kind, source in (("A", first), ("B", second)):
+                    offset = position + DICTIONARY_BYTES - source
+                    length = dictionary_length(record, dictionary, source, position)
+                    candidates.append(Candidate(kind, source, offset, length))
+
+        result.append(Position(position, buckets[position], checks[position], head, chain[position],
+                               bucket, check, word if usable else None, candidates))
+    return result
+
+
+def best_candidate(candidates):
+    best = None
+    for candidate in candidates:
+        if best is None or candidate.length > best.length or (
+                candidate.length == best.length and candidate.offset < best.offset):
+            best = candidate
+    return best
+
+
+def parse_record(record, configuration, cut=0):
+    """Symbols of a record: literals and matches in order, then the record end."""
+    table = positions(record, configuration)
+    symbols = []
+    position = 0
+    while position < len(record):
+        best = best_candidate(table[position].candidates) if position < len(table) else None
+        if best is not None and best.length >= MINIMUM_MATCH:
+            symbols.append(Match(best.length, best.offset))
+            position += best.length
+        else:
+            symbols.append(Literal(record[position]))
+            position += 1
+    symbols.append(RecordEnd(len(record), cut))
+    return symbols
