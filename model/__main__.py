@@ -1,6 +1,7 @@
 """Command line of the reference model."""
 
 import argparse
+import signal
 import sys
 
 from . import casefiles
@@ -83,6 +84,7 @@ def main(argv=None):
     command.add_argument("--positions", type=int, action="append", help="LANE_POSITIONS (default 8, 16, 24)")
     command.set_defaults(handler=command_throughput)
 
+    signal.signal(signal.SIGPIPE, signal.SIG_DFL)
     arguments = parser.parse_args(argv)
     arguments.handler(arguments)
     return 0

@@ -8,10 +8,12 @@ from .block import Block, split_packets
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 UNCONFIGURED = {"unconfigured"}
+CASE_NAMES = ["workload", "sizes", "unconfigured", "selfmatch", "dictend", "repeatprefix", "mix512", "badconfig",
+              "unknownkind", "samebank"]
 
 
-def case_path(name, suffix):
-    return CASES / f"{name}.{suffix}.hex"
+def case_path(name, suffix, directory=CASES):
+    return Path(directory) / f"{name}.{suffix}.hex"
 
 
 def needs_configuration(name):

@@ -112,12 +112,13 @@ class RecordGenerator:
             text = text[:-1] + f',"note_{len(text) % 97}":"{self.random.choice(PRODUCTS)} {self.random.choice(CITIES)}"}}'
         return text[:length].encode()
 
-    def record(self):
+    def record(self, length=None):
         kind = self.random.choices(["profile", "order", "event", "session", "metrics"], [3, 3, 3, 2, 1])[0]
         user = self.user_id()
         low, high = {"profile": (150, 400), "order": (180, 512), "event": (100, 260), "session": (64, 160),
                      "metrics": (64, 512)}[kind]
-        length = self.random.randint(low, high)
+        if length is None:
+            length = self.random.randint(low, high)
         key = {
             "profile": f"user:{user:08d}:profile",
             "order": f"order:{user:08d}:{self.random.randrange(10 ** 6):06d}",
@@ -129,7 +130,7 @@ class RecordGenerator:
         value_length = max(length - 13 - len(key), 1)
         value = getattr(self, kind)(user, value_length)
         header = struct.pack("<BQHH", 1, stamp, len(key), len(value))
-        return (header + key + value)[:MAXIMUM_LENGTH]
+        return (header + key + value)[:length]
 
     def records(self, count):
         return [self.record() for _ in range(count)]

@@ -1,0 +1,197 @@
+"""Test case generator for tests/cases."""
+
+import random
+
+from . import hashing, hexfile, records, trainer
+from .block import Block, Packet, configuration_packets, frame_beats, record_packet, table_packet
+from .casefiles import CASES, case_path, needs_configuration
+from .coder import encode_frame
+from .parse import Match, parse_record
+from .tables import DICTIONARY_BYTES, KIND_LITERAL, index_fields
+
+SIZES_SEED = 3
+PREFIX_SEED = 4
+MIX_SEED = 5
+SHORT_SEED = 6
+BANK_SEED = 7
+TEXT = b"abcdefghijklmnopqrstuvwxyz0123456789:_-\",{}"
+
+
+def generator(seed):
+    return records.RecordGenerator(seed)
+
+
+# build record cases
+def sizes_packets():
+    source = generator(SIZES_SEED)
+    packets = [record_packet(source.record(length)) for length in (64, 512, 513, 600, 1, 4, 65)]
+    packets.append(record_packet(source.record(48), empty_last_keep=True))
+    return packets
+
+
+def unconfigured_packets():
+    source = generator(SIZES_SEED + 100)
+    return [record_packet(source.record(length)) for length in (64, 200, 512, 600, 1, 100)]
+
+
+def selfmatch_records():
+    source = random.Random(SHORT_SEED)
+    found = [bytes(64), bytes([0x5A]) * 300, b"ab" * 40, b"abc" * 100 + b"x", bytes(range(7)) * 73]
+    for period in (5, 13, 31, 32, 33, 47):
+        head = bytes(source.randrange(256) for _ in range(period))
+        found.append(head * (200 // period + 1))
+    text = bytearray(b'{"id":1,"id":12,"id":123,"ids":[1,12,123,1234]}')
+    while len(text) < 220:
+        start = source.randrange(len(text) - 4)
+        text += text[start:start + source.randrange(4, 24)] + bytes([source.randrange(256)])
+    found.append(bytes(text))
+    return found
+
+
+def dictionary_end_records(configuration):
+    """Records that hold the dictionary's last bytes, so that a match runs to byte 32,767."""
+    dictionary = configuration.dictionary
+
+    def listed(length):
+        start = DICTIONARY_BYTES - length
+        mixed = hashing.mix(dictionary, start)
+        check, first, second = index_fields(configuration.index[hashing.dictionary_bucket(mixed)])
+        return check == hashing.dictionary_check(mixed) and start in (first, second)
+
+    short = next(length for length in range(5, 32) if listed(length))
+    long = next(length for length in range(33, 100) if listed(length))
+    bait = bytes(dictionary[:16])
+    found = []
+    for length, lead, tail in ((short, b"", b"\x00\x11\x22\x33" * 10), (long, b"\x7f\x00\x7e\x01" * 8, bait * 2),
+                               (short, b"\x42\x24" * 20, b""), (long, bytes(range(200, 256)), bait)):
+        found.append(lead + bytes(dictionary[-length:]) + tail)
+    for record in found:
+        position = 0
+        reaches = False
+        for symbol in parse_record(record, configuration)[:-1]:
+            if isinstance(symbol, Match):
+                source = position + DICTIONARY_BYTES - symbol.offset
+                reaches |= symbol.offset > position and source + symbol.length == DICTIONARY_BYTES
+                position += symbol.length
+            else:
+                position += 1
+        if not reaches:
+            raise RuntimeError("a dictend record has no match to the dictionary's end")
+    return found
+
+
+def repeat_prefix_records(configuration):
+    """Two groups of five 64-byte records; the first and fifth of a group start with the same four bytes,
+    and the three between hash no position onto that own bucket."""
+    source = generator(PREFIX_SEED)
+
+    def buckets(record):
+        return {hashing.own_bucket(hashing.mix(record, q)) for q in range(len(record) - 3)}
+
+    def compressed(record):
+        return not encode_frame(record, configuration).stored
+
+    found = []
+    for later in (0, 40):
+        first = source.record(64)
+        while not compressed(first):
+            first = source.record(64)
+        prefix = first[:4]
+        if later:
+            first = first[:later] + prefix + first[later + 4:]
+        bucket = hashing.own_bucket(hashing.mix(prefix, 0))
+        between = []
+        while len(between) < 3:
+            candidate = source.record(64)
+            if bucket not in buckets(candidate) and compressed(candidate):
+                between.append(candidate)
+        fifth = prefix + first[4:32] + prefix + source.record(64)[36:64]
+        found.extend([first] + between + [fifth[:64]])
+    return found
+
+
+def mix_records():
+    source = generator(MIX_SEED)
+    return [source.record(512)] + [source.record(64) for _ in range(39)]
+
+
+def mixed_workload_records(count, seed):
+    source = generator(seed)
+    return [source.record() for _ in range(count)]
+
+
+def same_bank_records():
+    """Records whose four-byte windows mostly hash onto index bank 0.
+
+    Bits 20:19 of the hash depend on the first three bytes of a window only, so each new byte is picked to put
+    the window two bytes back onto bank 0."""
+    source = random.Random(BANK_SEED)
+    found = []
+    for length in (64, 128, 200, 256, 300, 400, 512, 96, 160, 480, 64, 320):
+        data = bytearray(source.choice(TEXT) for _ in range(2))
+        while len(data) < length:
+            if len(data) > 24 and source.random() < 0.2:
+                start = source.randrange(len(data) - 16)
+                data.extend(data[start:start + source.randrange(4, 16)])
+            else:
+                options = [byte for byte in TEXT
+                           if hashing.index_bank(hashing.dictionary_bucket(
+                               hashing.mix(bytes(data[-2:]) + bytes([byte, 0]), 0))) == 0]
+                data.append(source.choice(options or TEXT))
+        found.append(bytes(data[:length]))
+    return found
+
+
+def write_case(name, packets, configuration_packets_first, directory=CASES):
+    """Write NAME.in.hex, NAME.out.hex and NAME.len.hex, with the expected frames from the block model."""
+    block = Block()
+    block.run(configuration_packets_first)
+    frames = block.run(packets)
+    inputs = [beat.word() for packet in packets for beat in packet.beats]
+    outputs = [word for frame in frames for word in frame_beats(frame.data)]
+    hexfile.write_words(case_path(name, "in", directory), inputs)
+    hexfile.write_words(case_path(name, "out", directory), outputs)
+    hexfile.write_lengths(case_path(name, "len", directory), [len(inputs), len(outputs)])
+    record_bytes = sum(len(frame.record) for frame in frames)
+    frame_bytes = sum(len(frame.data) for frame in frames)
+    stored = sum(frame.stored for frame in frames)
+    print(f"case {name}: {len(frames)} frames, {stored} stored, {len(inputs)} input beats, "
+          f"{len(outputs)} output beats, {record_bytes} record bytes, {frame_bytes} frame bytes")
+    return frames
+
+
+def write_all(training_count=2000, directory=CASES):
+    directory.mkdir(parents=True, exist_ok=True)
+    configuration = trainer.train(training_count)
+    config = configuration_packets(configuration)
+    config_words = [beat.word() for packet in config for beat in packet.beats]
+    hexfile.write_words(case_path("config", "in", directory), config_words)
+    hexfile.write_lengths(case_path("config", "len", directory), [len(config_words)])
+    print(f"case config: {len(config)} packets, {len(config_words)} beats")
+
+    workload = [record_packet(record) for record in records.workload_records()]
+    badconfig_records = [record_packet(record) for record in mixed_workload_records(6, MIX_SEED + 10)]
+    short_table = table_packet(KIND_LITERAL, configuration.literal[:255])
+    unknown = [Packet(9, table_packet(9, [0x0123456789ABCDEF * k for k in range(1, 6)]).beats),
+               Packet(15, table_packet(15, [0xFFFF]).beats)]
+    unknown_records = [record_packet(record) for record in mixed_workload_records(6, MIX_SEED + 20)]
+
+    cases = {
+        "workload": workload,
+        "sizes": sizes_packets(),
+        "unconfigured": unconfigured_packets(),
+        "selfmatch": [record_packet(record) for record in selfmatch_records()],
+        "dictend": [record_packet(record) for record in dictionary_end_records(configuration)],
+        "repeatprefix": [record_packet(record) for record in repeat_prefix_records(configuration)],
+        "mix512": [record_packet(record) for record in mix_records()],
+        "badconfig": [short_table] + badconfig_records + [config[2]] + badconfig_records,
+        "unknownkind": unknown_records[:3] + unknown[:1] + unknown_records[3:5] + unknown[1:] + unknown_records[5:],
+        "samebank": [record_packet(record) for record in same_bank_records()],
+    }
+    for name, packets in cases.items():
+        frames = write_case(name, packets, config if needs_configuration(name) else [], directory)
+        if name == "workload":
+            record_bytes = sum(len(frame.record) for frame in frames)
+            frame_bytes = sum(len(frame.data) for frame in frames)
+            print(f"workload ratio {record_bytes / frame_bytes:.3f} with headers, "
+                  f"{record_bytes / (frame_bytes - 8 * len(frames)):.3f} without")

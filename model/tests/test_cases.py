@@ -1,0 +1,136 @@
+"""Generated case files in tests/cases."""
+
+import filecmp
+
+import pytest
+
+from model import casefiles, cases, hashing, hexfile
+from model.block import record_bytes, split_packets
+from model.decoder import decode_frame
+from model.parse import Match
+
+NAMES = casefiles.CASE_NAMES
+
+
+@pytest.fixture(scope="module")
+def trained():
+    return casefiles.configured_block().configuration
+
+
+def output_frames(words):
+    """Frame bytes reassembled from m_axis words by tkeep and tlast."""
+    frames = []
+    current = bytearray()
+    for word in words:
+        assert word >> 145 == 0
+        keep = (word >> 128) & 0xFFFF
+        assert keep & (keep + 1) == 0 and keep
+        data = (word & ((1 << 128) - 1)).to_bytes(16, "little")
+        assert data[bin(keep).count("1"):] == bytes(16 - bin(keep).count("1"))
+        current.extend(data[:bin(keep).count("1")])
+        if (word >> 144) & 1:
+            frames.append(bytes(current))
+            current = bytearray()
+        else:
+            assert keep == 0xFFFF
+    assert not current
+    return frames
+
+
+def case_records(name):
+    packets = split_packets(hexfile.read_beats(casefiles.case_path(name, "in")))
+    return [record_bytes(packet) for packet in packets if packet.kind == 0], packets
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_files_agree(name):
+    inputs = hexfile.read_words(casefiles.case_path(name, "in"))
+    outputs = hexfile.read_words(casefiles.case_path(name, "out"))
+    assert hexfile.read_lengths(casefiles.case_path(name, "len")) == [len(inputs), len(outputs)]
+    for path in (casefiles.case_path(name, "in"), casefiles.case_path(name, "out")):
+        assert all(len(line) == 38 for line in path.read_text().splitlines())
+    assert all(word >> 149 == 0 for word in inputs)
+    block, frames = casefiles.run_case(name)
+    expected = [word for frame in frames for word in cases.frame_beats(frame.data)]
+    assert expected == outputs
+    print(f"{name}: {len(frames)} frames agree")
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_frames_decode_to_records(name, trained):
+    found, _ = case_records(name)
+    frames = output_frames(hexfile.read_words(casefiles.case_path(name, "out")))
+    assert len(frames) == len(found)
+    for frame, (record, cut) in zip(frames, found):
+        decoded, decoded_cut, _ = decode_frame(frame, trained)
+        assert (decoded, decoded_cut) == (record, cut)
+
+
+def test_config_lengths():
+    words = hexfile.read_words(casefiles.case_path("config", "in"))
+    assert hexfile.read_lengths(casefiles.case_path("config", "len")) == [len(words)]
+    kinds = [packet.kind for packet in split_packets(hexfile.read_beats(casefiles.case_path("config", "in")))]
+    assert kinds == [1, 2, 3, 4, 5, 6]
+
+
+def test_case_contents(trained):
+    _, frames = casefiles.run_case("workload")
+    assert len(frames) == 160 and all(64 <= len(frame.record) <= 512 for frame in frames)
+    _, frames = casefiles.run_case("sizes")
+    assert [(len(frame.record), frame.cut) for frame in frames] == [
+        (64, 0), (512, 0), (512, 1), (512, 1), (1, 0), (4, 0), (65, 0), (48, 0)]
+    _, frames = casefiles.run_case("unconfigured")
+    assert all(frame.stored for frame in frames)
+    _, frames = casefiles.run_case("badconfig")
+    assert [frame.stored for frame in frames] == [True] * 6 + [False] * 6
+    _, frames = casefiles.run_case("mix512")
+    assert [len(frame.record) for frame in frames] == [512] + [64] * 39
+    block, frames = casefiles.run_case("unknownkind")
+    assert block.error and len(frames) == 6
+    _, packets = case_records("unknownkind")
+    assert 9 in [packet.kind for packet in packets]
+
+
+def test_dictionary_end_matches():
+    _, frames = casefiles.run_case("dictend")
+    for frame in frames:
+        position = 0
+        ends = []
+        for symbol in frame.symbols[:-1]:
+            if isinstance(symbol, Match):
+                if symbol.offset > position:
+                    ends.append(position + 32768 - symbol.offset + symbol.length)
+                position += symbol.length
+            else:
+                position += 1
+        assert 32768 in ends
+
+
+def test_repeat_prefix_layout():
+    found, _ = case_records("repeatprefix")
+    records = [record for record, _ in found]
+    assert len(records) == 10 and all(len(record) == 64 for record in records)
+    for group in (records[:5], records[5:]):
+        bucket = hashing.own_bucket(hashing.mix(group[0], 0))
+        assert group[4][:4] == group[0][:4]
+        for record in group[1:4]:
+            assert all(hashing.own_bucket(hashing.mix(record, q)) != bucket for q in range(61))
+
+
+def test_same_bank_fraction():
+    found, _ = case_records("samebank")
+    total = 0
+    bank_zero = 0
+    for record, _ in found:
+        for q in range(len(record) - 3):
+            total += 1
+            bank_zero += hashing.index_bank(hashing.dictionary_bucket(hashing.mix(record, q))) == 0
+    assert bank_zero / total > 0.75
+
+
+def test_regenerated_files_are_identical(tmp_path):
+    cases.write_all(directory=tmp_path)
+    for name in NAMES + ["config"]:
+        for suffix in ("in", "out", "len") if name != "config" else ("in", "len"):
+            assert filecmp.cmp(casefiles.case_path(name, suffix), casefiles.case_path(name, suffix, tmp_path),
+                               shallow=False), f"{name}.{suffix}.hex differs from the generator"
