@@ -1,0 +1,61 @@
+# Testbench runs
+
+VERILATOR ?= verilator
+BENCH_DIR ?= build/bench
+BENCH_PERIOD_NS ?= 1.176
+BENCH_JOBS ?= 2
+BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
+BENCH_MODELS ?= $(sort $(wildcard tb/models/*.sv))
+BENCH_FLAGS ?= --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --build-jobs $(BENCH_JOBS)
+
+# One entry for each run, its plusargs joined by commas
+BENCH_RUNS ?= test=workload test=config test=sizes test=selfmatch test=mix512 test=samebank,seed=3 \
+              test=backpressure,seed=4 test=unconfigured test=badconfig test=unknownkind test=reset_idle \
+              test=reset_traffic,seed=5
+
+TOP_BENCH := $(BENCH_DIR)/top/kinvara_lzc_tb
+LATENCY_BENCH := $(BENCH_DIR)/latency/bank_latency_tb
+
+.PHONY: bench bank-latency
+
+# Build each bench once
+$(TOP_BENCH): $(BENCH_RTL) $(BENCH_MODELS) tb/kinvara_lzc_tb.sv flow/make/bench.mk
+	@mkdir -p $(BENCH_DIR)/top
+	@echo "building kinvara_lzc_tb"
+	@$(VERILATOR) $(BENCH_FLAGS) --top-module kinvara_lzc_tb -Mdir $(BENCH_DIR)/top -o kinvara_lzc_tb \
+	  $(BENCH_MODELS) $(BENCH_RTL) tb/kinvara_lzc_tb.sv > $(BENCH_DIR)/top.build.log 2>&1 || \
+	  { tail -n 40 $(BENCH_DIR)/top.build.log; exit 1; }
+
+$(LATENCY_BENCH): $(BENCH_RTL) $(BENCH_MODELS) tb/bank_latency_tb.sv flow/make/bench.mk
+	@mkdir -p $(BENCH_DIR)/latency
+	@echo "building bank_latency_tb"
+	@$(VERILATOR) $(BENCH_FLAGS) --top-module bank_latency_tb -Mdir $(BENCH_DIR)/latency -o bank_latency_tb \
+	  $(BENCH_MODELS) $(BENCH_RTL) tb/bank_latency_tb.sv > $(BENCH_DIR)/latency.build.log 2>&1 || \
+	  { tail -n 40 $(BENCH_DIR)/latency.build.log; exit 1; }
+
+# Run every plusargs entry and judge its last line, as sign-off does
+bench: $(TOP_BENCH)
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  arguments=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  log=$(BENCH_DIR)/logs/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(TOP_BENCH) $$arguments +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.1f", b - a }'); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-4s %-28s %6s s  %s\n' $$verdict $$run $$seconds "$$(grep -h '^FIGURE\|BENCH FAIL' $$log | tr '\n' ' ')"; \
+	done; \
+	seconds=$$(awk -v a=$$total_start -v b=$$(date +%s.%N) 'BEGIN { printf "%.1f", b - a }'); \
+	echo "bench: $$failed failed, $$seconds s in all, logs in $(BENCH_DIR)/logs"; \
+	test $$failed -eq 0
+
+bank-latency: $(LATENCY_BENCH)
+	@mkdir -p $(BENCH_DIR)/logs
+	@$(LATENCY_BENCH) | tee $(BENCH_DIR)/logs/bank_latency.log
+	@test "$$(grep -v '^- ' $(BENCH_DIR)/logs/bank_latency.log | tail -n 1)" = "BENCH PASS"
