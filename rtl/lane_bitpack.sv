@@ -179,7 +179,7 @@ module lane_bitpack (
   assign rewind             = chunk_valid & chunk_stored;
 
   always_ff @(posedge pack_clk) begin
-    if (chunk_valid && !chunk_stored)
+    if (chunk_valid && !chunk_stored && (chunk_last || (gather_index == 2'd3)))
       pending_word <= word;
   end
 
