@@ -98,7 +98,9 @@ module lane_output #(
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_tag   <= 1'b0;
+      head_beats <= 7'd0;
     end else if (queue_pop) begin
+      head_beats <= next_payload_beats + 7'd1;
       head_valid <= 1'b1;
       head_tag   <= ~head_tag;
     end else if (send && last_beat) begin
@@ -108,7 +110,6 @@ module lane_output #(
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      head_beats    <= next_payload_beats + 7'd1;
       head_stored   <= next_stored;
       header        <= {19'd0, next_stored ? {next_length, 3'b000} : next_bits, 14'd0, next_length, 5'd0,
                         next_cut, 1'b0, next_stored};
@@ -187,17 +188,18 @@ module lane_output #(
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_last  <= 1'b0;
+      out_bytes <= 3'd0;
     end else begin
       out_valid <= send;
       out_last  <= send & last_beat;
+      if (send)
+        out_bytes <= last_beat ? last_bytes : 3'd7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
-      out_data  <= (beat_index == 7'd0) ? header : word[64*word_slot +: 64];
-      out_bytes <= last_beat ? last_bytes : 3'd7;
-    end
+    if (send)
+      out_data <= (beat_index == 7'd0) ? header : word[64*word_slot +: 64];
   end
 
   // free the record and frame words after the last beat
