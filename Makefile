@@ -1,0 +1,3 @@
+# Kinvara-LZC
+
+include $(sort $(wildcard flow/make/*.mk))

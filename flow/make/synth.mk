@@ -1,0 +1,46 @@
+# Synthesis
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+YOSYS ?= yosys
+SYNTH_THREADS ?= 4
+SYNTH_VT ?= LVT SLVT
+SYNTH_FLATTEN ?= 1
+SYNTH_ABC_SCRIPT ?= flow/synth/abc.script
+SYNTH_RTL ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_MACROS := fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32 fakeram7_64x28 fakeram7_256x256 fakeram7_2048x39
+SYNTH_SCRIPTS := flow/synth/synth.tcl flow/synth/report.tcl $(SYNTH_ABC_SCRIPT) flow/make/synth.mk
+
+# Levels
+SYNTH_PERIOD_PS_lzc_lane := 1176
+SYNTH_BLACKBOXES_lzc_lane :=
+SYNTH_BLOCK_LIBS_lzc_lane :=
+
+SYNTH_PERIOD_PS_kinvara_lzc := 1176
+SYNTH_BLACKBOXES_kinvara_lzc := lzc_lane
+LANE_LIB ?=
+SYNTH_BLOCK_LIBS_kinvara_lzc := $(wildcard $(LANE_LIB))
+
+.PHONY: synth synth-lane synth-top synth-inputs
+.PRECIOUS: build/%/synth/inputs.sha256
+synth: synth-lane synth-top
+synth-lane: build/lzc_lane/synth/synth.v
+synth-top: build/kinvara_lzc/synth/synth.v
+
+# Rewrite the input digest only when its content changes, so that a stage
+# reruns on new content and never on a file's date alone.
+build/%/synth/inputs.sha256: synth-inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_RTL) $(SYNTH_SCRIPTS) $(SYNTH_BLOCK_LIBS_$*); \
+	   echo "vt $(SYNTH_VT) flatten $(SYNTH_FLATTEN) period $(SYNTH_PERIOD_PS_$*)"; \
+	   echo "macros $(SYNTH_MACROS) blackboxes $(SYNTH_BLACKBOXES_$*) platform $(PLATFORM_DIR)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs of $* changed"; fi
+
+build/%/synth/synth.v: build/%/synth/inputs.sha256
+	@DESIGN=$* SYNTH_OUT=build/$*/synth PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_FLATTEN=$(SYNTH_FLATTEN) \
+	SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS_$*) SYNTH_ABC_SCRIPT=$(SYNTH_ABC_SCRIPT) \
+	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
+	SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS_$*)" SYNTH_RTL="$(SYNTH_RTL)" \
+	$(YOSYS) -q -c flow/synth/synth.tcl -l build/$*/synth/synth.log
+	@cat build/$*/synth/summary.txt
