@@ -6,7 +6,7 @@ BENCH_PERIOD_NS ?= 1.176
 BENCH_JOBS ?= 2
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
 BENCH_MODELS ?= $(sort $(wildcard tb/models/*.sv))
-BENCH_FLAGS ?= --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --build-jobs $(BENCH_JOBS)
+BENCH_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --build-jobs $(BENCH_JOBS)
 
 # One entry for each run, its plusargs joined by commas
 BENCH_RUNS ?= test=workload test=config test=sizes test=selfmatch test=mix512 test=samebank,seed=3 \
