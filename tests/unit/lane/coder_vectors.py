@@ -16,6 +16,7 @@ from model.tables import Configuration  # noqa: E402
 KIND_RECORD = 0
 KIND_CUT = 1
 TABLE_KINDS = (2, 3, 4, 5)
+STATUS_KIND = 6
 
 
 def rin_word(kind, last, count, data):
@@ -101,7 +102,11 @@ def main():
     coding = configuration
     if not arguments.unconfigured:
         rin += table_beats(configuration, 255 if arguments.short_table else 256)
-    if arguments.unconfigured or arguments.short_table:
+        rin.append(rin_word(STATUS_KIND, 1, 8, 1))
+    if arguments.unconfigured:
+        coding = Configuration(configuration.dictionary, configuration.index, configuration.literal,
+                               configuration.fse, False, False, False, [False, False, False])
+    elif arguments.short_table:
         coding = Configuration(configuration.dictionary, configuration.index, configuration.literal,
                                configuration.fse, True, True, False, [True, True, True])
     table_count = len(rin)
@@ -119,6 +124,10 @@ def main():
     write_hex(directory / "rin.hex", rin, 18)
     write_hex(directory / "symbols.hex", symbols, 9)
     write_hex(directory / "frames.hex", frames, 17)
+    dictionary = configuration.dictionary
+    lines = [int.from_bytes(dictionary[32 * line:32 * line + 32], "little") for line in range(1024)]
+    write_hex(directory / "dictionary.hex", lines, 64)
+    write_hex(directory / "index.hex", configuration.index, 10)
     (directory / "counts.txt").write_text(f"{len(rin)} {table_count} {len(symbols)} {len(frames)}\n")
     print(f"wrote {len(rin)} rin beats ({table_count} table beats), {len(symbols)} symbols, "
           f"{len(frames)} frame beats, {stored} stored frames")

@@ -12,7 +12,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module la
   tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x28.sv tb/models/fakeram7_256x32.sv \
   tb/models/ICGx1_ASAP7_75t_L.sv > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
 status=0
-for setting in "configured 1 200 20 70" "configured 2 200 0 100" "configured 3 100 60 20" \
+for setting in "configured 1 200 20 70" "configured 2 200 0 100" "configured 3 100 60 20" "configured 6 80 0 5" \
                "unconfigured 4 60 10 80" "short-table 5 60 10 80"; do
   set -- $setting
   options=""
