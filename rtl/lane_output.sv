@@ -86,6 +86,9 @@ module lane_output #(
 
   // head frame
   logic [63:0] header;
+  logic        head_cut;
+  logic [9:0]  head_length;
+  logic [12:0] head_bits;
   logic [2:0]  last_bytes;
   logic [4:0]  input_words;
   logic [4:0]  payload_words;
@@ -111,13 +114,16 @@ module lane_output #(
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       head_stored   <= next_stored;
-      header        <= {19'd0, next_stored ? {next_length, 3'b000} : next_bits, 14'd0, next_length, 5'd0,
-                        next_cut, 1'b0, next_stored};
+      head_cut      <= next_cut;
+      head_length   <= next_length;
+      head_bits     <= next_stored ? {next_length, 3'b000} : next_bits;
       last_bytes    <= 3'(next_payload_bytes - 13'd1);
       input_words   <= 5'((next_length + 10'd31) >> 5);
       payload_words <= next_words;
     end
   end
+
+  assign header = {19'd0, head_bits, 14'd0, head_length, 5'd0, head_cut, 1'b0, head_stored};
 
   // credits
   logic [6:0] credits;
