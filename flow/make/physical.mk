@@ -1,0 +1,93 @@
+# Physical design
+
+OPENROAD ?= openroad
+PYTHON ?= python3
+PHYS_THREADS ?= 4
+PHYS_NETLIST_lzc_lane ?= build/lzc_lane/synth/synth.v
+PHYS_NETLIST_kinvara_lzc ?= build/kinvara_lzc/synth/synth.v
+PHYS_SDC_lzc_lane ?= flow/constraints/lzc_lane.func.sdc
+PHYS_SDC_kinvara_lzc ?= flow/constraints/kinvara_lzc.func.sdc
+PHYS_LIBRARY := $(wildcard flow/lib/*.tcl)
+LANE_VIEWS := build/lzc_lane/views/lzc_lane.lef build/lzc_lane/views/lzc_lane_SS.lib build/lzc_lane/views/lzc_lane_FF.lib build/lzc_lane/views/lzc_lane_TT.lib
+
+.PHONY: phys-inputs floorplan-lane place-lane views-lane floorplan-top place-top place check-place check-place-lane check-place-top test-check early-lane early-top
+.PRECIOUS: build/%.sha256 build/%.odb
+
+# One stage of one level: $(1) level, $(2) stage, $(3) files it reads besides its scripts.
+# The digest is rewritten only when its content changes, so that a stage
+# reruns on new content and never on a file's date alone.
+define phys_stage
+build/$(1)/$(2).sha256: $(3) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(PHYS_LIBRARY) phys-inputs
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(filter-out phys-inputs,$$^); \
+	   echo "threads $(PHYS_THREADS) platform $$(PLATFORM_DIR) openroad $$$$($(OPENROAD) -version)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sha256
+	@echo "$(1) $(2)"
+	@PHYS_OUT=build/$(1) PHYS_THREADS=$(PHYS_THREADS) PHYS_NETLIST=$(PHYS_NETLIST_$(1)) PHYS_SDC=$(PHYS_SDC_$(1)) \
+	  PLATFORM_DIR=$$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -no_splash -threads $(PHYS_THREADS) flow/$(1)/$(2).tcl \
+	  > build/$(1)/$(2).log 2>&1 || { grep -v -e '^\[INFO ODB-0227\]' -e '^\[INFO PPL-0070\]' build/$(1)/$(2).log | tail -n 30; exit 1; }
+	@sed -n '/^stage $(2)$$$$/,$$$$p' build/$(1)/$(2).log | grep -E '^(utilization|cells|setup|slvt)' | sed 's/^/  /' || true
+endef
+
+phys-inputs:
+
+# Lane
+$(eval $(call phys_stage,lzc_lane,floorplan,$(PHYS_NETLIST_lzc_lane) $(PHYS_SDC_lzc_lane) flow/scan/swap.tcl))
+$(eval $(call phys_stage,lzc_lane,pdn,build/lzc_lane/floorplan.odb $(PHYS_SDC_lzc_lane)))
+$(eval $(call phys_stage,lzc_lane,global,build/lzc_lane/pdn.odb $(PHYS_SDC_lzc_lane) flow/scan/stitch.tcl))
+$(eval $(call phys_stage,lzc_lane,place,build/lzc_lane/global.odb $(PHYS_SDC_lzc_lane)))
+
+floorplan-lane: build/lzc_lane/floorplan.odb
+place-lane: build/lzc_lane/place.odb
+
+# Lane abstract and timing views, one corner a session
+build/lzc_lane/views.sha256: build/lzc_lane/place.odb flow/lzc_lane/views.tcl flow/lzc_lane/setup.tcl flow/constraints/lzc_lane.view.sdc $(PHYS_SDC_lzc_lane) $(PHYS_LIBRARY) phys-inputs
+	@mkdir -p $(@D)/views
+	@{ sha256sum $(filter-out phys-inputs,$^); echo "openroad $$($(OPENROAD) -version)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "lzc_lane views: inputs changed"; fi
+
+$(LANE_VIEWS) &: build/lzc_lane/views.sha256
+	@for corner in SS TT FF; do \
+	  echo "lzc_lane views $$corner"; \
+	  PHYS_OUT=build/lzc_lane PHYS_THREADS=$(PHYS_THREADS) PHYS_SDC=flow/constraints/lzc_lane.view.sdc PHYS_CORNER=$$corner \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -no_splash -threads $(PHYS_THREADS) flow/lzc_lane/views.tcl \
+	    > build/lzc_lane/views/$$corner.log 2>&1 || { tail -n 30 build/lzc_lane/views/$$corner.log; exit 1; }; \
+	done
+
+views-lane: $(LANE_VIEWS)
+
+# Top
+$(eval $(call phys_stage,kinvara_lzc,floorplan,$(PHYS_NETLIST_kinvara_lzc) $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS) flow/scan/swap.tcl))
+$(eval $(call phys_stage,kinvara_lzc,pdn,build/kinvara_lzc/floorplan.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS)))
+$(eval $(call phys_stage,kinvara_lzc,global,build/kinvara_lzc/pdn.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS) flow/scan/stitch.tcl))
+$(eval $(call phys_stage,kinvara_lzc,place,build/kinvara_lzc/global.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS)))
+
+floorplan-top: build/kinvara_lzc/floorplan.odb
+place-top: build/kinvara_lzc/place.odb
+place: place-lane place-top
+
+# Placed design against the floorplan and scan targets
+check-place-lane: build/lzc_lane/place.odb
+	@PHYS_OUT=build/lzc_lane PHYS_THREADS=$(PHYS_THREADS) CHECK_LEVEL=lzc_lane CHECK_DB=$< \
+	  $(OPENROAD) -exit -no_init -no_splash flow/check/placed.tcl > build/lzc_lane/check.log 2>&1; \
+	  status=$$?; grep -E '^(check|PASS|FAIL|Error)' build/lzc_lane/check.log; exit $$status
+
+check-place-top: build/kinvara_lzc/place.odb
+	@PHYS_OUT=build/kinvara_lzc PHYS_THREADS=$(PHYS_THREADS) CHECK_LEVEL=kinvara_lzc CHECK_DB=$< \
+	  $(OPENROAD) -exit -no_init -no_splash flow/check/placed.tcl > build/kinvara_lzc/check.log 2>&1; \
+	  status=$$?; grep -E '^(check|PASS|FAIL|Error)' build/kinvara_lzc/check.log; exit $$status
+
+check-place: check-place-lane check-place-top
+
+# The check must fail on a lane with a flipped macro and a pin off its edge
+test-check: build/lzc_lane/place.odb
+	@bash tests/cases/check_placed/run.sh $<
+
+# Constraints and taps of the placed levels
+early-lane: build/lzc_lane/place.odb
+	signoff run signoff/lzc_lane.toml --early $<
+
+early-top: build/kinvara_lzc/place.odb
+	signoff run signoff/kinvara_lzc.toml --early $<
