@@ -1,0 +1,593 @@
+// Match extension
+
+module lane_match #(
+  parameter int LANE_POSITIONS = 16
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  output logic                             hist_match_req,
+  output logic [5:0]                       hist_match_addr,
+  input  logic                             hist_match_grant,
+  input  logic [255:0]                     hist_rdata,
+
+  input  logic                             job_valid,
+  output logic                             job_ready,
+  input  logic [1:0]                       job_tag,
+  input  logic [4:0]                       job_slot,
+  input  logic                             job_own,
+  input  logic [14:0]                      job_candidate,
+  input  logic [8:0]                       job_position,
+  input  logic [4:0]                       job_record_word,
+  input  logic [9:0]                       job_record_length,
+
+  output logic                             result_valid,
+  output logic [1:0]                       result_tag,
+  output logic [9:0]                       result_length,
+
+  output logic                             demand_valid,
+  output logic                             demand_urgent,
+  output logic [4:0]                       demand_slot,
+  output logic [10:0]                      demand_tag0,
+  output logic [10:0]                      demand_tag1,
+  output logic                             demand_need0,
+  output logic                             demand_need1,
+
+  input  logic [LANE_POSITIONS-1:0][10:0]  line_tag,
+  input  logic [LANE_POSITIONS-1:0]        line_present,
+  input  logic [LANE_POSITIONS-1:0]        line_ready,
+  input  logic [LANE_POSITIONS-1:0]        line_held,
+  input  logic [LANE_POSITIONS-1:0][255:0] line_data
+);
+
+  localparam int N = LANE_POSITIONS;
+
+  typedef logic [N-1:0] entry_set_t;
+
+  // Tag of a line: own lines by history word, dictionary lines by line number
+  function automatic logic [10:0] line_tag_of(input logic own, input logic [4:0] word, input logic [9:0] line);
+    logic [4:0] history_word;
+    history_word = word + line[4:0];
+    if (own)
+      line_tag_of = {1'b1, 5'b0, history_word};
+    else
+      line_tag_of = {1'b0, line[9:0]};
+  endfunction
+
+  // Line index within the record or the dictionary
+  function automatic logic line_in_range(input logic [10:0] line, input logic [10:0] limit);
+    line_in_range = !line[10] && (line < limit);
+  endfunction
+
+  // Bytes below the count
+  function automatic logic [31:0] lower_mask(input logic [5:0] count);
+    logic [31:0] mask;
+    for (int j = 0; j < 32; j++)
+      mask[j] = (6'(j) < count);
+    lower_mask = mask;
+  endfunction
+
+  // Limit of a step clamped to one word
+  function automatic logic [5:0] word_limit(input logic [10:0] left);
+    if ($signed(left) >= 11'sd32)
+      word_limit = 6'd32;
+    else if ($signed(left) <= 11'sd0)
+      word_limit = 6'd0;
+    else
+      word_limit = left[5:0];
+  endfunction
+
+  // Window byte j is byte j + shift of the line pair
+  function automatic logic [255:0] align_window(input logic [255:0] low, input logic [247:0] high,
+                                                input logic [4:0] shift);
+    logic [503:0] stage0;
+    logic [375:0] stage1;
+    logic [311:0] stage2;
+    logic [279:0] stage3;
+    logic [263:0] stage4;
+    stage0 = {high, low};
+    stage1 = shift[4] ? stage0[128 +: 376] : stage0[0 +: 376];
+    stage2 = shift[3] ? stage1[64 +: 312]  : stage1[0 +: 312];
+    stage3 = shift[2] ? stage2[32 +: 280]  : stage2[0 +: 280];
+    stage4 = shift[1] ? stage3[16 +: 264]  : stage3[0 +: 264];
+    align_window = shift[0] ? stage4[8 +: 256] : stage4[0 +: 256];
+  endfunction
+
+  // Entries that hold a tag
+  function automatic entry_set_t tag_hits(input logic [10:0] tag,
+                                          input logic [N-1:0][10:0] tags,
+                                          input entry_set_t mask);
+    entry_set_t hits;
+    for (int e = 0; e < N; e++)
+      hits[e] = mask[e] && (tags[e] == tag);
+    tag_hits = hits;
+  endfunction
+
+  // Data of the selected entry
+  function automatic logic [255:0] entry_data(input entry_set_t select, input logic [N-1:0][255:0] data);
+    logic [255:0] word;
+    word = '0;
+    for (int e = 0; e < N; e++)
+      word = word | (data[e] & {256{select[e]}});
+    entry_data = word;
+  endfunction
+
+  // next job
+  logic         next_valid;
+  logic         next_setup;
+  logic [1:0]   next_tag;
+  logic [4:0]   next_slot;
+  logic         next_own;
+  logic [10:0]  next_line;
+  logic [4:0]   next_shift;
+  logic [4:0]   next_start;
+  logic [5:0]   next_address;
+  logic [9:0]   next_record_left;
+  logic [15:0]  next_base;
+  logic [10:0]  next_left;
+  logic [4:0]   next_word;
+  logic [10:0]  next_limit;
+  logic         next_low_loaded;
+  logic         next_high_loaded;
+  logic [255:0] next_low;
+  logic [255:0] next_high;
+  logic         next_cam_valid;
+  entry_set_t   next_low_select;
+  logic         next_low_ok;
+  entry_set_t   next_high_select;
+  logic         next_high_ok;
+
+  // current job
+  logic         compare_active;
+  logic         current_pending;
+  logic         current_continued;
+  logic [1:0]   current_tag;
+  logic [4:0]   current_slot;
+  logic         current_own;
+  logic [10:0]  current_line;
+  logic [4:0]   current_shift;
+  logic [5:0]   current_address;
+  logic [10:0]  current_left;
+  logic [4:0]   current_word;
+  logic [10:0]  current_limit;
+  logic         high_loaded;
+  logic [255:0] pair_low;
+  logic [255:0] pair_high;
+  entry_set_t   high_select;
+  logic         high_ok;
+  entry_set_t   ahead_select;
+  logic         ahead_ok;
+
+  // compare stage
+  logic [255:0] window;
+  logic [31:0]  compare_skip;
+  logic [31:0]  compare_limit;
+  logic         compare_last;
+  logic         compare_first;
+  logic [4:0]   compare_start;
+  logic [1:0]   compare_tag;
+
+  // count stage
+  logic         count_valid;
+  logic [31:0]  count_fail;
+  logic [4:0]   count_start;
+  logic         count_first;
+  logic         count_done;
+  logic [1:0]   count_tag;
+  logic [9:0]   count_total;
+
+  // Compare the record word with the window
+  logic [31:0] byte_equal;
+  logic [31:0] byte_fail;
+  logic        step_stop;
+  logic        step_continue;
+  logic        continue_wanted;
+  logic        next_can_issue;
+  logic        issue_current;
+  logic        issue_next;
+
+  always_comb begin
+    for (int j = 0; j < 32; j++)
+      byte_equal[j] = (hist_rdata[8*j +: 8] == window[8*j +: 8]);
+  end
+
+  assign byte_fail       = (~byte_equal & ~compare_skip) | compare_limit;
+  assign step_stop       = (|byte_fail) | compare_last;
+  assign step_continue   = compare_active & ~step_stop;
+  assign continue_wanted = step_continue | current_pending;
+  assign next_can_issue  = next_valid & ~next_setup & next_low_loaded & next_high_loaded;
+
+  // Request the next record word
+  assign hist_match_req  = continue_wanted ? high_loaded : next_can_issue;
+  assign hist_match_addr = continue_wanted ? current_address : next_address;
+  assign issue_current   = continue_wanted & high_loaded & hist_match_grant;
+  assign issue_next      = ~continue_wanted & next_can_issue & hist_match_grant;
+
+  // Align both candidate windows
+  logic [255:0] current_window;
+  logic [255:0] next_window;
+
+  assign current_window = align_window(pair_low, pair_high[247:0], current_shift);
+  assign next_window    = align_window(next_low, next_high[247:0], next_shift);
+
+  // Prepare the masks of both possible steps
+  logic [31:0] current_limit_mask;
+  logic [31:0] next_limit_mask;
+  logic [31:0] next_skip_mask;
+
+  assign current_limit_mask = ~lower_mask(word_limit(current_left));
+  assign next_limit_mask    = ~lower_mask(word_limit(next_left));
+  assign next_skip_mask     = lower_mask({1'b0, next_start});
+
+  // Look up the lines of both jobs
+  logic [10:0] ahead1_line;
+  logic [10:0] ahead2_line;
+  logic [10:0] ahead3_line;
+  logic [10:0] next1_line;
+  logic [10:0] next2_line;
+  logic [10:0] ahead1_tag;
+  logic [10:0] ahead2_tag;
+  logic [10:0] ahead3_tag;
+  logic [10:0] next0_tag;
+  logic [10:0] next1_tag;
+  logic [10:0] next2_tag;
+  entry_set_t  ahead1_hits;
+  entry_set_t  ahead2_hits;
+  entry_set_t  ahead3_hits;
+  entry_set_t  next0_hits;
+  entry_set_t  next1_hits;
+  entry_set_t  next2_hits;
+
+  assign ahead1_line = current_line + 11'd1;
+  assign ahead2_line = current_line + 11'd2;
+  assign ahead3_line = current_line + 11'd3;
+  assign next1_line  = next_line + 11'd1;
+  assign next2_line  = next_line + 11'd2;
+
+  assign ahead1_tag = line_tag_of(current_own, current_word, ahead1_line[9:0]);
+  assign ahead2_tag = line_tag_of(current_own, current_word, ahead2_line[9:0]);
+  assign ahead3_tag = line_tag_of(current_own, current_word, ahead3_line[9:0]);
+  assign next0_tag  = line_tag_of(next_own, next_word, next_line[9:0]);
+  assign next1_tag  = line_tag_of(next_own, next_word, next1_line[9:0]);
+  assign next2_tag  = line_tag_of(next_own, next_word, next2_line[9:0]);
+
+  assign ahead1_hits = tag_hits(ahead1_tag, line_tag, line_ready);
+  assign ahead2_hits = tag_hits(ahead2_tag, line_tag, line_ready);
+  assign ahead3_hits = tag_hits(ahead3_tag, line_tag, line_ready);
+  assign next0_hits  = tag_hits(next0_tag, line_tag, line_ready);
+  assign next1_hits  = tag_hits(next1_tag, line_tag, line_ready);
+  assign next2_hits  = tag_hits(next2_tag, line_tag, line_ready);
+
+  // Give the line port to one loader
+  logic         current_more;
+  logic         current_further;
+  logic         port_high;
+  logic         port_ahead;
+  logic         port_next_low;
+  logic         port_next_high;
+  entry_set_t   port_select;
+  logic [255:0] port_data;
+
+  assign current_more    = $signed(current_left) > 11'sd0;
+  assign current_further = $signed(current_left) > 11'sd32;
+
+  always_comb begin
+    port_high      = 1'b0;
+    port_ahead     = 1'b0;
+    port_next_low  = 1'b0;
+    port_next_high = 1'b0;
+    if (current_pending && !high_loaded && high_ok)
+      port_high = 1'b1;
+    else if (next_valid && next_cam_valid && !next_low_loaded && next_low_ok)
+      port_next_low = 1'b1;
+    else if (next_valid && next_cam_valid && !next_high_loaded && next_high_ok)
+      port_next_high = 1'b1;
+    else if (compare_active && !high_loaded && high_ok)
+      port_high = 1'b1;
+    else if (compare_active && high_loaded && current_further && ahead_ok)
+      port_ahead = 1'b1;
+  end
+
+  always_comb begin
+    port_select = '0;
+    if (port_high)
+      port_select = high_select;
+    if (port_ahead)
+      port_select = ahead_select;
+    if (port_next_low)
+      port_select = next_low_select;
+    if (port_next_high)
+      port_select = next_high_select;
+  end
+
+  assign port_data = entry_data(port_select, line_data);
+
+  // Derive the fields of an accepted job
+  logic        job_accept;
+  logic [15:0] job_base;
+  logic [9:0]  job_record_left;
+  logic [5:0]  job_words;
+  logic [4:0]  job_word_offset;
+
+  assign job_ready       = ~next_valid;
+  assign job_accept      = job_valid & job_ready;
+  assign job_base        = {1'b0, job_candidate} - {11'b0, job_position[4:0]};
+  assign job_record_left = job_record_length - {job_position[8:5], 5'b0};
+  assign job_words       = 6'(({1'b0, job_record_length} + 11'd31) >> 5);
+  assign job_word_offset = job_record_word + {1'b0, job_position[8:5]};
+
+  // Finish the job fields one cycle after acceptance
+  logic [16:0] next_dict_left;
+  logic [10:0] next_left_setup;
+  logic        next_low_spill;
+  logic        next_low_needed;
+  logic        next_high_needed;
+
+  assign next_dict_left   = 17'd32768 - {next_base[15], next_base};
+  assign next_left_setup  = (!next_own && (next_dict_left < {7'b0, next_record_left}))
+                          ? next_dict_left[10:0] : {1'b0, next_record_left};
+  assign next_low_spill   = ({1'b0, next_start} + {1'b0, next_shift}) >= 6'd32;
+  assign next_low_needed  = line_in_range(next_line, next_limit) && !next_low_spill;
+  assign next_high_needed = line_in_range(next1_line, next_limit);
+
+  // Job registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid       <= 1'b0;
+      next_setup       <= 1'b0;
+      next_low_loaded  <= 1'b0;
+      next_high_loaded <= 1'b0;
+      next_cam_valid   <= 1'b0;
+    end else begin
+      if (issue_next)
+        next_valid <= 1'b0;
+      if (job_accept) begin
+        next_valid       <= 1'b1;
+        next_setup       <= 1'b1;
+        next_low_loaded  <= 1'b0;
+        next_high_loaded <= 1'b0;
+      end
+
+      // Mark lines that the first step never reads
+      if (next_valid && next_setup) begin
+        next_setup       <= 1'b0;
+        next_low_loaded  <= !next_low_needed;
+        next_high_loaded <= !next_high_needed;
+      end
+
+      if (port_next_low)
+        next_low_loaded <= 1'b1;
+      if (port_next_high)
+        next_high_loaded <= 1'b1;
+
+      next_cam_valid <= next_valid && !issue_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_accept) begin
+      next_tag         <= job_tag;
+      next_slot        <= job_slot;
+      next_own         <= job_own;
+      next_base        <= job_base;
+      next_line        <= job_base[15:5];
+      next_shift       <= job_base[4:0];
+      next_start       <= job_position[4:0];
+      next_address     <= {1'b0, job_word_offset};
+      next_record_left <= job_record_left;
+      next_word        <= job_record_word;
+      next_limit       <= job_own ? {5'b0, job_words} : 11'd1024;
+    end
+    if (next_valid && next_setup)
+      next_left <= next_left_setup;
+    if (port_next_low)
+      next_low <= port_data;
+    if (port_next_high)
+      next_high <= port_data;
+    next_low_select  <= next0_hits;
+    next_low_ok      <= |next0_hits;
+    next_high_select <= next1_hits;
+    next_high_ok     <= |next1_hits;
+  end
+
+  // Current job state
+  logic ahead_needed;
+  logic start_high_needed;
+
+  assign ahead_needed      = line_in_range(ahead2_line, current_limit) && current_further;
+  assign start_high_needed = line_in_range(next2_line, next_limit) && ($signed(next_left) > 11'sd32);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_active    <= 1'b0;
+      current_pending   <= 1'b0;
+      current_continued <= 1'b0;
+      high_loaded       <= 1'b0;
+    end else begin
+      compare_active  <= issue_current | issue_next;
+      current_pending <= continue_wanted & ~issue_current;
+      if (issue_next) begin
+        current_continued <= 1'b0;
+        high_loaded       <= !start_high_needed;
+      end else if (issue_current) begin
+        current_continued <= 1'b1;
+        high_loaded       <= !ahead_needed || (port_ahead && ahead_ok);
+      end else if (port_high) begin
+        high_loaded <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_next) begin
+      current_tag     <= next_tag;
+      current_slot    <= next_slot;
+      current_own     <= next_own;
+      current_line    <= next1_line;
+      current_shift   <= next_shift;
+      current_address <= {1'b0, next_address[4:0] + 5'd1};
+      current_left    <= next_left - 11'd32;
+      current_word    <= next_word;
+      current_limit   <= next_limit;
+      pair_low        <= next_high;
+    end else if (issue_current) begin
+      current_line    <= ahead1_line;
+      current_address <= {1'b0, current_address[4:0] + 5'd1};
+      current_left    <= current_left - 11'd32;
+      pair_low        <= pair_high;
+      if (port_ahead)
+        pair_high <= port_data;
+    end else if (port_high) begin
+      pair_high <= port_data;
+    end
+
+    // Register the lookups for the state of the next cycle
+    if (issue_next) begin
+      high_select <= next2_hits;
+      high_ok     <= |next2_hits;
+    end else if (issue_current) begin
+      high_select <= ahead2_hits;
+      high_ok     <= |ahead2_hits;
+    end else begin
+      high_select <= ahead1_hits;
+      high_ok     <= |ahead1_hits;
+    end
+    if (issue_next) begin
+      ahead_select <= '0;
+      ahead_ok     <= 1'b0;
+    end else if (issue_current) begin
+      ahead_select <= ahead3_hits;
+      ahead_ok     <= |ahead3_hits;
+    end else begin
+      ahead_select <= ahead2_hits;
+      ahead_ok     <= |ahead2_hits;
+    end
+  end
+
+  // Load the compare stage
+  always_ff @(posedge clk) begin
+    if (issue_current || issue_next) begin
+      if (continue_wanted) begin
+        window        <= current_window;
+        compare_skip  <= '0;
+        compare_limit <= current_limit_mask;
+        compare_last  <= !current_further;
+        compare_first <= 1'b0;
+        compare_start <= 5'd0;
+        compare_tag   <= current_tag;
+      end else begin
+        window        <= next_window;
+        compare_skip  <= next_skip_mask;
+        compare_limit <= next_limit_mask;
+        compare_last  <= $signed(next_left) <= 11'sd32;
+        compare_first <= 1'b1;
+        compare_start <= next_start;
+        compare_tag   <= next_tag;
+      end
+    end
+  end
+
+  // Count the matching bytes one cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      count_valid <= 1'b0;
+    else
+      count_valid <= compare_active;
+    count_fail  <= byte_fail;
+    count_start <= compare_start;
+    count_first <= compare_first;
+    count_done  <= step_stop;
+    count_tag   <= compare_tag;
+  end
+
+  logic [5:0] first_fail;
+  logic [9:0] step_count;
+  logic [9:0] length_sum;
+
+  always_comb begin
+    first_fail = 6'd32;
+    for (int j = 31; j >= 0; j--)
+      if (count_fail[j])
+        first_fail = 6'(j);
+  end
+
+  assign step_count = {4'b0, first_fail} - {5'b0, count_start};
+  assign length_sum = (count_first ? 10'd0 : count_total) + step_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= count_valid & count_done;
+    end
+    if (count_valid)
+      count_total <= length_sum;
+    result_tag    <= count_tag;
+    result_length <= length_sum;
+  end
+
+  // Demand missing lines for the oldest position
+  logic        covered_ahead1;
+  logic        covered_ahead2;
+  logic        covered_ahead3;
+  logic        covered_next0;
+  logic        covered_next1;
+  logic        needed_ahead1;
+  logic        needed_ahead2;
+  logic        needed_ahead3;
+  logic        needed_next0;
+  logic        needed_next1;
+  logic        current_live;
+  entry_set_t  held_lines;
+
+  assign held_lines    = line_present & line_held;
+  assign current_live  = compare_active | current_pending;
+  assign needed_ahead1 = !high_loaded && line_in_range(ahead1_line, current_limit) && current_more;
+  assign needed_ahead2 = line_in_range(ahead2_line, current_limit) && current_further;
+  assign needed_ahead3 = line_in_range(ahead3_line, current_limit) && ($signed(current_left) > 11'sd64);
+  assign needed_next0  = next_valid && !next_setup && !next_low_loaded;
+  assign needed_next1  = next_valid && !next_setup && !next_high_loaded;
+
+  assign covered_ahead1 = |tag_hits(ahead1_tag, line_tag, held_lines);
+  assign covered_ahead2 = |tag_hits(ahead2_tag, line_tag, held_lines);
+  assign covered_ahead3 = |tag_hits(ahead3_tag, line_tag, held_lines);
+  assign covered_next0  = |tag_hits(next0_tag, line_tag, held_lines);
+  assign covered_next1  = |tag_hits(next1_tag, line_tag, held_lines);
+
+  logic        urgent_current;
+  logic        urgent_next;
+  logic        prefetch_low;
+  logic        prefetch_high;
+
+  assign urgent_current = current_pending && needed_ahead1 && !covered_ahead1;
+  assign urgent_next    = (needed_next0 && !covered_next0) || (needed_next1 && !covered_next1);
+  assign prefetch_low   = current_live && current_continued && needed_ahead2 && !covered_ahead2;
+  assign prefetch_high  = current_live && current_continued && needed_ahead3 && !covered_ahead3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      demand_valid <= 1'b0;
+    end else begin
+      demand_valid <= urgent_current | urgent_next | prefetch_low | prefetch_high;
+    end
+    demand_urgent <= urgent_current | urgent_next;
+    demand_slot   <= (urgent_current || !next_valid) ? current_slot : next_slot;
+    if (urgent_current) begin
+      demand_tag0  <= ahead1_tag;
+      demand_tag1  <= ahead2_tag;
+      demand_need0 <= 1'b1;
+      demand_need1 <= needed_ahead2 && !covered_ahead2;
+    end else if (urgent_next) begin
+      demand_tag0  <= next0_tag;
+      demand_tag1  <= next1_tag;
+      demand_need0 <= needed_next0 && !covered_next0;
+      demand_need1 <= needed_next1 && !covered_next1;
+    end else begin
+      demand_tag0  <= ahead2_tag;
+      demand_tag1  <= ahead3_tag;
+      demand_need0 <= prefetch_low;
+      demand_need1 <= prefetch_high;
+    end
+  end
+
+endmodule

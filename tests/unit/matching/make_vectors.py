@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Write the matching bench vectors: dictionary, index, records and the expected parse."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT))
+
+from model import casefiles, records  # noqa: E402
+from model.block import Block  # noqa: E402
+from model.parse import Literal, Match, RecordEnd, parse_record  # noqa: E402
+
+KIND_CODE = {Literal: 0, Match: 1, RecordEnd: 2}
+
+
+def special_records(dictionary, generator):
+    """Records that reach the corners of the parse."""
+    found = []
+    found.append(bytes([0x41] * 512))
+    found.append(bytes(generator.randrange(256) for _ in range(100)))
+    found.extend(bytes(generator.randrange(4) for _ in range(length)) for length in (1, 2, 3, 4, 5, 6, 7))
+    found.append((b"abcdefg" * 80)[:500])
+    found.append(bytes(dictionary[32768 - 90:]) + b"tail of the dictionary")
+    found.append(bytes(dictionary[1000:1300]))
+    found.append(bytes(dictionary[5000:5040]) + bytes(dictionary[9000:9100]) + bytes(dictionary[5000:5040]))
+    found.append(bytes(generator.randrange(256) for _ in range(512)))
+    found.append(bytes(dictionary[32768 - 33:]) + bytes(dictionary[32768 - 33:]))
+    pattern = bytes(generator.randrange(256) for _ in range(40))
+    found.append((pattern * 13)[:512])
+    found.append(bytes(dictionary[2000:2600]))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--workload", type=int, default=40)
+    parser.add_argument("--seed", type=int, default=5)
+    parser.add_argument("--unconfigured", action="store_true")
+    arguments = parser.parse_args()
+
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    print(f"vectors: reading the configuration", flush=True)
+    configured = casefiles.configured_block().configuration
+    configuration = Block().configuration if arguments.unconfigured else configured
+
+    generator = random.Random(arguments.seed)
+    chosen = records.workload_records(arguments.workload) + special_records(configured.dictionary, generator)
+    generator.shuffle(chosen)
+
+    # dictionary lines and index words always hold the trained contents
+    with open(out / "dictionary.hex", "w") as handle:
+        for line in range(1024):
+            handle.write(configured.dictionary[32 * line:32 * line + 32][::-1].hex() + "\n")
+    with open(out / "index.hex", "w") as handle:
+        for word in configured.index:
+            handle.write(f"{word:010x}\n")
+
+    words = []
+    lengths = []
+    symbols = []
+    for record in chosen:
+        cut = int(len(record) > 512)
+        record = record[:512]
+        lengths.append(f"{len(record) | (cut << 10):03x}")
+        padded = record + bytes(-len(record) % 32)
+        for start in range(0, len(padded), 32):
+            words.append(padded[start:start + 32][::-1].hex())
+        for symbol in parse_record(record, configuration, cut):
+            if isinstance(symbol, Literal):
+                first, second = 0, symbol.byte
+            elif isinstance(symbol, Match):
+                first, second = symbol.length, symbol.offset
+            else:
+                first, second = symbol.length, symbol.cut
+            symbols.append(f"{(KIND_CODE[type(symbol)] << 26) | (first << 16) | second:07x}")
+
+    (out / "words.hex").write_text("\n".join(words) + "\n")
+    (out / "lengths.hex").write_text("\n".join(lengths) + "\n")
+    (out / "symbols.hex").write_text("\n".join(symbols) + "\n")
+    (out / "counts.hex").write_text(f"{len(lengths):x}\n{len(words):x}\n{len(symbols):x}\n"
+                                    f"{0 if arguments.unconfigured else 1:x}\n")
+    matches = sum(1 for text in symbols if text[0] == "4")
+    print(f"vectors: {len(lengths)} records, {len(words)} words, {len(symbols)} symbols "
+          f"({matches} matches) in {out}", flush=True)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,389 @@
+// Matching engine unit bench
+
+module matching_bench #(
+  parameter int LANE_POSITIONS = 16
+);
+
+  localparam int N = LANE_POSITIONS;
+  localparam int MAXIMUM_WORDS = 8192;
+  localparam int MAXIMUM_RECORDS = 1024;
+  localparam int MAXIMUM_SYMBOLS = 65536;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+
+  always #5 clk = ~clk;
+
+  // vectors
+  logic [255:0] dictionary [1024];
+  logic [38:0]  index_words [8192];
+  logic [255:0] record_words [MAXIMUM_WORDS];
+  logic [10:0]  record_lengths [MAXIMUM_RECORDS];
+  logic [27:0]  expected [MAXIMUM_SYMBOLS];
+  logic [31:0]  counts [4];
+
+  int record_count;
+  int symbol_count;
+  int steal_percent;
+  int reject_percent;
+  int stall_percent;
+  int timeout;
+  int seed;
+  logic dict_usable;
+
+  // history port
+  logic         hist_hash_req;
+  logic [5:0]   hist_hash_addr;
+  logic         hist_hash_grant;
+  logic         hist_positions_req;
+  logic [5:0]   hist_positions_addr;
+  logic         hist_positions_grant;
+  logic         hist_match_req;
+  logic [5:0]   hist_match_addr;
+  logic         hist_match_grant;
+  logic [255:0] hist_rdata;
+  logic [255:0] history [64];
+  logic         steal;
+
+  always_comb begin
+    hist_match_grant     = !steal && hist_match_req;
+    hist_positions_grant = !steal && !hist_match_req && hist_positions_req;
+    hist_hash_grant      = !steal && !hist_match_req && !hist_positions_req && hist_hash_req;
+  end
+
+  always_ff @(posedge clk) begin
+    if (steal)
+      hist_rdata <= {8{$urandom}};
+    else if (hist_match_grant)
+      hist_rdata <= history[hist_match_addr];
+    else if (hist_positions_grant)
+      hist_rdata <= history[hist_positions_addr];
+    else if (hist_hash_grant)
+      hist_rdata <= history[hist_hash_addr];
+    steal <= ($urandom % 100) < steal_percent;
+  end
+
+  // engine nets
+  logic         rec_valid;
+  logic         rec_ready;
+  logic [4:0]   rec_word;
+  logic [9:0]   rec_length;
+  logic         rec_cut;
+  logic [1:0]   own;
+  logic [10:0]  resolve_seq;
+  logic         slot_free_any;
+  logic         slot_free_last;
+  logic         index_port_busy;
+  logic         issue_valid;
+  logic [10:0]  issue_seq;
+  logic [8:0]   issue_position;
+  logic [7:0]   issue_byte;
+  logic [4:0]   issue_record_word;
+  logic [9:0]   issue_record_length;
+  logic         issue_record_cut;
+  logic         issue_head_valid;
+  logic [8:0]   issue_head;
+  logic         issue_chain_valid;
+  logic [8:0]   issue_chain;
+  logic         issue_lookup;
+  logic [12:0]  issue_bucket;
+  logic [8:0]   issue_check;
+  logic         ireq_valid;
+  logic [12:0]  ireq_bucket;
+  logic [4:0]   ireq_slot;
+  logic [1:0]   ireq_generation;
+  logic         irsp_valid;
+  logic         irsp_granted;
+  logic [38:0]  irsp_data;
+  logic [4:0]   irsp_slot;
+  logic [1:0]   irsp_generation;
+  logic         dreq_valid;
+  logic [9:0]   dreq_line;
+  logic [4:0]   dreq_entry;
+  logic [1:0]   dreq_generation;
+  logic         drsp_valid;
+  logic         drsp_granted;
+  logic [255:0] drsp_data;
+  logic [4:0]   drsp_entry;
+  logic [1:0]   drsp_generation;
+  logic         release_valid;
+  logic [4:0]   release_slot;
+  logic         oldest_valid;
+  logic         oldest_ready;
+  logic [4:0]   oldest_slot;
+  logic [8:0]   oldest_position;
+  logic [7:0]   oldest_byte;
+  logic [4:0]   oldest_record_word;
+  logic [9:0]   oldest_record_length;
+  logic         oldest_record_cut;
+  logic         oldest_head_valid;
+  logic         oldest_chain_valid;
+  logic         oldest_a_valid;
+  logic         oldest_b_valid;
+  logic [8:0]   oldest_head;
+  logic [8:0]   oldest_chain;
+  logic [14:0]  oldest_a;
+  logic [14:0]  oldest_b;
+  logic         demand_valid;
+  logic         demand_urgent;
+  logic [4:0]   demand_slot;
+  logic [10:0]  demand_tag0;
+  logic [10:0]  demand_tag1;
+  logic         demand_need0;
+  logic         demand_need1;
+  logic [N-1:0][10:0]  line_tag;
+  logic [N-1:0]        line_present;
+  logic [N-1:0]        line_ready;
+  logic [N-1:0]        line_held;
+  logic [N-1:0][255:0] line_data;
+  logic         job_valid;
+  logic         job_ready;
+  logic [1:0]   job_tag;
+  logic [4:0]   job_slot;
+  logic         job_own;
+  logic [14:0]  job_candidate;
+  logic [8:0]   job_position;
+  logic [4:0]   job_record_word;
+  logic [9:0]   job_record_length;
+  logic         result_valid;
+  logic [1:0]   result_tag;
+  logic [9:0]   result_length;
+  logic         sym_valid;
+  logic         sym_ready;
+  logic [1:0]   sym_kind;
+  logic [7:0]   sym_literal;
+  logic [9:0]   sym_length;
+  logic [15:0]  sym_offset;
+  logic [9:0]   sym_record_length;
+  logic         sym_record_cut;
+  logic [4:0]   sym_record_word;
+  logic         hash_idle;
+  logic         positions_idle;
+  logic         select_idle;
+  logic         bank_idle;
+  logic         bk_ireq_valid;
+  logic [12:0]  bk_ireq_addr;
+  logic         bk_dreq_valid;
+  logic [9:0]   bk_dreq_addr;
+  logic [1:0]   bk_own;
+  logic         bk_irsp_valid;
+  logic [38:0]  bk_irsp_data;
+  logic         bk_drsp_valid;
+  logic [255:0] bk_drsp_data;
+
+  lane_bank_port u_bank_port (.*);
+  lane_hash u_hash (.*);
+  lane_positions #(.LANE_POSITIONS(N)) u_positions (.*);
+  lane_match #(.LANE_POSITIONS(N)) u_match (.*);
+  lane_select #(.LANE_POSITIONS(N)) u_select (.*);
+
+  // Bank model: fixed latency, the owner always wins, others lose at random
+  int unsigned cycle;
+  logic        index_pipe_valid [5];
+  logic        index_pipe_granted [5];
+  logic [38:0] index_pipe_data [5];
+  logic        dict_pipe_valid [5];
+  logic        dict_pipe_granted [5];
+  logic [255:0] dict_pipe_data [5];
+  int          index_requests;
+  int          index_rejects;
+  int          dict_requests;
+  int          dict_rejects;
+
+  assign bk_own        = 2'((cycle + 2) % 4);
+  assign bk_irsp_valid = index_pipe_valid[4] && index_pipe_granted[4];
+  assign bk_irsp_data  = index_pipe_data[4];
+  assign bk_drsp_valid = dict_pipe_valid[4] && dict_pipe_granted[4];
+  assign bk_drsp_data  = dict_pipe_data[4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle <= 0;
+      for (int k = 0; k < 5; k++) begin
+        index_pipe_valid[k] <= 1'b0;
+        dict_pipe_valid[k]  <= 1'b0;
+      end
+    end else begin
+      cycle <= cycle + 1;
+      index_pipe_valid[0]   <= bk_ireq_valid;
+      index_pipe_granted[0] <= (2'(cycle % 4) == bk_ireq_addr[1:0]) || (($urandom % 100) >= reject_percent);
+      index_pipe_data[0]    <= index_words[bk_ireq_addr];
+      dict_pipe_valid[0]    <= bk_dreq_valid;
+      dict_pipe_granted[0]  <= (2'(cycle % 4) == bk_dreq_addr[1:0]) || (($urandom % 100) >= reject_percent);
+      dict_pipe_data[0]     <= dictionary[bk_dreq_addr];
+      for (int k = 1; k < 5; k++) begin
+        index_pipe_valid[k]   <= index_pipe_valid[k-1];
+        index_pipe_granted[k] <= index_pipe_granted[k-1];
+        index_pipe_data[k]    <= index_pipe_data[k-1];
+        dict_pipe_valid[k]    <= dict_pipe_valid[k-1];
+        dict_pipe_granted[k]  <= dict_pipe_granted[k-1];
+        dict_pipe_data[k]     <= dict_pipe_data[k-1];
+      end
+      if (bk_ireq_valid)
+        index_requests <= index_requests + 1;
+      if (bk_dreq_valid)
+        dict_requests <= dict_requests + 1;
+      if (index_pipe_valid[4] && !index_pipe_granted[4])
+        index_rejects <= index_rejects + 1;
+      if (dict_pipe_valid[4] && !dict_pipe_granted[4])
+        dict_rejects <= dict_rejects + 1;
+    end
+  end
+
+  // Record feed through the input ring
+  int next_record;
+  int next_word;
+  int ring_tail;
+  int ring_used;
+  int record_start [MAXIMUM_RECORDS];
+  int record_word_count [MAXIMUM_RECORDS];
+  int done_record;
+  longint bytes_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_valid   <= 1'b0;
+      next_record <= 0;
+      next_word   <= 0;
+      ring_tail   <= 0;
+      ring_used   <= 0;
+      bytes_in    <= 0;
+    end else begin
+      int freed;
+      int length;
+      int words;
+      freed = 0;
+      if (sym_valid && sym_ready && sym_kind == 2'd2)
+        freed = record_word_count[done_record];
+      if (rec_valid && rec_ready)
+        rec_valid <= 1'b0;
+      length = int'(record_lengths[next_record][9:0]);
+      words  = (length + 31) / 32;
+      if ((!rec_valid || rec_ready) && next_record < record_count && ring_used - freed + words <= 32) begin
+        for (int k = 0; k < words; k++)
+          history[(ring_tail + k) % 32] <= record_words[next_word + k];
+        record_word_count[next_record] <= words;
+        rec_valid   <= 1'b1;
+        rec_word    <= 5'(ring_tail);
+        rec_length  <= 10'(length);
+        rec_cut     <= record_lengths[next_record][10];
+        ring_tail   <= (ring_tail + words) % 32;
+        ring_used   <= ring_used - freed + words;
+        next_word   <= next_word + words;
+        next_record <= next_record + 1;
+        bytes_in    <= bytes_in + longint'(length);
+      end else begin
+        ring_used <= ring_used - freed;
+      end
+    end
+  end
+
+  // Check every symbol against the model's parse
+  int checked;
+  int errors;
+  logic [27:0] seen;
+
+  always_comb begin
+    case (sym_kind)
+      2'd0:    seen = {2'd0, 10'd0, 8'd0, sym_literal};
+      2'd1:    seen = {2'd1, sym_length, sym_offset};
+      default: seen = {2'd2, sym_record_length, 15'd0, sym_record_cut};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked     <= 0;
+      errors      <= 0;
+      done_record <= 0;
+      sym_ready   <= 1'b0;
+    end else begin
+      sym_ready <= ($urandom % 100) >= stall_percent;
+      if (sym_valid && sym_ready) begin
+        if (seen !== expected[checked]) begin
+          $display("bench: symbol %0d of record %0d is %07h, the model gives %07h", checked, done_record, seen,
+                   expected[checked]);
+          errors <= errors + 1;
+        end
+        checked <= checked + 1;
+        if (sym_kind == 2'd2)
+          done_record <= done_record + 1;
+      end
+    end
+  end
+
+  // Trace the engine on request
+  logic trace;
+
+  always_ff @(posedge clk) begin
+    if (trace && rst_n) begin
+      if (issue_valid)
+        $display("%0d issue seq %0d pos %0d byte %02h head %0d:%0d chain %0d:%0d lookup %0d bucket %0d", cycle,
+                 issue_seq, issue_position, issue_byte, issue_head_valid, issue_head, issue_chain_valid,
+                 issue_chain, issue_lookup, issue_bucket);
+      if (sym_valid && sym_ready)
+        $display("%0d symbol %0d %07h", cycle, checked, seen);
+      if (job_valid && job_ready)
+        $display("%0d job tag %0d own %0d cand %0d pos %0d", cycle, job_tag, job_own, job_candidate, job_position);
+      if (result_valid)
+        $display("%0d result tag %0d length %0d", cycle, result_tag, result_length);
+      if (release_valid)
+        $display("%0d release slot %0d resolve %0d", cycle, release_slot, resolve_seq);
+    end
+  end
+
+  // Run
+  initial begin
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("steal=%d", steal_percent))
+      steal_percent = 10;
+    if (!$value$plusargs("reject=%d", reject_percent))
+      reject_percent = 30;
+    if (!$value$plusargs("stall=%d", stall_percent))
+      stall_percent = 10;
+    if (!$value$plusargs("timeout=%d", timeout))
+      timeout = 400000;
+    void'($urandom(seed));
+    $readmemh("vectors/dictionary.hex", dictionary);
+    $readmemh("vectors/index.hex", index_words);
+    $readmemh("vectors/words.hex", record_words);
+    $readmemh("vectors/lengths.hex", record_lengths);
+    $readmemh("vectors/symbols.hex", expected);
+    $readmemh("vectors/counts.hex", counts);
+    record_count   = int'(counts[0]);
+    symbol_count   = int'(counts[2]);
+    dict_usable    = counts[3][0];
+    index_requests = 0;
+    index_rejects  = 0;
+    dict_requests  = 0;
+    dict_rejects   = 0;
+    $display("bench: %0d records, %0d symbols, %0d positions, steal %0d%%, reject %0d%%, stall %0d%%, seed %0d",
+             record_count, symbol_count, N, steal_percent, reject_percent, stall_percent, seed);
+    repeat (20) @(posedge clk);
+    rst_n <= 1'b1;
+    while (checked < symbol_count && errors == 0 && cycle < timeout) begin
+      @(posedge clk);
+      if (cycle % 20000 == 0)
+        $display("bench: cycle %0d, %0d of %0d symbols, %0d records", cycle, checked, symbol_count, done_record);
+    end
+    repeat (20) @(posedge clk);
+    $display("bench: %0d symbols checked, %0d records, %0d cycles, %0.3f bytes per cycle", checked, done_record,
+             cycle, real'(bytes_in) / real'(cycle));
+    $display("bench: index requests %0d (%0d rejected), line requests %0d (%0d rejected)", index_requests,
+             index_rejects, dict_requests, dict_rejects);
+    if (errors != 0 || checked != symbol_count) begin
+      $display("bench: FAIL");
+      $fatal(1, "mismatch or time-out");
+    end
+    if (!(hash_idle && positions_idle && select_idle && bank_idle)) begin
+      $display("bench: FAIL");
+      $fatal(1, "engine not idle at the end");
+    end
+    $display("bench: PASS");
+    $finish;
+  end
+
+endmodule
