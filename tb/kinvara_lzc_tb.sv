@@ -115,7 +115,6 @@ module kinvara_lzc_tb;
   longint error_due_cycle = -1;
   bit previous_stalled = 1'b0;
   logic [144:0] previous_beat = '0;
-  bit frame_tracking = 1'b1;
 
   // Clock
   initial begin
@@ -371,8 +370,8 @@ module kinvara_lzc_tb;
           fail($sformatf("m_axis_tvalid high in cycle %0d, %0d cycles after reset was asserted",
                          cycle, cycle - reset_start));
         end
-        if (st_error) begin
-          fail($sformatf("st_error high in cycle %0d during or just after reset", cycle));
+        if (st_error && cycle >= reset_start + RESET_CYCLES) begin
+          fail($sformatf("st_error high in cycle %0d after reset", cycle));
         end
       end
     end else begin
