@@ -111,7 +111,6 @@ def test_cut_and_block(configuration):
 
 
 def test_unconfigured_frames_are_stored():
-    generator = random.Random(9)
     block = Block(Configuration())
     for length in (1, 64, 300, 512):
         record = bytes(length)

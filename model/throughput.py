@@ -1,0 +1,738 @@
+"""Cycle-level throughput model."""
+
+from collections import deque
+from dataclasses import dataclass, field
+
+from . import casefiles, hexfile
+from .block import record_bytes, split_packets
+from .coder import encode_frame
+from .parse import Match, parse_record, positions
+from .tables import DICTIONARY_BYTES
+
+LANES = 4
+BANKS = 4
+BANK_LATENCY = 6
+QUEUE_DEPTH = 8
+INPUT_WORDS = 32
+FRAME_WORDS = 32
+CREDIT_WORDS = 16
+MAXIMUM_CREDITS = 2
+CREDIT_DELAY = 2
+DISPATCH_DELAY = 2
+MERGER_DELAY = 3
+ORDER_DEPTH = 32
+SYMBOL_DEPTH = 4
+LAST_LINE = DICTIONARY_BYTES // 32 - 1
+
+REPEATS = 5
+USERS = ("ingest", "match", "output", "bitpack", "positions", "hash")
+
+
+# plan every position from the functional model
+@dataclass
+class CandidatePlan:
+    own: bool
+    source: int
+    first_lines: list
+    step_lines: list
+
+
+@dataclass
+class PositionPlan:
+    lookup: bool
+    bank: int
+    candidates: list
+
+
+@dataclass
+class RecordPlan:
+    number: int
+    length: int
+    words: int
+    positions: list
+    decisions: dict
+    frame_bytes: int
+    payload_words: int
+
+
+def line_tag(own, record, byte):
+    return ("h", record, byte >> 5) if own else ("d", byte >> 5)
+
+
+def candidate_plan(own, record, length, source, position, match_length):
+    """Lines of the first step and of every later step of one candidate."""
+    end = position + match_length
+    limit = end == length or (not own and source + match_length == DICTIONARY_BYTES)
+    last_examined = end - 1 if limit else end
+    first_word = position >> 5
+    steps = max((last_examined >> 5) - first_word + 1, 1)
+    source_limit = length - 1 if own else DICTIONARY_BYTES - 1
+
+    first = [line_tag(own, record, source)]
+    if source & 31 and min(source + 32, source_limit) >> 5 != source >> 5:
+        first.append(line_tag(own, record, source + 32))
+
+    later = []
+    for step in range(1, steps):
+        start = 32 * (first_word + step)
+        low = min(source + start - position, source_limit)
+        high = min(source + start + 31 - position, source_limit)
+        later.append(sorted({line_tag(own, record, low), line_tag(own, record, high)}))
+    return CandidatePlan(own, source, first, later)
+
+
+def plan_record(number, data, cut, configuration):
+    length = len(data)
+    found = positions(data, configuration)
+    plans = []
+    for position in range(length):
+        if position >= len(found):
+            plans.append(PositionPlan(False, 0, []))
+            continue
+        item = found[position]
+        candidates = []
+        seen = set()
+        for candidate in item.candidates:
+            own = candidate.kind in ("head", "chain")
+            if (own, candidate.source) in seen:
+                continue
+            seen.add((own, candidate.source))
+            candidates.append(candidate_plan(own, number, length, candidate.source, position, candidate.length))
+        plans.append(PositionPlan(configuration.dictionary_usable, item.dictionary_bucket & 3, candidates))
+
+    decisions = {}
+    position = 0
+    for symbol in parse_record(data, configuration, cut)[:-1]:
+        decisions[position] = symbol.length if isinstance(symbol, Match) else 0
+        position += symbol.length if isinstance(symbol, Match) else 1
+    frame = encode_frame(data, configuration, cut)
+    payload = len(frame.payload)
+    payload_words = 0 if frame.stored else (payload + 31) // 32
+    return RecordPlan(number, length, (length + 31) // 32, plans, decisions, len(frame.data), payload_words)
+
+
+# lane state
+@dataclass(eq=False)
+class Entry:
+    tag: object = None
+    state: str = "empty"
+    references: set = field(default_factory=set)
+    response: int = 0
+    granted: bool = False
+    reissue: bool = False
+    used: int = 0
+    allocated: int = 0
+
+
+@dataclass(eq=False)
+class Flight:
+    record: object
+    position: int
+    plan: PositionPlan
+    index_ready: int
+    needs: list = field(default_factory=list)
+    later_needs: list = field(default_factory=list)
+    dictionary_taken: bool = False
+    squashed: bool = False
+    resolved: bool = False
+
+
+@dataclass(eq=False)
+class LaneRecord:
+    plan: RecordPlan
+    dispatched: int
+    ingest_done: int = None
+    resolve_pointer: int = 0
+    resolved: bool = False
+    hashed: bool = False
+
+
+class Lane:
+    def __init__(self, number, slots, dictionary_policy, takeover="step"):
+        self.number = number
+        self.takeover = takeover
+        self.slots = slots
+        self.dictionary_policy = dictionary_policy
+        self.free_input = INPUT_WORDS
+        self.free_frame = FRAME_WORDS
+        self.credits_out = 0
+        self.records = deque()
+        self.ingest_writes = deque()
+        self.hash_record = None
+        self.hash_position = 0
+        self.hash_words = 0
+        self.hash_word_ready = 0
+        self.queue = deque()
+        self.flights = []
+        self.entries = [Entry() for _ in range(slots)]
+        self.protected = set()
+        self.allocations = 0
+        self.select_record = None
+        self.match = None
+        self.symbols = deque()
+        self.coder_record = None
+        self.bitpack_writes = 0
+        self.finished = deque()
+        self.output_reads = 0
+        self.hash_wants_word = False
+
+        self.history_use = {user: 0 for user in USERS}
+        self.lookup_wait_cycles = 0
+        self.lookup_issues = 0
+        self.dictionary_launches = 0
+        self.dictionary_rejects = 0
+        self.slot_cycles = 0
+        self.issued = 0
+        self.select_state = {}
+
+    # lane helpers
+    def owned(self, cycle):
+        return (self.number + cycle + 1) % BANKS
+
+    def oldest_unresolved(self):
+        for record in self.records:
+            if not record.resolved and record.ingest_done is not None:
+                return record, record.resolve_pointer
+        return None, None
+
+    def is_squashed(self, record, position):
+        return position < record.resolve_pointer
+
+    def find_entry(self, tag):
+        for entry in self.entries:
+            if entry.tag == tag and entry.state != "empty":
+                return entry
+        return None
+
+    def reference(self, flight, tag, oldest, cycle):
+        """Take a reference to a line; return False if no entry can be had yet."""
+        entry = self.find_entry(tag)
+        if entry is None:
+            free = [item for item in self.entries if not item.references and item.state in ("empty", "valid")]
+            if free:
+                entry = min(free, key=lambda item: (item.state != "empty", item.used))
+            elif oldest:
+                victims = [item for item in self.entries
+                           if item.tag not in self.protected and item.state in ("valid", "pending")
+                           and (self.takeover == "step" or flight not in item.references)]
+                if not victims:
+                    return False
+                entry = min(victims, key=lambda item: (flight in item.references, item.used))
+                for other in entry.references:
+                    if other is not flight:
+                        other.later_needs.append(entry.tag)
+            else:
+                return False
+            entry.tag = tag
+            entry.state = "pending"
+            entry.references = set()
+            entry.reissue = False
+            self.allocations += 1
+            entry.allocated = self.allocations
+        entry.references.add(flight)
+        entry.used = cycle
+        return True
+
+    def drop(self, flight):
+        for entry in self.entries:
+            if flight in entry.references:
+                entry.references.discard(flight)
+                if not entry.references and entry.state == "pending":
+                    entry.state = "empty"
+                    entry.tag = None
+
+    def holds(self, flight, tags):
+        for tag in tags:
+            entry = self.find_entry(tag)
+            if entry is None or entry.state != "valid" or flight not in entry.references:
+                return False
+        return True
+
+
+class Model:
+    def __init__(self, plans, slots, dictionary_policy="eager", takeover="step"):
+        self.plans = plans
+        self.slots = slots
+        self.lanes = [Lane(number, slots, dictionary_policy, takeover) for number in range(LANES)]
+        self.cycle = 0
+        self.pending = deque(plans)
+        self.dispatch_busy = 0
+        self.credits = [[] for _ in range(LANES)]
+        self.queued_bytes = [0] * LANES
+        self.order = deque()
+        self.merger_free = 0
+        self.sent = []
+        self.events = {}
+
+    def schedule(self, cycle, action):
+        self.events.setdefault(cycle, []).append(action)
+
+    # top: credits and distributor
+    def distribute(self, cycle):
+        for lane in self.lanes:
+            reserved = CREDIT_WORDS * lane.credits_out
+            if lane.credits_out < MAXIMUM_CREDITS and lane.free_input - reserved >= CREDIT_WORDS:
+                lane.credits_out += 1
+                self.credits[lane.number].append(cycle + CREDIT_DELAY)
+
+        if not self.pending or cycle < self.dispatch_busy or len(self.order) >= ORDER_DEPTH:
+            return
+        ready = [number for number in range(LANES) if any(when <= cycle for when in self.credits[number])]
+        if not ready:
+            return
+        number = min(ready, key=lambda item: (self.queued_bytes[item], item))
+        self.credits[number].remove(min(self.credits[number]))
+        lane = self.lanes[number]
+        plan = self.pending.popleft()
+        beats = (plan.length + 7) // 8
+        self.dispatch_busy = cycle + beats
+        self.queued_bytes[number] += plan.length
+        lane.credits_out -= 1
+        lane.free_input -= plan.words
+        if lane.free_input < 0 or lane.credits_out < 0:
+            raise AssertionError(f"lane {number} took a record without room")
+        record = LaneRecord(plan, cycle)
+        lane.records.append(record)
+        self.order.append((number, record))
+        first_beat = cycle + DISPATCH_DELAY
+        for word in range(plan.words):
+            complete = first_beat + min(4 * word + 3, beats - 1)
+            lane.ingest_writes.append((complete, record, word == plan.words - 1))
+
+    # lane units
+    def history_requests(self, lane, cycle):
+        requests = {}
+        if lane.ingest_writes and lane.ingest_writes[0][0] <= cycle:
+            requests["ingest"] = True
+        if lane.match is not None and lane.match.get("request"):
+            requests["match"] = True
+        if lane.output_reads:
+            requests["output"] = True
+        if lane.bitpack_writes:
+            requests["bitpack"] = True
+        if any(entry.state == "pending" and entry.tag[0] == "h" for entry in lane.entries):
+            requests["positions"] = True
+        if lane.hash_record is not None and lane.hash_wants_word:
+            requests["hash"] = True
+        for user in USERS:
+            if user in requests:
+                lane.history_use[user] += 1
+                return user
+        return None
+
+    def step_lane(self, lane, cycle):
+        lane.slot_cycles += len(lane.flights)
+        self.prepare_hash(lane, cycle)
+        self.prepare_match(lane, cycle)
+        granted = self.history_requests(lane, cycle)
+
+        # ingest
+        if granted == "ingest":
+            _, record, last = lane.ingest_writes.popleft()
+            if last:
+                record.ingest_done = cycle + 1
+
+        # history candidate lines
+        if granted == "positions":
+            for entry in lane.entries:
+                if entry.state == "pending" and entry.tag[0] == "h":
+                    entry.state = "valid"
+                    entry.used = cycle
+                    break
+
+        self.run_match(lane, cycle, granted == "match")
+        self.run_hash(lane, cycle, granted == "hash")
+        self.issue(lane, cycle)
+        self.take_lines(lane, cycle)
+        self.run_coder(lane, cycle, granted == "bitpack")
+        if granted == "output":
+            lane.output_reads -= 1
+        self.retire(lane, cycle)
+
+    def prepare_hash(self, lane, cycle):
+        lane.hash_wants_word = False
+        if lane.hash_record is None:
+            for record in lane.records:
+                if record.ingest_done is not None and not record.hashed:
+                    if record.ingest_done <= cycle:
+                        lane.hash_record = record
+                        lane.hash_position = 0
+                        lane.hash_words = 0
+                    break
+        record = lane.hash_record
+        if record is None:
+            return
+        needed = min((lane.hash_position + 3) >> 5, record.plan.words - 1)
+        if lane.hash_words <= needed:
+            lane.hash_wants_word = True
+
+    def run_hash(self, lane, cycle, granted):
+        record = lane.hash_record
+        if record is None:
+            return
+        if granted:
+            lane.hash_words += 1
+            lane.hash_word_ready = cycle + 1
+            return
+        if lane.hash_wants_word or lane.hash_word_ready > cycle:
+            return
+        position = lane.hash_position
+        if not lane.is_squashed(record, position):
+            if len(lane.queue) >= QUEUE_DEPTH:
+                return
+            lane.queue.append((record, position))
+        lane.hash_position += 1
+        if lane.hash_position >= record.plan.length:
+            record.hashed = True
+            lane.hash_record = None
+
+    def issue(self, lane, cycle):
+        while lane.queue and lane.is_squashed(*lane.queue[0]):
+            lane.queue.popleft()
+        oldest_record, oldest_position = lane.oldest_unresolved()
+        free = lane.slots - len(lane.flights)
+        waiting = [item for item in lane.queue if not lane.is_squashed(*item)]
+        lookups = [item for item in waiting if item[0].plan.positions[item[1]].lookup]
+        if lookups and free > 0:
+            lane.lookup_wait_cycles += 1
+        if free <= 0 or not waiting:
+            return
+
+        choice = None
+        first_record, first_position = waiting[0]
+        if not first_record.plan.positions[first_position].lookup:
+            choice = waiting[0]
+        else:
+            owned = lane.owned(cycle)
+            for item in lookups:
+                if item[0].plan.positions[item[1]].bank == owned:
+                    choice = item
+                    break
+        if choice is None:
+            return
+        record, position = choice
+        if free == 1 and (record is not oldest_record or position != oldest_position):
+            return
+
+        lane.queue.remove(choice)
+        plan = record.plan.positions[position]
+        ready = cycle + 1 + BANK_LATENCY if plan.lookup else cycle
+        if plan.lookup:
+            lane.lookup_issues += 1
+        flight = Flight(record, position, plan, ready)
+        for candidate in plan.candidates:
+            if candidate.own:
+                flight.needs.extend(candidate.first_lines)
+        lane.flights.append(flight)
+        lane.issued += 1
+        if len(lane.flights) > lane.slots:
+            raise AssertionError("more positions in flight than slots")
+
+    def take_lines(self, lane, cycle):
+        """Reference lines in position order, and launch one dictionary request."""
+        oldest_record, oldest_position = lane.oldest_unresolved()
+        for flight in lane.flights:
+            if flight.squashed or flight.resolved:
+                continue
+            if not flight.dictionary_taken and flight.index_ready <= cycle:
+                flight.dictionary_taken = True
+                for candidate in flight.plan.candidates:
+                    if not candidate.own:
+                        flight.needs.extend(candidate.first_lines)
+            oldest = flight.record is oldest_record and flight.position == oldest_position
+            if oldest and flight.later_needs:
+                flight.needs.extend(flight.later_needs)
+                flight.later_needs = []
+            remaining = []
+            for tag in flight.needs:
+                if not lane.reference(flight, tag, oldest, cycle):
+                    remaining.append(tag)
+            flight.needs = remaining
+
+        # launch a dictionary request
+        owned = lane.owned(cycle)
+        waiting = sorted((entry for entry in lane.entries if entry.state == "pending" and entry.tag[0] == "d"),
+                         key=lambda entry: entry.allocated)
+        choice = None
+        for entry in waiting:
+            if entry.tag[1] % BANKS == owned:
+                choice = entry
+                break
+        if choice is None and lane.dictionary_policy == "eager":
+            for entry in waiting:
+                if not entry.reissue:
+                    choice = entry
+                    break
+        if choice is not None:
+            choice.state = "inflight"
+            choice.response = cycle + 1 + BANK_LATENCY
+            lane.dictionary_launches += 1
+            self.launches.append((lane, choice, choice.tag[1] % BANKS))
+
+    def prepare_match(self, lane, cycle):
+        """Decide whether the match unit asks for the record word of a step this cycle."""
+        lane.protected = set()
+        if lane.select_record is None:
+            for record in lane.records:
+                if not record.resolved:
+                    if record.ingest_done is not None and record.ingest_done <= cycle:
+                        lane.select_record = record
+                    break
+        record = lane.select_record
+        if record is None:
+            lane.match = None
+            self.count(lane, "no record")
+            return
+        position = record.resolve_pointer
+        if lane.match is None or lane.match["position"] != position or lane.match["record"] is not record:
+            flight = next((item for item in lane.flights
+                           if item.record is record and item.position == position), None)
+            lane.match = {"record": record, "position": position, "flight": flight, "candidate": 0, "step": 0,
+                          "request": False, "done_at": None}
+        match = lane.match
+        if match["flight"] is None:
+            match["flight"] = next((item for item in lane.flights
+                                    if item.record is record and item.position == position), None)
+        flight = match["flight"]
+        match["request"] = False
+        if flight is None:
+            self.count(lane, "not issued")
+            return
+        if flight.index_ready > cycle:
+            self.count(lane, "index word")
+            return
+        if match["done_at"] is not None:
+            self.count(lane, "choice")
+            return
+        candidates = flight.plan.candidates
+        if match["candidate"] >= len(candidates):
+            self.count(lane, "literal")
+            return
+        candidate = candidates[match["candidate"]]
+        step = match["step"]
+        tags = candidate.first_lines if step == 0 else candidate.step_lines[step - 1]
+        lane.protected = set(tags)
+        missing = [tag for tag in tags if lane.find_entry(tag) is None
+                   or flight not in lane.find_entry(tag).references]
+        for tag in missing:
+            if tag not in flight.needs:
+                flight.needs.append(tag)
+        if lane.holds(flight, tags):
+            match["request"] = True
+            self.count(lane, "step")
+        else:
+            self.count(lane, "line")
+
+    def count(self, lane, state):
+        lane.select_state[state] = lane.select_state.get(state, 0) + 1
+
+    def run_match(self, lane, cycle, granted):
+        match = lane.match
+        if match is None or match["flight"] is None:
+            return
+        flight = match["flight"]
+        record = match["record"]
+        if flight.index_ready > cycle:
+            return
+        candidates = flight.plan.candidates
+        if granted:
+            candidate = candidates[match["candidate"]]
+            match["step"] += 1
+            if match["step"] > len(candidate.step_lines):
+                match["candidate"] += 1
+                match["step"] = 0
+            if match["candidate"] >= len(candidates):
+                match["done_at"] = cycle + 1
+            return
+        if candidates and (match["done_at"] is None or match["done_at"] > cycle):
+            return
+        if len(lane.symbols) >= SYMBOL_DEPTH:
+            return
+
+        # resolve the position
+        length = record.plan.decisions[match["position"]]
+        lane.symbols.append(record)
+        flight.resolved = True
+        lane.drop(flight)
+        record.resolve_pointer += max(length, 1)
+        if length:
+            for other in lane.flights:
+                if other.record is record and other.position < record.resolve_pointer and not other.resolved:
+                    other.squashed = True
+                    lane.drop(other)
+        if record.resolve_pointer >= record.plan.length:
+            record.resolved = True
+            lane.symbols.append(("end", record))
+            lane.select_record = None
+        lane.match = None
+
+    def retire(self, lane, cycle):
+        lane.flights = [flight for flight in lane.flights
+                        if not ((flight.resolved or flight.squashed) and flight.index_ready <= cycle)]
+
+    def run_coder(self, lane, cycle, granted):
+        if granted:
+            lane.bitpack_writes -= 1
+            if lane.bitpack_writes == 0:
+                lane.finished.append((lane.coder_record, cycle + 1))
+                lane.coder_record = None
+            return
+        if lane.bitpack_writes or not lane.symbols:
+            return
+        symbol = lane.symbols[0]
+        if isinstance(symbol, tuple):
+            record = symbol[1]
+            words = record.plan.payload_words
+            if words > lane.free_frame:
+                return
+            lane.free_frame -= words
+            lane.symbols.popleft()
+            if words:
+                lane.coder_record = record
+                lane.bitpack_writes = words
+            else:
+                lane.finished.append((record, cycle + 1))
+            return
+        lane.symbols.popleft()
+
+    # top: merger
+    def merge(self, cycle):
+        if not self.order or cycle + MERGER_DELAY < self.merger_free:
+            return
+        number, record = self.order[0]
+        lane = self.lanes[number]
+        if not lane.finished or lane.finished[0][0] is not record or lane.finished[0][1] > cycle:
+            return
+        lane.finished.popleft()
+        beats = (record.plan.frame_bytes + 7) // 8
+        words = (record.plan.frame_bytes - 8 + 31) // 32
+        lane.output_reads += words
+        start = max(cycle + MERGER_DELAY, self.merger_free)
+        self.merger_free = start + beats
+        self.order.popleft()
+        self.schedule(start + beats, lambda: self.frame_sent(number, record))
+
+    def frame_sent(self, number, record):
+        lane = self.lanes[number]
+        lane.free_input += record.plan.words
+        lane.free_frame += record.plan.payload_words
+        lane.records.remove(record)
+        self.queued_bytes[number] -= record.plan.length
+        self.sent.append((record.plan.number, self.cycle))
+
+    def arbitrate(self, cycle):
+        """Grant each dictionary bank to the owner first, then owner + 1 to owner + 3."""
+        by_bank = {}
+        for lane, entry, bank in self.launches:
+            by_bank.setdefault(bank, []).append((lane, entry))
+        for bank, requests in by_bank.items():
+            owner = (bank - cycle - 1) % BANKS
+            requests.sort(key=lambda item: (item[0].number - owner) % BANKS)
+            for rank, (lane, entry) in enumerate(requests):
+                entry.granted = rank == 0
+                if rank:
+                    lane.dictionary_rejects += 1
+
+    def respond(self, cycle):
+        for lane in self.lanes:
+            for entry in lane.entries:
+                if entry.state == "inflight" and entry.response <= cycle:
+                    if entry.granted:
+                        entry.state = "valid"
+                        entry.used = cycle
+                    elif entry.references:
+                        entry.state = "pending"
+                        entry.reissue = True
+                    else:
+                        entry.state = "empty"
+                        entry.tag = None
+
+    def run(self, stall_limit=5000):
+        total = len(self.plans)
+        last_progress = 0
+        while len(self.sent) < total:
+            cycle = self.cycle
+            for action in self.events.pop(cycle, []):
+                action()
+            self.respond(cycle)
+            self.distribute(cycle)
+            self.launches = []
+            for lane in self.lanes:
+                self.step_lane(lane, cycle)
+            self.arbitrate(cycle)
+            self.merge(cycle)
+            self.cycle += 1
+            if self.sent and self.sent[-1][1] == cycle:
+                last_progress = cycle
+            if cycle - last_progress > stall_limit:
+                raise RuntimeError(f"no frame for {stall_limit} cycles at cycle {cycle}, "
+                                   f"{len(self.sent)} of {total} frames sent")
+        return self.report()
+
+    def report(self):
+        cycles = self.cycle
+        record_total = sum(plan.length for plan in self.plans)
+        history = sum(sum(lane.history_use.values()) for lane in self.lanes) / (LANES * cycles)
+        waits = sum(lane.lookup_wait_cycles for lane in self.lanes)
+        issues = sum(lane.lookup_issues for lane in self.lanes)
+        launches = sum(lane.dictionary_launches for lane in self.lanes)
+        rejects = sum(lane.dictionary_rejects for lane in self.lanes)
+        occupancy = sum(lane.slot_cycles for lane in self.lanes) / (LANES * cycles)
+        issued = sum(lane.issued for lane in self.lanes)
+        return {
+            "cycles": cycles,
+            "bytes_per_cycle": record_total / cycles,
+            "index_served": issues / waits if waits else 1.0,
+            "dictionary_rejected": rejects / launches if launches else 0.0,
+            "history_load": history,
+            "history_users": {user: sum(lane.history_use[user] for lane in self.lanes) / (LANES * cycles)
+                              for user in USERS},
+            "slot_occupancy": occupancy,
+            "select_states": {state: sum(lane.select_state.get(state, 0) for lane in self.lanes) / (LANES * cycles)
+                              for state in ("no record", "not issued", "index word", "line", "step", "choice",
+                                            "literal")},
+            "slot_cycles_per_position": occupancy * LANES * cycles / issued if issued else 0.0,
+        }
+
+
+def case_plans(name, repeat=1):
+    """Plans of the records of a case, run with the trained configuration."""
+    configuration = casefiles.configured_block().configuration
+    packets = split_packets(hexfile.read_beats(casefiles.case_path(name, "in")))
+    found = [record_bytes(packet) for packet in packets if packet.kind == 0]
+    plans = []
+    for _ in range(repeat):
+        for data, cut in found:
+            plans.append(plan_record(len(plans), data, cut, configuration))
+    return plans
+
+
+def run_case(name, slots, policy="eager", repeat=1):
+    plans = case_plans(name, repeat)
+    model = Model(plans, slots, policy)
+    result = model.run()
+    if repeat > 2:
+        per_copy = len(plans) // repeat
+        sent = dict(model.sent)
+        first = sent[per_copy - 1]
+        last = sent[(repeat - 1) * per_copy - 1]
+        middle_bytes = sum(plan.length for plan in plans[per_copy:(repeat - 1) * per_copy])
+        result["steady_bytes_per_cycle"] = middle_bytes / (last - first)
+    return result
+
+
+def main(arguments):
+    names = arguments.case or ["workload", "mix512"]
+    sizes = arguments.positions or [8, 16, 24]
+    policies = arguments.policy or ["eager", "owned"]
+    columns = ["case", "LANE_POSITIONS", "line requests", "cycles", "bytes per cycle", "repeated",
+               "index served", "line rejects", "history load"]
+    print("  ".join(columns), flush=True)
+    for name in names:
+        for policy in policies:
+            for slots in sizes:
+                single = run_case(name, slots, policy)
+                repeated = run_case(name, slots, policy, repeat=REPEATS)
+                print(f"{name}  {slots}  {policy}  {single['cycles']}  {single['bytes_per_cycle']:.2f}"
+                      f"  {repeated['steady_bytes_per_cycle']:.2f}  {single['index_served']:.2f}"
+                      f"  {single['dictionary_rejected']:.2f}  {single['history_load']:.2f}", flush=True)
