@@ -2,6 +2,9 @@
 
 source /opt/signoff/sdc.tcl
 
+# Declare ps and fF, which OpenSTA checks against the first Liberty read
+set_units -time ps -capacitance fF
+
 # Shift clock, 100 MHz
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]

@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 YOSYS ?= yosys
+STA ?= sta
 SYNTH_THREADS ?= 4
 SYNTH_VT ?= LVT SLVT
 SYNTH_FLATTEN ?= 1
@@ -22,10 +23,10 @@ LANE_LIB ?=
 SYNTH_BLOCK_LIBS_kinvara_lzc := $(wildcard $(LANE_LIB))
 
 .PHONY: synth synth-lane synth-top synth-inputs
-.PRECIOUS: build/%/synth/inputs.sha256
+.PRECIOUS: build/%/synth/inputs.sha256 build/%/synth/timing.sha256
 synth: synth-lane synth-top
-synth-lane: build/lzc_lane/synth/synth.v
-synth-top: build/kinvara_lzc/synth/synth.v
+synth-lane: build/lzc_lane/synth/synth.v build/lzc_lane/synth/timing.func.txt
+synth-top: build/kinvara_lzc/synth/synth.v build/kinvara_lzc/synth/timing.func.txt
 
 # Rewrite the input digest only when its content changes, so that a stage
 # reruns on new content and never on a file's date alone.
@@ -44,3 +45,18 @@ build/%/synth/synth.v: build/%/synth/inputs.sha256
 	SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS_$*)" SYNTH_RTL="$(SYNTH_RTL)" \
 	$(YOSYS) -q -c flow/synth/synth.tcl -l build/$*/synth/synth.log
 	@cat build/$*/synth/summary.txt
+
+# Estimate timing on the netlist, without wires or a clock tree
+build/%/synth/timing.sha256: synth-inputs build/%/synth/synth.v
+	@{ sha256sum build/$*/synth/synth.v flow/synth/timing.tcl flow/constraints/$*.func.sdc flow/constraints/$*.shift.sdc \
+	   $(SYNTH_BLOCK_LIBS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/%/synth/timing.func.txt: build/%/synth/timing.sha256
+	@for mode in func shift; do \
+	  DESIGN=$* SYNTH_OUT=build/$*/synth SYNTH_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS_$*)" \
+	  $(STA) -no_init -no_splash -exit flow/synth/timing.tcl > build/$*/synth/timing.$$mode.log 2>&1 || \
+	  { tail -n 20 build/$*/synth/timing.$$mode.log; exit 1; }; \
+	  grep "^synth $*:" build/$*/synth/timing.$$mode.log; \
+	done

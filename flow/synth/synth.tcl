@@ -80,8 +80,12 @@ setundef -zero
 
 # Map logic for the SS corner
 puts "synth $top: mapping logic for $::env(SYNTH_PERIOD_PS) ps"
+# ABC keeps only the fastest of cells with equal area, so the flop outputs are
+# driven by the last threshold's buffer. Without a known driver it buffers none
+# of them, which left nets of 380 loads.
+set fast_tag [string map {VT ""} [lindex $vt_list end]]
 set constraints [open $out/abc.constr w]
-puts $constraints "set_driving_cell BUFx2_ASAP7_75t_$vt_tag"
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_$fast_tag"
 puts $constraints "set_load 3.9"
 close $constraints
 abc -D $::env(SYNTH_PERIOD_PS) -script $::env(SYNTH_ABC_SCRIPT) -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
