@@ -116,7 +116,7 @@ module kinvara_lzc (
   ) u_record_port (
     .clk       (clk),
     .rst_n     (port_reset_n),
-    .enable    (rst_n & port_open_delay[3]),
+    .enable    (port_open_delay[3]),
     .in_valid  (s_axis_tvalid),
     .in_ready  (s_axis_tready),
     .in_data   ({s_axis_tuser, s_axis_tlast, s_axis_tkeep, s_axis_tdata}),

@@ -85,6 +85,9 @@ module lzc_distributor #(
   logic [2:0]   emit_bytes;
   logic [63:0]  emit_data;
   logic [9:0]   finished_length;
+  logic         finished;
+  logic [1:0]   finished_lane;
+  logic [9:0]   finished_bytes;
 
   logic [13:0]  expected_beats;
   logic         table_packet;
@@ -123,7 +126,9 @@ module lzc_distributor #(
     end
   end
 
-  assign dispatch = (state == STATE_IDLE) & in_valid & (in_user == KIND_RECORD) & (|eligible) & ~order_full;
+  // Hold dispatch while the last record's length is still being added to its lane
+  assign dispatch = (state == STATE_IDLE) & in_valid & (in_user == KIND_RECORD) & (|eligible) & ~order_full
+                  & ~finished;
 
   // Split record beats into two rin beats
   always_comb begin
@@ -305,6 +310,21 @@ module lzc_distributor #(
     end
   end
 
+  // Register the finished record before the queue update
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      finished <= 1'b0;
+    else
+      finished <= record_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_done) begin
+      finished_lane <= target_lane;
+      finished_bytes <= finished_length;
+    end
+  end
+
   // Count record credits and queued bytes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -317,7 +337,7 @@ module lzc_distributor #(
         credits[lane] <= credits[lane] + 2'(credit_pulse[lane])
                        - 2'(dispatch && chosen_lane == 2'(lane));
         queued_bytes[lane] <= queued_bytes[lane]
-                            + ((record_done && target_lane == 2'(lane)) ? 16'(finished_length) : 16'd0)
+                            + ((finished && finished_lane == 2'(lane)) ? 16'(finished_bytes) : 16'd0)
                             - ((frame_sent && sent_lane == 2'(lane)) ? 16'(sent_length) : 16'd0);
       end
     end
@@ -329,9 +349,9 @@ module lzc_distributor #(
   ) u_order_fifo (
     .clk          (clk),
     .rst_n        (rst_n),
-    .push         (record_done),
-    .push_lane    (target_lane),
-    .push_length  (finished_length),
+    .push         (finished),
+    .push_lane    (finished_lane),
+    .push_length  (finished_bytes),
     .full         (order_full),
     .empty        (order_empty),
     .credit_valid (order_valid),
@@ -342,6 +362,6 @@ module lzc_distributor #(
     .sent_length  (sent_length)
   );
 
-  assign idle = (state == STATE_IDLE) & ~in_valid & order_empty & ~(|rin_valid);
+  assign idle = (state == STATE_IDLE) & ~in_valid & order_empty & ~finished & ~(|rin_valid);
 
 endmodule
