@@ -258,6 +258,7 @@ module lzc_lane #(
   logic [14:0]        oldest_a;
   logic [14:0]        oldest_b;
   logic               demand_valid;
+  logic               demand_urgent;
   logic [4:0]         demand_slot;
   logic [10:0]        demand_tag0;
   logic [10:0]        demand_tag1;
@@ -434,6 +435,7 @@ module lzc_lane #(
     .oldest_a             (oldest_a),
     .oldest_b             (oldest_b),
     .demand_valid         (demand_valid),
+    .demand_urgent        (demand_urgent),
     .demand_slot          (demand_slot),
     .demand_tag0          (demand_tag0),
     .demand_tag1          (demand_tag1),
@@ -470,6 +472,7 @@ module lzc_lane #(
     .result_tag        (result_tag),
     .result_length     (result_length),
     .demand_valid      (demand_valid),
+    .demand_urgent     (demand_urgent),
     .demand_slot       (demand_slot),
     .demand_tag0       (demand_tag0),
     .demand_tag1       (demand_tag1),

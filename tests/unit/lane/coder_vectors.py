@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--records", type=int, default=200)
     parser.add_argument("--unconfigured", action="store_true")
     parser.add_argument("--short-table", action="store_true", help="send the literal table one beat short")
+    parser.add_argument("--workload", action="store_true", help="use the workload records of the model")
     arguments = parser.parse_args()
 
     directory = Path(arguments.directory)
@@ -114,7 +115,11 @@ def main():
     symbols = []
     frames = []
     stored = 0
-    for record, cut in build_records(arguments.seed, arguments.records):
+    if arguments.workload:
+        chosen = [(record, 0) for record in records.workload_records(arguments.records)]
+    else:
+        chosen = build_records(arguments.seed, arguments.records)
+    for record, cut in chosen:
         rin += record_beats(record, cut)
         frame = encode_frame(record, coding, cut)
         stored += frame.stored
