@@ -148,7 +148,8 @@ beat's ``tkeep`` has one set bit for each valid byte, from byte 0 upwards.
    * - 63:45
      - zero
 
-The payload of a compressed frame is ``ceil(bits / 8)`` bytes, and the unused high bits of its last byte are zero. A
+The payload of a compressed frame is ``ceil(bits / 8)`` bytes, and the unused high bits of its last byte are zero. The
+bytes of the last ``m_axis`` beat beyond ``tkeep`` are zero. A
 stored frame's payload is the record itself.
 
 Bitstream
@@ -270,7 +271,7 @@ At position p of a record, ``v`` is the 32-bit little-endian word of bytes p to 
 
 A hash index word holds ``check`` in bits 38:30, candidate A in bits 29:15 and candidate B in bits 14:0 (dictionary
 positions 0 to 32,767). Bucket B lies in index bank B mod 4 at address B / 4. The index builder fills each bucket
-from the dictionary positions whose four bytes hash to it: it keeps the check value with the most positions (the
+from the dictionary positions 0 to 32,764 whose four bytes hash to it: it keeps the check value with the most positions (the
 lowest check wins a tie), puts the latest such position in A and the one before it in B (B equals A if there is only
 one), and leaves a bucket that no position reaches at zero.
 
@@ -369,7 +370,7 @@ Positions and line buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A hashed position waits in ``lane_hash``'s queue of eight. Each cycle the oldest queued position whose index bank the
-lane owns is issued; a position without a dictionary lookup (index not loaded, or no candidate to fetch) is issued as
+lane owns is issued, and only such a position, so an index request is never rejected; a position without a dictionary lookup (index not loaded, or no candidate to fetch) is issued as
 soon as it is oldest. Issue takes a slot of ``lane_positions``. The last free slot is taken only by the oldest
 unresolved position, so younger positions can never hold every slot.
 
@@ -379,9 +380,13 @@ holds or awaits is shared by reference; otherwise a free entry is allocated and 
 entry owns its request. It accepts the returning data whatever the state of the position that caused it, and reissues
 a rejected request, only in a cycle whose ``bk_own`` names its bank, while any position refers to it.
 
-If the oldest unresolved position needs a line and no entry is free, it takes over an entry that it does not itself
-refer to. The younger positions that referred to that entry drop the reference and ask for the line again when they
-become oldest. A squashed position drops its references; its slot is held until every response for it has returned.
+If the oldest unresolved position needs a line and no entry is free, it takes over an entry that its current step does
+not need, even one that it referred to for an earlier step or another candidate. The positions that referred to that
+entry drop the reference and ask for the line again when they need it. Because a step needs at most two lines, the
+oldest position can always go on, with any ``LANE_POSITIONS`` of 8 or more.
+
+A dictionary candidate in line 1023 that is not aligned needs no second line, because its match stops at the
+dictionary's end. No request ever wraps to line 0. A squashed position drops its references; its slot is held until every response for it has returned.
 
 Match extension
 ~~~~~~~~~~~~~~~
