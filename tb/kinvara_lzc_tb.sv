@@ -13,7 +13,7 @@ module kinvara_lzc_tb;
   localparam int ERROR_LATENCY = 32;
   localparam int IDLE_LATENCY = 4;
   localparam longint DRAIN_CYCLES = 200;
-  localparam longint WATCHDOG_CYCLES = 40000;
+  localparam longint WATCHDOG_CYCLES = 20000;
   localparam longint CYCLE_LIMIT = 4000000;
 
   // Beat roles in the stimulus
@@ -437,8 +437,10 @@ module kinvara_lzc_tb;
       // Stop a run that makes no progress
       if ((send_index < send_end || expected_index < expected_end) &&
           cycle - last_progress_cycle > WATCHDOG_CYCLES) begin
-        fail($sformatf("watchdog: no transfer for %0d cycles, %0d of %0d input beats sent, %0d of %0d output beats",
-                       WATCHDOG_CYCLES, send_index, send_end, expected_index, expected_end));
+        fail($sformatf({"watchdog: no transfer since cycle %0d, %0d of %0d input beats sent, %0d records accepted, ",
+                        "%0d frames and %0d of %0d output beats received"},
+                       last_progress_cycle, send_index, send_end, records_accepted, frames_received, expected_index,
+                       expected_end));
       end
     end
   end
@@ -594,7 +596,7 @@ module kinvara_lzc_tb;
     load_case("repeatprefix", 1'b1);
     load_case("dictend", 1'b1);
     release_reset();
-    gap_percent = 30;
+    gap_percent = 10;
     ready_percent = 70;
     configure();
     gap_percent = 10;
