@@ -83,6 +83,8 @@ module kinvara_lzc (
   logic [1:0]         order_lane;
   logic               order_pop;
   logic               frame_sent;
+  logic [1:0]         sent_lane;
+  logic [9:0]         sent_length;
 
   logic [3:0]         lane_idle;
   logic [3:0]         lane_idle_held;
@@ -152,6 +154,8 @@ module kinvara_lzc (
     .order_lane      (order_lane),
     .order_pop       (order_pop),
     .frame_sent      (frame_sent),
+    .sent_lane       (sent_lane),
+    .sent_length     (sent_length),
     .idle            (distributor_idle),
     .error           (distributor_error)
   );
@@ -329,6 +333,8 @@ module kinvara_lzc (
     .out_keep        (frame_keep),
     .out_last        (frame_last),
     .frame_sent      (frame_sent),
+    .sent_lane       (sent_lane),
+    .sent_length     (sent_length),
     .idle            (merger_idle)
   );
 

@@ -32,10 +32,7 @@ module lzc_bank_arbiter #(
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (request_valid[lane])
-        held_addr[lane] <= request_addr[lane];
-    end
+    held_addr <= request_addr;
   end
 
   // Track the owner of the arbitration cycle

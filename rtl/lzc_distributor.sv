@@ -1,7 +1,7 @@
 // Record distributor
 
 module lzc_distributor #(
-  parameter int ORDER_DEPTH = 64
+  parameter int ORDER_DEPTH = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -32,6 +32,8 @@ module lzc_distributor #(
   output logic [1:0]       order_lane,
   input  logic             order_pop,
   input  logic             frame_sent,
+  input  logic [1:0]       sent_lane,
+  input  logic [9:0]       sent_length,
 
   output logic             idle,
   output logic             error
@@ -68,8 +70,6 @@ module lzc_distributor #(
 
   logic         order_full;
   logic         order_empty;
-  logic [1:0]   sent_lane;
-  logic [9:0]   sent_length;
 
   logic [3:0]   eligible;
   logic [3:0]   fewest;
@@ -347,20 +347,17 @@ module lzc_distributor #(
   lzc_order_fifo #(
     .DEPTH (ORDER_DEPTH)
   ) u_order_fifo (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .push         (finished),
-    .push_lane    (finished_lane),
-    .push_length  (finished_bytes),
-    .full         (order_full),
-    .empty        (order_empty),
-    .credit_valid (order_valid),
-    .credit_lane  (order_lane),
-    .credit_pop   (order_pop),
-    .sent_pop     (frame_sent),
-    .sent_lane    (sent_lane),
-    .sent_length  (sent_length)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (finished),
+    .push_lane (finished_lane),
+    .pop       (order_pop),
+    .head_lane (order_lane),
+    .full      (order_full),
+    .empty     (order_empty)
   );
+
+  assign order_valid = ~order_empty;
 
   assign idle = (state == STATE_IDLE) & ~in_valid & order_empty & ~finished & ~(|rin_valid);
 

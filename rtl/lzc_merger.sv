@@ -26,6 +26,8 @@ module lzc_merger #(
   output logic             out_last,
 
   output logic             frame_sent,
+  output logic [1:0]       sent_lane,
+  output logic [9:0]       sent_length,
   output logic             idle
 );
 
@@ -57,6 +59,7 @@ module lzc_merger #(
   logic [SLOT_WIDTH:0]    slots_taken;
   logic [3:0][SLOTS-1:0]  fill_slot;
 
+  logic                   frame_start;
   logic                   low_valid;
   logic [63:0]            low_data;
   logic                   head_ready;
@@ -154,6 +157,21 @@ module lzc_merger #(
   end
 
   assign out_last = slot_last[read_slot];
+
+  // Take the lane and record length of each frame from its header beat, for the lane's queued bytes
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      frame_start <= 1'b1;
+    else if (pop_beat)
+      frame_start <= slot_last[read_slot];
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_beat && frame_start) begin
+      sent_lane <= slot_lane[read_slot];
+      sent_length <= slot_data[read_slot][17:8];
+    end
+  end
 
   // Keep the slots
   always_ff @(posedge clk) begin

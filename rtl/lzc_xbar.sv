@@ -72,12 +72,8 @@ module lzc_xbar (
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (ireq_valid[lane])
-        index_lane_addr[lane] <= ireq_addr[lane];
-      if (dreq_valid[lane])
-        dict_lane_addr[lane] <= dreq_addr[lane];
-    end
+    index_lane_addr <= ireq_addr;
+    dict_lane_addr <= dreq_addr;
   end
 
   // Drive bank ownership two cycles ahead
@@ -102,15 +98,14 @@ module lzc_xbar (
     end
   end
 
+  // Load the write data only for a write, to keep record traffic off the SRAM data pins
   always_ff @(posedge clk) begin
-    if (cfg_index_valid) begin
-      index_write_addr <= cfg_index_addr;
+    index_write_addr <= cfg_index_addr;
+    dict_write_addr <= cfg_dict_addr;
+    if (cfg_index_valid)
       index_write_data <= cfg_index_data;
-    end
-    if (cfg_dict_valid) begin
-      dict_write_addr <= cfg_dict_addr;
+    if (cfg_dict_valid)
       dict_write_data <= cfg_dict_data;
-    end
   end
 
   // Steer each request to its bank
