@@ -58,6 +58,8 @@ module lzc_merger #(
   logic [SLOT_WIDTH-1:0]  alloc_slot;
   logic [SLOT_WIDTH:0]    slots_taken;
   logic [3:0][SLOTS-1:0]  fill_slot;
+  logic [SLOTS-1:0]       slot_write;
+  logic [SLOTS-1:0][67:0] slot_input;
 
   logic                   frame_start;
   logic                   low_valid;
@@ -186,10 +188,8 @@ module lzc_merger #(
     end else begin
       frame_sent <= out_valid & out_ready & out_last;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          if (fill_slot[lane][slot])
-            slot_filled[slot] <= 1'b1;
-        end
+        if (slot_write[slot])
+          slot_filled[slot] <= 1'b1;
       end
       if (give_credit) begin
         slot_used[alloc_slot] <= 1'b1;
@@ -205,17 +205,25 @@ module lzc_merger #(
     end
   end
 
+  // Select each slot's arriving beat by its one-hot fill
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_write[slot] = 1'b0;
+      slot_input[slot] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        slot_write[slot] = slot_write[slot] | fill_slot[lane][slot];
+        if (fill_slot[lane][slot])
+          slot_input[slot] = slot_input[slot] | {beat_last[lane], beat_bytes[lane], beat_data[lane]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (give_credit)
       slot_lane[alloc_slot] <= credit_lane;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (fill_slot[lane][slot]) begin
-          slot_data[slot] <= beat_data[lane];
-          slot_last[slot] <= beat_last[lane];
-          slot_bytes[slot] <= beat_bytes[lane];
-        end
-      end
+      if (slot_write[slot])
+        {slot_last[slot], slot_bytes[slot], slot_data[slot]} <= slot_input[slot];
     end
     if (pop_beat && !out_valid)
       low_data <= slot_data[read_slot];
