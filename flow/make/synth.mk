@@ -8,7 +8,10 @@ SYNTH_THREADS ?= 4
 SYNTH_VT ?= LVT SLVT
 SYNTH_FLATTEN ?= 1
 SYNTH_ABC_SCRIPT ?= flow/synth/abc.script
-SYNTH_RTL ?= $(sort $(wildcard rtl/*.sv))
+
+# RTL of a level: the files of its design description, else all of rtl/
+SYNTH_RTL ?=
+synth_rtl = $(or $(SYNTH_RTL),$(if $(wildcard designs/$(1).json),$(shell jq -r '.files[]' designs/$(1).json),$(sort $(wildcard rtl/*.sv))))
 SYNTH_MACROS := fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32 fakeram7_64x28 fakeram7_256x256 fakeram7_2048x39
 SYNTH_SCRIPTS := flow/synth/synth.tcl flow/synth/report.tcl $(SYNTH_ABC_SCRIPT) flow/make/synth.mk
 
@@ -32,7 +35,7 @@ synth-top: build/kinvara_lzc/synth/synth.v build/kinvara_lzc/synth/timing.func.t
 # reruns on new content and never on a file's date alone.
 build/%/synth/inputs.sha256: synth-inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_RTL) $(SYNTH_SCRIPTS) $(SYNTH_BLOCK_LIBS_$*); \
+	@{ sha256sum $(call synth_rtl,$*) $(wildcard designs/$*.json) $(SYNTH_SCRIPTS) $(SYNTH_BLOCK_LIBS_$*); \
 	   echo "vt $(SYNTH_VT) flatten $(SYNTH_FLATTEN) period $(SYNTH_PERIOD_PS_$*)"; \
 	   echo "macros $(SYNTH_MACROS) blackboxes $(SYNTH_BLACKBOXES_$*) platform $(PLATFORM_DIR)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs of $* changed"; fi
@@ -42,7 +45,7 @@ build/%/synth/synth.v: build/%/synth/inputs.sha256
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_FLATTEN=$(SYNTH_FLATTEN) \
 	SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS_$*) SYNTH_ABC_SCRIPT=$(SYNTH_ABC_SCRIPT) \
 	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
-	SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS_$*)" SYNTH_RTL="$(SYNTH_RTL)" \
+	SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS_$*)" SYNTH_RTL="$(call synth_rtl,$*)" \
 	$(YOSYS) -q -c flow/synth/synth.tcl -l build/$*/synth/synth.log
 	@cat build/$*/synth/summary.txt
 

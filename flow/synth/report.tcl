@@ -11,8 +11,15 @@ set macro_area 0.0
 set blocks {}
 
 # Read cell counts and areas back from the statistics
+# With hierarchy kept, only the totals after the design hierarchy count
 set stat [open $out/stat.txt]
-foreach line [split [read $stat] "\n"] {
+set text [read $stat]
+close $stat
+set start [string first "=== design hierarchy ===" $text]
+if {$start >= 0} {
+  set text [string range $text $start end]
+}
+foreach line [split $text "\n"] {
   if {![regexp {^\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> count area name]} continue
   if {[string match *_ASAP7_75t_* $name]} {
     incr cells $count
@@ -30,7 +37,6 @@ foreach line [split [read $stat] "\n"] {
     lappend blocks "$name $count"
   }
 }
-close $stat
 if {$cells == 0} {
   error "no standard cell found in $out/stat.txt"
 }

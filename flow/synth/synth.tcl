@@ -48,6 +48,9 @@ set slang_args [list --top $top --threads $::env(SYNTH_THREADS) --ignore-asserti
 foreach block $::env(SYNTH_BLACKBOXES) {
   lappend slang_args --blackboxed-module $block
 }
+if {!$::env(SYNTH_FLATTEN)} {
+  lappend slang_args --keep-hierarchy
+}
 read_slang {*}$slang_args {*}$::env(SYNTH_RTL)
 setattr -unset init
 hierarchy -check -top $top
