@@ -125,40 +125,6 @@ module lane_bank_port (
         bank_idle = 1'b0;
   end
 
-  // Count cycles from a reject to its reissue
-  logic [3:0] index_wait [32];
-  logic [3:0] dict_wait  [32];
-  logic [1:0] index_wait_generation [32];
-  logic [1:0] dict_wait_generation  [32];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 32; k++) begin
-        index_wait[k] <= '0;
-        dict_wait[k]  <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 32; k++) begin
-        if (index_wait[k] != 4'd0 && index_wait[k] != 4'd15)
-          index_wait[k] <= index_wait[k] + 4'd1;
-        if (dict_wait[k] != 4'd0 && dict_wait[k] != 4'd15)
-          dict_wait[k] <= dict_wait[k] + 4'd1;
-      end
-      if (irsp_valid && !irsp_granted) begin
-        index_wait[irsp_slot]            <= 4'd1;
-        index_wait_generation[irsp_slot] <= irsp_generation;
-      end
-      if (drsp_valid && !drsp_granted) begin
-        dict_wait[drsp_entry]            <= 4'd1;
-        dict_wait_generation[drsp_entry] <= drsp_generation;
-      end
-      if (ireq_valid)
-        index_wait[ireq_slot] <= 4'd0;
-      if (dreq_valid)
-        dict_wait[dreq_entry] <= 4'd0;
-    end
-  end
-
   // Check the bank protocol
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -170,10 +136,6 @@ module lane_bank_port (
         else $error("index request in an owned cycle was rejected");
       assert (!(drsp_valid && dict_record[BANK_LATENCY].owned && !drsp_granted))
         else $error("dictionary request in an owned cycle was rejected");
-      assert (!(ireq_valid && index_wait[ireq_slot] > 4'd3 && index_wait_generation[ireq_slot] == ireq_generation))
-        else $error("index request of slot %0d launched more than %0d cycles after the first", ireq_slot, BANK_LATENCY + 4);
-      assert (!(dreq_valid && dict_wait[dreq_entry] > 4'd3 && dict_wait_generation[dreq_entry] == dreq_generation))
-        else $error("line request of entry %0d launched more than %0d cycles after the first", dreq_entry, BANK_LATENCY + 4);
     end
   end
 

@@ -439,8 +439,11 @@ module lane_hash (
   assign issue_bucket        = issued.bucket;
   assign issue_check         = issued.check;
 
-  // Close the gap and append the new position
+  // Close the gap and append the new position unless it is already squashed
+  logic                   queue_push;
   logic [3:0]             queue_count_after;
+
+  assign queue_push = stage5_valid && !older(stage5.seq, resolve_seq);
   logic [QUEUE_DEPTH-1:0] queue_shift;
 
   assign queue_count_after = queue_count - 4'(|queue_remove);
@@ -462,10 +465,10 @@ module lane_hash (
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (queue_shift[i])
           queue_valid[i] <= (i < QUEUE_DEPTH - 1) ? queue_valid[(i+1) % QUEUE_DEPTH] : 1'b0;
-        if (stage5_valid && queue_count_after == 4'(i))
+        if (queue_push && queue_count_after == 4'(i))
           queue_valid[i] <= 1'b1;
       end
-      queue_count <= queue_count_after + 4'(stage5_valid);
+      queue_count <= queue_count_after + 4'(queue_push);
     end
   end
 
@@ -474,7 +477,7 @@ module lane_hash (
       if (queue_shift[i])
         queue[i] <= queue[i+1];
     for (int i = 0; i < QUEUE_DEPTH; i++)
-      if (stage5_valid && queue_count_after == 4'(i))
+      if (queue_push && queue_count_after == 4'(i))
         queue[i] <= hashed_position;
   end
 

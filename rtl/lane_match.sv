@@ -127,10 +127,8 @@ module lane_match #(
   logic [10:0]  next_left;
   logic [4:0]   next_word;
   logic [10:0]  next_limit;
-  logic         next_low_loaded;
-  logic         next_high_loaded;
-  logic [255:0] next_low;
-  logic [255:0] next_high;
+  logic         next_low_needed;
+  logic         next_high_needed;
   logic         next_cam_valid;
   entry_set_t   next_low_select;
   logic         next_low_ok;
@@ -195,7 +193,8 @@ module lane_match #(
   assign step_stop       = (|byte_fail) | compare_last;
   assign step_continue   = compare_active & ~step_stop;
   assign continue_wanted = step_continue | current_pending;
-  assign next_can_issue  = next_valid & ~next_setup & next_low_loaded & next_high_loaded;
+  assign next_can_issue  = next_valid & ~next_setup & next_cam_valid
+                         & (~next_low_needed | next_low_ok) & (~next_high_needed | next_high_ok);
 
   // Request the next record word
   assign hist_match_req  = continue_wanted ? high_loaded : next_can_issue;
@@ -203,12 +202,16 @@ module lane_match #(
   assign issue_current   = continue_wanted & high_loaded & hist_match_grant;
   assign issue_next      = ~continue_wanted & next_can_issue & hist_match_grant;
 
-  // Align both candidate windows
+  // Align both candidate windows; the next job's lines come straight from the line buffer
   logic [255:0] current_window;
   logic [255:0] next_window;
+  logic [255:0] next_low_data;
+  logic [255:0] next_high_data;
 
+  assign next_low_data  = entry_data(next_low_select, line_data);
+  assign next_high_data = entry_data(next_high_select, line_data);
   assign current_window = align_window(pair_low, pair_high[247:0], current_shift);
-  assign next_window    = align_window(next_low, next_high[247:0], next_shift);
+  assign next_window    = align_window(next_low_data, next_high_data[247:0], next_shift);
 
   // Prepare the masks of both possible steps
   logic [31:0] current_limit_mask;
@@ -263,8 +266,6 @@ module lane_match #(
   logic         current_further;
   logic         port_high;
   logic         port_ahead;
-  logic         port_next_low;
-  logic         port_next_high;
   entry_set_t   port_select;
   logic [255:0] port_data;
 
@@ -274,15 +275,7 @@ module lane_match #(
   always_comb begin
     port_high      = 1'b0;
     port_ahead     = 1'b0;
-    port_next_low  = 1'b0;
-    port_next_high = 1'b0;
-    if (current_pending && !high_loaded && high_ok)
-      port_high = 1'b1;
-    else if (next_valid && next_cam_valid && !next_low_loaded && next_low_ok)
-      port_next_low = 1'b1;
-    else if (next_valid && next_cam_valid && !next_high_loaded && next_high_ok)
-      port_next_high = 1'b1;
-    else if (compare_active && !high_loaded && high_ok)
+    if ((current_pending || compare_active) && !high_loaded && high_ok)
       port_high = 1'b1;
     else if (compare_active && high_loaded && current_further && ahead_ok)
       port_ahead = 1'b1;
@@ -294,10 +287,6 @@ module lane_match #(
       port_select = high_select;
     if (port_ahead)
       port_select = ahead_select;
-    if (port_next_low)
-      port_select = next_low_select;
-    if (port_next_high)
-      port_select = next_high_select;
   end
 
   assign port_data = entry_data(port_select, line_data);
@@ -309,7 +298,7 @@ module lane_match #(
   logic [5:0]  job_words;
   logic [4:0]  job_word_offset;
 
-  assign job_ready       = ~next_valid;
+  assign job_ready       = ~next_valid | issue_next;
   assign job_accept      = job_valid & job_ready;
   assign job_base        = {1'b0, job_candidate} - {11'b0, job_position[4:0]};
   assign job_record_left = job_record_length - {job_position[8:5], 5'b0};
@@ -320,47 +309,29 @@ module lane_match #(
   logic [16:0] next_dict_left;
   logic [10:0] next_left_setup;
   logic        next_low_spill;
-  logic        next_low_needed;
-  logic        next_high_needed;
 
   assign next_dict_left   = 17'd32768 - {next_base[15], next_base};
   assign next_left_setup  = (!next_own && (next_dict_left < {7'b0, next_record_left}))
                           ? next_dict_left[10:0] : {1'b0, next_record_left};
   assign next_low_spill   = ({1'b0, next_start} + {1'b0, next_shift}) >= 6'd32;
-  assign next_low_needed  = line_in_range(next_line, next_limit) && !next_low_spill;
-  assign next_high_needed = line_in_range(next1_line, next_limit);
+
 
   // Job registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_valid       <= 1'b0;
-      next_setup       <= 1'b0;
-      next_low_loaded  <= 1'b0;
-      next_high_loaded <= 1'b0;
-      next_cam_valid   <= 1'b0;
+      next_valid     <= 1'b0;
+      next_setup     <= 1'b0;
+      next_cam_valid <= 1'b0;
     end else begin
+      if (next_valid && next_setup)
+        next_setup <= 1'b0;
       if (issue_next)
         next_valid <= 1'b0;
       if (job_accept) begin
-        next_valid       <= 1'b1;
-        next_setup       <= 1'b1;
-        next_low_loaded  <= 1'b0;
-        next_high_loaded <= 1'b0;
+        next_valid <= 1'b1;
+        next_setup <= 1'b1;
       end
-
-      // Mark lines that the first step never reads
-      if (next_valid && next_setup) begin
-        next_setup       <= 1'b0;
-        next_low_loaded  <= !next_low_needed;
-        next_high_loaded <= !next_high_needed;
-      end
-
-      if (port_next_low)
-        next_low_loaded <= 1'b1;
-      if (port_next_high)
-        next_high_loaded <= 1'b1;
-
-      next_cam_valid <= next_valid && !issue_next;
+      next_cam_valid <= next_valid && !issue_next && !job_accept;
     end
   end
 
@@ -378,12 +349,11 @@ module lane_match #(
       next_word        <= job_record_word;
       next_limit       <= job_own ? {5'b0, job_words} : 11'd1024;
     end
-    if (next_valid && next_setup)
-      next_left <= next_left_setup;
-    if (port_next_low)
-      next_low <= port_data;
-    if (port_next_high)
-      next_high <= port_data;
+    if (next_valid && next_setup) begin
+      next_left        <= next_left_setup;
+      next_low_needed  <= line_in_range(next_line, next_limit) && !next_low_spill;
+      next_high_needed <= line_in_range(next1_line, next_limit);
+    end
     next_low_select  <= next0_hits;
     next_low_ok      <= |next0_hits;
     next_high_select <= next1_hits;
@@ -429,7 +399,7 @@ module lane_match #(
       current_left    <= next_left - 11'd32;
       current_word    <= next_word;
       current_limit   <= next_limit;
-      pair_low        <= next_high;
+      pair_low        <= next_high_data;
     end else if (issue_current) begin
       current_line    <= ahead1_line;
       current_address <= {1'b0, current_address[4:0] + 5'd1};
@@ -545,8 +515,8 @@ module lane_match #(
   assign needed_ahead1 = !high_loaded && line_in_range(ahead1_line, current_limit) && current_more;
   assign needed_ahead2 = line_in_range(ahead2_line, current_limit) && current_further;
   assign needed_ahead3 = line_in_range(ahead3_line, current_limit) && ($signed(current_left) > 11'sd64);
-  assign needed_next0  = next_valid && !next_setup && !next_low_loaded;
-  assign needed_next1  = next_valid && !next_setup && !next_high_loaded;
+  assign needed_next0  = next_valid && !next_setup && next_low_needed;
+  assign needed_next1  = next_valid && !next_setup && next_high_needed;
 
   assign covered_ahead1 = |tag_hits(ahead1_tag, line_tag, held_lines);
   assign covered_ahead2 = |tag_hits(ahead2_tag, line_tag, held_lines);

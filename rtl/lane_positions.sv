@@ -53,6 +53,7 @@ module lane_positions #(
 
   input  logic [10:0]                      resolve_seq,
   input  logic                             release_valid,
+  input  logic                             release_literal,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [4:0]                       release_slot,
   // verilator lint_on UNUSEDSIGNAL
@@ -219,24 +220,33 @@ module lane_positions #(
         line_held = slot_refs[i];
   end
 
-  // Find the oldest unresolved position
-  set_t oldest_match;
+  // Find the oldest unresolved position, or the one after it when a literal is released
+  set_t        oldest_match;
+  set_t        following_match;
+  set_t        oldest_next;
+  logic [10:0] following_seq;
+
+  assign following_seq = resolve_seq + 11'd1;
 
   always_comb begin
-    for (int i = 0; i < N; i++)
-      oldest_match[i] = slot_busy[i] && !slot_dropped[i] && slot_payload[i].seq == resolve_seq
-                        && !(release_valid && index_t'(release_slot) == index_t'(i));
+    for (int i = 0; i < N; i++) begin
+      oldest_match[i]    = slot_busy[i] && !slot_dropped[i] && slot_payload[i].seq == resolve_seq
+                           && !(release_valid && index_t'(release_slot) == index_t'(i));
+      following_match[i] = slot_busy[i] && !slot_dropped[i] && slot_payload[i].seq == following_seq;
+    end
   end
+
+  assign oldest_next = (release_valid && release_literal) ? following_match : oldest_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest_valid <= 1'b0;
     end else begin
-      oldest_valid <= |oldest_match;
+      oldest_valid <= |oldest_next;
     end
-    oldest_slot <= 5'(number_of(oldest_match));
+    oldest_slot <= 5'(number_of(oldest_next));
     for (int i = 0; i < N; i++) begin
-      if (oldest_match[i]) begin
+      if (oldest_next[i]) begin
         oldest_ready         <= slot_index[i] == INDEX_DONE;
         oldest_position      <= slot_payload[i].position;
         oldest_byte          <= slot_payload[i].value;
@@ -370,7 +380,19 @@ module lane_positions #(
       prefetch_waiting[i] = slot_busy[i] && !slot_dropped[i] && !drop_now[i] && slot_prefetch[i] != 4'd0;
   end
 
-  assign prefetch_onehot = lowest(prefetch_waiting);
+  // Prefetch first for the positions nearest to the oldest
+  set_t prefetch_near;
+  set_t prefetch_close;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      prefetch_near[i]  = prefetch_waiting[i] && 11'(slot_payload[i].seq - resolve_seq) < 11'd4;
+      prefetch_close[i] = prefetch_waiting[i] && 11'(slot_payload[i].seq - resolve_seq) < 11'd12;
+    end
+  end
+
+  assign prefetch_onehot = (|prefetch_near) ? lowest(prefetch_near)
+                         : (|prefetch_close) ? lowest(prefetch_close) : lowest(prefetch_waiting);
   assign prefetch_pick   = number_of(prefetch_onehot);
   assign pick_load       = (|prefetch_waiting) && (!pick_valid || !prefetch_valid || prefetch_taken);
 
@@ -454,8 +476,13 @@ module lane_positions #(
   logic        op_may_take;
   logic        op_slot_live;
 
+  // Urgent demands come first, then prefetches, then demands that only look ahead
+  logic use_demand;
+
+  assign use_demand = demand_valid && (demand_urgent || !prefetch_valid);
+
   always_comb begin
-    if (demand_valid) begin
+    if (use_demand) begin
       op_slot  = demand_index;
       op_tag0  = demand_tag0;
       op_tag1  = demand_tag1;
@@ -472,16 +499,16 @@ module lane_positions #(
     for (int i = 0; i < N; i++)
       if (op_slot == index_t'(i))
         op_slot_live = slot_busy[i] && !slot_dropped[i] && !drop_now[i];
-    if (!demand_valid && prefetch_generation != slot_generation[op_slot])
+    if (!use_demand && prefetch_generation != slot_generation[op_slot])
       op_slot_live = 1'b0;
     op_valid    = (demand_valid || prefetch_valid) && op_slot_live;
-    op_may_take = demand_valid && demand_urgent && oldest_valid && oldest_index == demand_index;
+    op_may_take = use_demand && demand_urgent && oldest_valid && oldest_index == demand_index;
   end
 
   // A prefetch that needs two new entries keeps its second line for the next cycle
 
-  assign prefetch_split = prefetch_valid && !demand_valid && need_allocate0 && need_allocate1 && (|new_entry);
-  assign prefetch_taken = prefetch_valid && !demand_valid && !prefetch_split;
+  assign prefetch_split = prefetch_valid && !use_demand && need_allocate0 && need_allocate1 && (|new_entry);
+  assign prefetch_taken = prefetch_valid && !use_demand && !prefetch_split;
 
   // Look up both lines
   set_t hit0;
@@ -812,7 +839,26 @@ module lane_positions #(
         positions_idle = 1'b0;
   end
 
-  // Check references and responses
+  // Count cycles that a rejected request waits for its owned cycle
+  logic [2:0] slot_retry_age [N];
+  logic [2:0] entry_retry_age [N];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (!rst_n || slot_index[i] != INDEX_RETRY || slot_dropped[i])
+        slot_retry_age[i] <= '0;
+      else if (slot_retry_age[i] != 3'd7)
+        slot_retry_age[i] <= slot_retry_age[i] + 3'd1;
+      if (!rst_n || !entry_retry[i] || entry_state[i] != LINE_WAIT || !entry_referenced[i])
+        entry_retry_age[i] <= '0;
+      else if (entry_retry_age[i] != 3'd7)
+        entry_retry_age[i] <= entry_retry_age[i] + 3'd1;
+    end
+  end
+
+  // Check references, responses and retries
+  // A rejected request is visible in cycle t + 6 after its launch at edge t. Its reissue must launch by
+  // edge t + 10, so it may wait at most three cycles after the reject.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int e = 0; e < N; e++)
@@ -821,6 +867,12 @@ module lane_positions #(
       assert (!(irsp_valid && !(slot_busy[irsp_index] && slot_generation[irsp_index] == irsp_generation
                                 && slot_index[irsp_index] == INDEX_FLIGHT)))
         else $error("index response for slot %0d of another generation", irsp_slot);
+      for (int k = 0; k < N; k++) begin
+        assert (!(slot_index[k] == INDEX_RETRY && !slot_dropped[k] && slot_retry_age[k] > 3'd2))
+          else $error("index request of slot %0d waits more than %0d cycles", k, 10);
+        assert (!(entry_retry[k] && entry_state[k] == LINE_WAIT && entry_referenced[k] && entry_retry_age[k] > 3'd2))
+          else $error("line request of entry %0d waits more than %0d cycles", k, 10);
+      end
       assert (!(drsp_valid && !(entry_state[drsp_index] == LINE_FLIGHT
                                 && entry_generation[drsp_index] == drsp_generation)))
         else $error("line response for entry %0d of another generation", drsp_entry);

@@ -26,6 +26,7 @@ module lane_select #(
   input  logic [14:0]  oldest_a,
   input  logic [14:0]  oldest_b,
   output logic         release_valid,
+  output logic         release_literal,
   output logic [4:0]   release_slot,
 
   output logic         job_valid,
@@ -91,24 +92,35 @@ module lane_select #(
   assign found_offset[2] = {7'b0, oldest_position} + 16'd32768 - {1'b0, oldest_a};
   assign found_offset[3] = {7'b0, oldest_position} + 16'd32768 - {1'b0, oldest_b};
 
-  // Hand the candidates to the match unit in order
+  // Hand the candidates to the match unit in order, the first one as soon as the position is seen
+  logic       start_now;
+  logic [3:0] dispatch_set;
   logic [1:0] dispatch_tag;
+  logic [14:0] found_source [4];
+
+  assign start_now    = state == STATE_WAIT && oldest_valid && oldest_ready && found != 4'd0;
+  assign dispatch_set = start_now ? found : to_dispatch;
+
+  assign found_source[0] = {6'b0, oldest_head};
+  assign found_source[1] = {6'b0, oldest_chain};
+  assign found_source[2] = oldest_a;
+  assign found_source[3] = oldest_b;
 
   always_comb begin
     dispatch_tag = 2'd3;
     for (int k = 3; k >= 0; k--)
-      if (to_dispatch[k])
+      if (dispatch_set[k])
         dispatch_tag = 2'(k);
   end
 
-  assign job_valid         = state == STATE_MATCH && to_dispatch != 4'd0;
+  assign job_valid         = start_now || (state == STATE_MATCH && to_dispatch != 4'd0);
   assign job_tag           = dispatch_tag;
-  assign job_slot          = slot;
+  assign job_slot          = start_now ? oldest_slot : slot;
   assign job_own           = !dispatch_tag[1];
-  assign job_candidate     = source[dispatch_tag];
-  assign job_position      = position;
-  assign job_record_word   = record_word;
-  assign job_record_length = record_length;
+  assign job_candidate     = start_now ? found_source[dispatch_tag] : source[dispatch_tag];
+  assign job_position      = start_now ? oldest_position : position;
+  assign job_record_word   = start_now ? oldest_record_word : record_word;
+  assign job_record_length = start_now ? oldest_record_length : record_length;
 
   // Keep the longest candidate, then the nearest
   logic better;
@@ -146,9 +158,11 @@ module lane_select #(
 
       case (state)
         STATE_WAIT: begin
-          if (oldest_valid && oldest_ready && found != 4'd0) begin
+          if (start_now) begin
             state       <= STATE_MATCH;
             to_dispatch <= found;
+            if (job_ready)
+              to_dispatch[dispatch_tag] <= 1'b0;
             results_due <= 3'(found[0]) + 3'(found[1]) + 3'(found[2]) + 3'(found[3]);
           end
         end
@@ -188,10 +202,8 @@ module lane_select #(
       record_word   <= oldest_record_word;
       record_length <= oldest_record_length;
       record_cut    <= oldest_record_cut;
-      source[0]     <= {6'b0, oldest_head};
-      source[1]     <= {6'b0, oldest_chain};
-      source[2]     <= oldest_a;
-      source[3]     <= oldest_b;
+      for (int k = 0; k < 4; k++)
+        source[k] <= found_source[k];
       for (int k = 0; k < 4; k++)
         offset[k] <= found_offset[k];
       best_length   <= '0;
@@ -224,7 +236,8 @@ module lane_select #(
   end
 
   // Free the slot in the cycle of the decision, so that no stale oldest follows
-  assign release_valid = literal_now | decide_now;
+  assign release_valid   = literal_now | decide_now;
+  assign release_literal = literal_now | (decide_now & ~take_match);
   assign release_slot  = literal_now ? oldest_slot : slot;
 
   assign select_idle = state == STATE_WAIT && !sym_valid;

@@ -108,6 +108,7 @@ module matching_bench #(
   logic [4:0]   drsp_entry;
   logic [1:0]   drsp_generation;
   logic         release_valid;
+  logic         release_literal;
   logic [4:0]   release_slot;
   logic         oldest_valid;
   logic         oldest_ready;
@@ -191,7 +192,9 @@ module matching_bench #(
   int          dict_requests;
   int          dict_rejects;
 
-  assign bk_own        = 2'((cycle + 2) % 4);
+  int own_shift;
+
+  assign bk_own        = 2'((cycle + 2 + own_shift) % 4);
   assign bk_irsp_valid = index_pipe_valid[4] && index_pipe_granted[4];
   assign bk_irsp_data  = index_pipe_data[4];
   assign bk_drsp_valid = dict_pipe_valid[4] && dict_pipe_granted[4];
@@ -328,8 +331,84 @@ module matching_bench #(
         $display("%0d job tag %0d own %0d cand %0d pos %0d", cycle, job_tag, job_own, job_candidate, job_position);
       if (result_valid)
         $display("%0d result tag %0d length %0d", cycle, result_tag, result_length);
+      if (u_match.issue_next || u_match.issue_current)
+        $display("%0d step %s addr %0d", cycle, u_match.issue_next ? "first" : "next", hist_match_addr);
+      if (u_match.next_valid && !u_match.next_setup && !u_match.next_can_issue)
+        $display("%0d next waits: cam %0d low %0d/%0d high %0d/%0d", cycle, u_match.next_cam_valid,
+                 u_match.next_low_needed, u_match.next_low_ok, u_match.next_high_needed, u_match.next_high_ok);
       if (release_valid)
         $display("%0d release slot %0d resolve %0d", cycle, release_slot, resolve_seq);
+      if (irsp_valid)
+        $display("%0d irsp slot %0d granted %0d check %0d a %0d b %0d", cycle, irsp_slot, irsp_granted,
+                 irsp_data[38:30] == u_positions.slot_payload[irsp_slot].check, irsp_data[29:15], irsp_data[14:0]);
+      if (u_positions.op_valid)
+        $display("%0d op slot %0d tags %03h:%0d %03h:%0d hits %b %b new %b", cycle, u_positions.op_slot,
+                 u_positions.op_tag0, u_positions.op_need0, u_positions.op_tag1, u_positions.op_need1,
+                 |u_positions.hit0, |u_positions.hit1, u_positions.new_entry);
+      if (dreq_valid)
+        $display("%0d dreq entry %0d line %0d gen %0d own %0d", cycle, dreq_entry, dreq_line, dreq_generation, own);
+      if (drsp_valid)
+        $display("%0d drsp entry %0d granted %0d gen %0d", cycle, drsp_entry, drsp_granted, drsp_generation);
+      if (demand_valid)
+        $display("%0d demand %0d urgent %0d slot %0d tags %03h:%0d %03h:%0d", cycle, demand_valid, demand_urgent,
+                 demand_slot, demand_tag0, demand_need0, demand_tag1, demand_need1);
+    end
+  end
+
+  // Profile where the selection waits
+  int wait_absent;
+  int wait_index;
+  int in_match;
+  int in_decide;
+  int in_end;
+  int literal_direct;
+  int jobs;
+  int next_line_wait;
+  int pending_line_wait;
+  int prefetch_dropped;
+  int takeovers;
+  int drops;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_absent    <= 0;
+      wait_index     <= 0;
+      in_match       <= 0;
+      in_decide      <= 0;
+      in_end         <= 0;
+      literal_direct <= 0;
+      jobs           <= 0;
+      next_line_wait <= 0;
+      pending_line_wait <= 0;
+      prefetch_dropped <= 0;
+      takeovers <= 0;
+      drops <= 0;
+    end else if (checked < symbol_count) begin
+      if (u_match.next_valid && !u_match.next_setup && !u_match.next_can_issue && !u_match.continue_wanted)
+        next_line_wait <= next_line_wait + 1;
+      if (u_match.current_pending && !u_match.high_loaded)
+        pending_line_wait <= pending_line_wait + 1;
+      if (u_positions.prefetch_taken && u_positions.allocate_line && !(|u_positions.new_entry))
+        prefetch_dropped <= prefetch_dropped + 1;
+      if (|u_positions.takeover_onehot)
+        takeovers <= takeovers + 1;
+      if (u_positions.drop_oldest)
+        drops <= drops + 1;
+      case (u_select.state)
+        2'd0: begin
+          if (!oldest_valid)
+            wait_absent <= wait_absent + 1;
+          else if (!oldest_ready)
+            wait_index <= wait_index + 1;
+          else if (u_select.literal_now)
+            literal_direct <= literal_direct + 1;
+        end
+        2'd1: in_match <= in_match + 1;
+        2'd2: in_decide <= in_decide + 1;
+        default: in_end <= in_end + 1;
+      endcase
+      if (job_valid && job_ready)
+        jobs <= jobs + 1;
     end
   end
 
@@ -344,6 +423,8 @@ module matching_bench #(
       reject_percent = 30;
     if (!$value$plusargs("stall=%d", stall_percent))
       stall_percent = 10;
+    if (!$value$plusargs("ownshift=%d", own_shift))
+      own_shift = 0;
     if (!$value$plusargs("timeout=%d", timeout))
       timeout = 400000;
     void'($urandom(seed));
@@ -372,6 +453,10 @@ module matching_bench #(
     repeat (20) @(posedge clk);
     $display("bench: %0d symbols checked, %0d records, %0d cycles, %0.3f bytes per cycle", checked, done_record,
              cycle, real'(bytes_in) / real'(cycle));
+    $display("bench: select cycles: no oldest %0d, index wait %0d, direct literal %0d, match %0d, decide %0d, end %0d, jobs %0d",
+             wait_absent, wait_index, literal_direct, in_match, in_decide, in_end, jobs);
+    $display("bench: line waits: next job %0d, continuation %0d; prefetch dropped %0d, takeovers %0d, oldest drops %0d",
+             next_line_wait, pending_line_wait, prefetch_dropped, takeovers, drops);
     $display("bench: index requests %0d (%0d rejected), line requests %0d (%0d rejected)", index_requests,
              index_rejects, dict_requests, dict_rejects);
     if (errors != 0 || checked != symbol_count) begin
