@@ -211,6 +211,11 @@ module lane_bitpack (
     end
   end
 
+  // Add the write last, because the grant follows the match unit's late request.
+  logic [5:0] used_settled;
+
+  assign used_settled = used_words - (rewind ? 6'(frame_words) : 6'd0) - (frame_free ? frame_free_words : 6'd0);
+
   // A stored frame gives back the words that it had written.
   always_ff @(posedge pack_clk) begin
     if (!rst_n) begin
@@ -228,8 +233,7 @@ module lane_bitpack (
         if (pending_done)
           frame_start <= write_word + 5'd1;
       end
-      used_words <= used_words + 6'(written) - (rewind ? 6'(frame_words) : 6'd0)
-                  - (frame_free ? frame_free_words : 6'd0);
+      used_words <= written ? used_settled + 6'd1 : used_settled;
     end
   end
 
