@@ -41,6 +41,10 @@ proc read_physical {} {
   }
 }
 
+proc corner_role {corner} {
+  return [dict get {SS slow TT typical FF fast} $corner]
+}
+
 proc read_libraries {corner} {
   global platform_dir macro_masters block_views
   source $platform_dir/liberty_suppressions.tcl
@@ -51,7 +55,7 @@ proc read_libraries {corner} {
     read_liberty $platform_dir/lib/NLDM/$master.lib
   }
   foreach {lef lib} $block_views {
-    read_liberty [string map [list @CORNER@ $corner] $lib]
+    read_liberty [string map [list @ROLE@ [corner_role $corner]] $lib]
   }
 }
 

@@ -8,9 +8,9 @@ PHYS_NETLIST_kinvara_lzc ?= build/kinvara_lzc/synth/synth.v
 PHYS_SDC_lzc_lane ?= flow/constraints/lzc_lane.func.sdc
 PHYS_SDC_kinvara_lzc ?= flow/constraints/kinvara_lzc.func.sdc
 PHYS_LIBRARY := $(wildcard flow/lib/*.tcl)
-LANE_VIEWS := build/lzc_lane/views/lzc_lane.lef build/lzc_lane/views/lzc_lane_SS.lib build/lzc_lane/views/lzc_lane_FF.lib build/lzc_lane/views/lzc_lane_TT.lib
+LANE_VIEWS := $(addprefix build/lzc_lane/views/,lzc_lane.lef lzc_lane_slow.lib lzc_lane_typical.lib lzc_lane_fast.lib)
 
-.PHONY: phys-inputs floorplan-lane place-lane views-lane floorplan-top place-top place check-place check-place-lane check-place-top test-check early-lane early-top
+.PHONY: phys-inputs floorplan-lane place-lane views-lane floorplan-top place-top place check-place check-place-lane check-place-top test-check test-gates early-lane early-top ci-place
 .PRECIOUS: build/%.sha256 build/%.odb
 
 # One stage of one level: $(1) level, $(2) stage, $(3) files it reads besides its scripts.
@@ -85,9 +85,17 @@ check-place: check-place-lane check-place-top
 test-check: build/lzc_lane/place.odb
 	@bash tests/cases/check_placed/run.sh $<
 
+# The flow's gates must stop it on a constraint that matches nothing, an
+# unconstrained endpoint, an illegal macro and an unconnected supply
+test-gates: build/lzc_lane/pdn.odb
+	@PHYS_SDC=$(PHYS_SDC_lzc_lane) bash tests/cases/flow_gates/run.sh $<
+
 # Constraints and taps of the placed levels
 early-lane: build/lzc_lane/place.odb
 	signoff run signoff/lzc_lane.toml --early $<
 
 early-top: build/kinvara_lzc/place.odb
 	signoff run signoff/kinvara_lzc.toml --early $<
+
+# The lane through placement with its checks, for every landing
+ci-place: check-place-lane test-check test-gates early-lane

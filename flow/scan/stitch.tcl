@@ -83,7 +83,24 @@ proc output_net {block inst pin} {
   return $net
 }
 
-# Wire each chain; a buffer drives each scan output in place of its tie cell
+# Drop what drove a scan output before: ties, buffers and inverters left
+# without a load
+proc drop_dead_drivers {block net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} return
+  }
+  if {[llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    if {[regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# Wire each chain; a buffer drives each scan output on a net of its own
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set previous [pin_net $block "scan_in\[$chain\]"]
@@ -96,15 +113,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $si connect $previous
     set previous [output_net $block $inst QN]
   }
-  set out_net [pin_net $block "scan_out\[$chain\]"]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT"} continue
-    set driver [$iterm getInst]
-    $iterm disconnect
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-    }
+  set out_pin [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$out_pin getNet]
+  if {$old_net ne "NULL"} {
+    $out_pin disconnect
+    drop_dead_drivers $block $old_net
   }
+  set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+  $out_pin connect $out_net
   set port_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
   [$port_buffer findITerm A] connect $previous
   [$port_buffer findITerm Y] connect $out_net
