@@ -94,10 +94,21 @@ module kinvara_lzc (
   logic               xbar_idle;
 
   // Register the reset twice, one copy per lane at the second stage
+  // The copies carry keep, because synthesis would otherwise merge these equal flops into one.
   always_ff @(posedge clk) begin
     reset_first_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     reset_top_n <= reset_first_n;
-    reset_lane_n <= {4{reset_first_n}};
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_lane_n[lane] <= reset_first_n;
+    end
   end
 
   // Keep both ports closed from the first reset edge until 4 cycles after reset ends
