@@ -31,6 +31,8 @@ module lzc_bank_arbiter #(
       held_valid <= request_valid;
   end
 
+  // Every bank keeps its own copy of each lane's address, so keep stops synthesis from merging the copies
+  (* keep *)
   always_ff @(posedge clk) begin
     held_addr <= request_addr;
   end
