@@ -37,7 +37,7 @@ module lane_bitpack (
   input  logic [5:0]   frame_free_words
 );
 
-  // gated clock
+  // Gate the packer clock
   logic pack_clk;
   logic pack_enable;
   logic flush;
@@ -57,7 +57,7 @@ module lane_bitpack (
 
   assign pack_ready = ~flush & (~pending_valid | ((gather_index != 2'd3) & ~pack_last));
 
-  // bit accumulator
+  // Accumulate bits into 64-bit chunks
   logic [63:0]  accumulator;
   logic [5:0]   fill;
   logic [127:0] combined;
@@ -68,7 +68,7 @@ module lane_bitpack (
   assign combined = {64'd0, accumulator} | ({64'd0, pack_bits} << fill);
   assign total    = 7'(fill) + pack_length;
 
-  // frame descriptor held from the last item
+  // Hold the frame descriptor of the last item
   logic        frame_stored;
   logic        frame_cut;
   logic [9:0]  frame_length;
@@ -85,7 +85,7 @@ module lane_bitpack (
     end
   end
 
-  // chunk towards the word gather
+  // Emit a chunk towards the word gather
   logic        chunk_valid;
   logic [63:0] chunk;
   logic        chunk_last;
@@ -141,7 +141,7 @@ module lane_bitpack (
     end
   end
 
-  // word gather
+  // Gather chunks into a word
   logic [191:0] gather;
   logic [255:0] word;
 
@@ -161,7 +161,7 @@ module lane_bitpack (
       gather[64*gather_index +: 64] <= chunk;
   end
 
-  // pending word and frame ring
+  // Hold a finished word until the port takes it
   logic         pending_write;
   logic         pending_done;
   logic [255:0] pending_word;
@@ -237,7 +237,7 @@ module lane_bitpack (
     end
   end
 
-  // finished frame
+  // Report the finished frame
   always_ff @(posedge pack_clk) begin
     if (!rst_n)
       frame_done <= 1'b0;

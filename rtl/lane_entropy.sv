@@ -79,7 +79,7 @@ module lane_entropy #(
     return {code, extra_length, extra};
   endfunction
 
-  // gated clock
+  // Gate the coder clock
   logic coder_clk;
   logic coder_enable;
   logic stages_busy;
@@ -93,7 +93,7 @@ module lane_entropy #(
 
   assign coder_enable = ~rst_n | sym_valid | stages_busy | table_write_valid | record_done;
 
-  // pipeline control
+  // Stall every stage together
   logic stall;
   logic advance;
   logic s1_valid;
@@ -109,7 +109,7 @@ module lane_entropy #(
   assign stages_busy = s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | s6_valid | pack_valid;
   assign coder_idle  = ~stages_busy;
 
-  // per-symbol tables captured at load
+  // Capture the per-symbol fields at load
   logic [10:0] delta_bits [3][16];
   logic [6:0]  delta_find [3][16];
 
@@ -122,7 +122,7 @@ module lane_entropy #(
     end
   end
 
-  // record length queue
+  // Queue the record lengths
   logic [9:0]           length_entry [RECORD_SLOTS];
   logic [SLOT_BITS-1:0] length_head;
   logic [SLOT_BITS-1:0] length_tail;
@@ -148,7 +148,7 @@ module lane_entropy #(
 
   assign current_length = length_entry[length_head];
 
-  // stage 1: symbol register
+  // Register the symbol and count literals and sequences
   logic [9:0]  literal_run;
   logic [7:0]  sequence_count;
   logic [1:0]  s1_kind;
@@ -201,7 +201,7 @@ module lane_entropy #(
     end
   end
 
-  // stage 2: sequence codes and extra bits
+  // Find the sequence codes and extra bits
   logic [16:0] literal_length_fields;
   logic [16:0] match_length_fields;
   logic [4:0]  offset_size;
@@ -253,7 +253,7 @@ module lane_entropy #(
     end
   end
 
-  // stage 3: state step operands
+  // Look up the state step operands
   logic [10:0] s2_delta_bits [3];
   logic [6:0]  s2_delta_find [3];
   logic [8:0]  s2_threshold [3];
@@ -318,7 +318,7 @@ module lane_entropy #(
     end
   end
 
-  // state step through the FSE tables
+  // Step the FSE states through their tables
   logic        initial_state;
   logic [27:0] fse_rdata [3];
   logic [6:0]  state [3];
@@ -366,7 +366,7 @@ module lane_entropy #(
       initial_state <= s3_kind == SYMBOL_END;
   end
 
-  // literal codes
+  // Read the literal codes
   logic        literal_write;
   logic        literal_read;
   logic [31:0] literal_rdata;
@@ -387,7 +387,7 @@ module lane_entropy #(
     .rdata   (literal_rdata)
   );
 
-  // stage 4: state bits and extra bits
+  // Join the extra bits
   logic [32:0] s3_extra;
   logic [5:0]  s3_extra_length;
 
@@ -433,7 +433,7 @@ module lane_entropy #(
     end
   end
 
-  // stage 5: leading field of each item
+  // Build the leading field of each item
   logic [7:0]  field_state [3];
   logic [4:0]  literal_size;
   logic [15:0] literal_code;
@@ -496,7 +496,7 @@ module lane_entropy #(
     end
   end
 
-  // stage 6: whole item
+  // Append the extra bits
   logic [1:0]  s6_kind;
   logic [63:0] s6_bits;
   logic [6:0]  s6_length;
@@ -522,7 +522,7 @@ module lane_entropy #(
     end
   end
 
-  // stored decision
+  // Decide stored frames and stop early
   logic [12:0] bit_count;
   logic        stopped;
   logic [12:0] bit_limit;
@@ -556,7 +556,7 @@ module lane_entropy #(
     end
   end
 
-  // stage 7: output register
+  // Register the item for the bit packer
   always_ff @(posedge coder_clk) begin
     if (!rst_n)
       pack_valid <= 1'b0;

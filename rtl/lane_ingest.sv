@@ -52,7 +52,7 @@ module lane_ingest #(
   localparam logic [2:0] KIND_LITERAL = 3'd2;
   localparam logic [2:0] KIND_STATUS  = 3'd6;
 
-  // beat decode
+  // Decode the beat kind
   logic record_beat;
   logic table_beat;
   logic status_beat;
@@ -61,7 +61,7 @@ module lane_ingest #(
   assign table_beat  = rin_valid & (rin_kind >= KIND_LITERAL) & (rin_kind < KIND_STATUS);
   assign status_beat = rin_valid & (rin_kind == KIND_STATUS);
 
-  // record state
+  // Track the record being received
   logic         receiving;
   logic [6:0]   beat_count;
   logic [4:0]   write_word;
@@ -128,7 +128,7 @@ module lane_ingest #(
     end
   end
 
-  // record events
+  // Signal the start and end of a record
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_start <= 1'b0;
@@ -144,7 +144,7 @@ module lane_ingest #(
       record_done_length <= last_length;
   end
 
-  // descriptor queue
+  // Queue the record descriptors
   logic [15:0]          queue_entry [RECORD_SLOTS];
   logic [SLOT_BITS-1:0] queue_head;
   logic [SLOT_BITS-1:0] queue_tail;
@@ -181,7 +181,7 @@ module lane_ingest #(
   assign rec_length = queue_entry[queue_head][14:5];
   assign rec_cut    = queue_entry[queue_head][15];
 
-  // credits
+  // Count words, records and credits
   logic [5:0]           used_words;
   logic [1:0]           outstanding;
   logic [SLOT_BITS:0]   records_held;
@@ -207,7 +207,7 @@ module lane_ingest #(
     end
   end
 
-  // table entry count
+  // Count the table entries
   logic [8:0] table_count;
   logic [8:0] table_size;
   logic       table_fits;
@@ -226,7 +226,7 @@ module lane_ingest #(
     end
   end
 
-  // table writes
+  // Register the table writes
   always_ff @(posedge clk) begin
     if (!rst_n)
       table_write_valid <= 1'b0;
@@ -242,7 +242,7 @@ module lane_ingest #(
     end
   end
 
-  // loaded flags
+  // Set the loaded flags at the last beat
   logic [3:0] loaded;
 
   always_ff @(posedge clk) begin

@@ -40,7 +40,7 @@ module lane_output #(
 
   localparam int SLOT_BITS = $clog2(RECORD_SLOTS);
 
-  // descriptor queue
+  // Queue the finished frames
   logic [34:0]          queue_entry [RECORD_SLOTS];
   logic [SLOT_BITS-1:0] queue_head;
   logic [SLOT_BITS-1:0] queue_tail;
@@ -67,7 +67,7 @@ module lane_output #(
     end
   end
 
-  // next head frame
+  // Size the next head frame
   logic        next_stored;
   logic        next_cut;
   logic [9:0]  next_length;
@@ -84,7 +84,7 @@ module lane_output #(
   assign next_words         = 5'((next_payload_bytes + 13'd31) >> 5);
   assign queue_pop          = ~head_valid & (queue_count != '0);
 
-  // head frame
+  // Show the head frame
   logic [63:0] header;
   logic        head_cut;
   logic [9:0]  head_length;
@@ -125,7 +125,7 @@ module lane_output #(
 
   assign header = {19'd0, head_bits, 14'd0, head_length, 5'd0, head_cut, 1'b0, head_stored};
 
-  // credits
+  // Count the credits
   logic [6:0] credits;
 
   always_ff @(posedge clk) begin
@@ -135,7 +135,7 @@ module lane_output #(
       credits <= credits + 7'(credit) - 7'(send);
   end
 
-  // word buffer
+  // Read payload words into the buffer
   logic [255:0] word;
   logic         word_valid;
   logic [1:0]   word_slot;
@@ -189,7 +189,7 @@ module lane_output #(
     end
   end
 
-  // beat register
+  // Register the beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -208,7 +208,7 @@ module lane_output #(
       out_data <= (beat_index == 7'd0) ? header : word[64*word_slot +: 64];
   end
 
-  // free the record and frame words after the last beat
+  // Free the record and frame words after the last beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_free   <= 1'b0;

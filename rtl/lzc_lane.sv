@@ -51,14 +51,14 @@ module lzc_lane #(
   assign unused_scan_in = ^scan_in;
   assign scan_out       = 4'd0;
 
-  // reset register
+  // Register the reset
   logic reset_n;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
 
-  // record input pin registers
+  // Register the record input at the pins
   logic        rin_valid_q;
   logic [63:0] rin_data_q;
   logic        rin_last_q;
@@ -102,7 +102,7 @@ module lzc_lane #(
   logic         hist_hash_grant;
   logic [255:0] hist_rdata;
 
-  // history port arbiter
+  // Arbitrate the history port
   logic         early_req;
   logic [5:0]   early_addr;
   logic         history_ce;
@@ -149,7 +149,7 @@ module lzc_lane #(
     .rdata   (hist_rdata)
   );
 
-  // ingest
+  // Gather records and load tables
   logic        rin_credit_next;
   logic        rec_valid;
   logic        rec_ready;
@@ -240,6 +240,7 @@ module lzc_lane #(
   logic [4:0]         drsp_entry;
   logic [1:0]         drsp_generation;
   logic               release_valid;
+  logic               release_literal;
   logic [4:0]         release_slot;
   logic               oldest_valid;
   logic               oldest_ready;
@@ -295,7 +296,7 @@ module lzc_lane #(
   logic               select_idle;
   logic               bank_idle;
 
-  // bank port
+  // Hold the bank pin registers
   lane_bank_port u_bank_port (
     .clk             (clk),
     .rst_n           (reset_n),
@@ -330,7 +331,7 @@ module lzc_lane #(
     .bank_idle       (bank_idle)
   );
 
-  // hashing
+  // Hash the record positions
   lane_hash u_hash (
     .clk                 (clk),
     .rst_n               (reset_n),
@@ -367,7 +368,7 @@ module lzc_lane #(
     .hash_idle           (hash_idle)
   );
 
-  // positions in flight and line buffer
+  // Hold positions in flight and the line buffer
   lane_positions #(
     .LANE_POSITIONS (N)
   ) u_positions (
@@ -417,6 +418,7 @@ module lzc_lane #(
     .hist_rdata           (hist_rdata),
     .resolve_seq          (resolve_seq),
     .release_valid        (release_valid),
+    .release_literal      (release_literal),
     .release_slot         (release_slot),
     .oldest_valid         (oldest_valid),
     .oldest_ready         (oldest_ready),
@@ -449,7 +451,7 @@ module lzc_lane #(
     .positions_idle       (positions_idle)
   );
 
-  // match extension
+  // Extend candidate matches
   lane_match #(
     .LANE_POSITIONS (N)
   ) u_match (
@@ -485,7 +487,7 @@ module lzc_lane #(
     .line_data         (line_data)
   );
 
-  // match selection
+  // Select matches and emit symbols
   lane_select #(
     .LANE_POSITIONS (N)
   ) u_select (
@@ -509,6 +511,7 @@ module lzc_lane #(
     .oldest_a             (oldest_a),
     .oldest_b             (oldest_b),
     .release_valid        (release_valid),
+    .release_literal      (release_literal),
     .release_slot         (release_slot),
     .job_valid            (job_valid),
     .job_tag              (job_tag),
@@ -534,7 +537,7 @@ module lzc_lane #(
     .select_idle          (select_idle)
   );
 
-  // entropy coder
+  // Code the symbols
   logic        pack_valid;
   logic        pack_ready;
   logic [63:0] pack_bits;
@@ -582,7 +585,7 @@ module lzc_lane #(
     .coder_idle         (coder_idle)
   );
 
-  // bit packer
+  // Pack bits into frame words
   logic        frame_done;
   logic        frame_done_stored;
   logic        frame_done_cut;
@@ -622,7 +625,7 @@ module lzc_lane #(
     .frame_free_words       (frame_free_words)
   );
 
-  // frame output
+  // Send the frames
   logic        out_valid;
   logic [63:0] out_data;
   logic        out_last;
@@ -662,7 +665,7 @@ module lzc_lane #(
     .frame_free_words       (frame_free_words)
   );
 
-  // records not yet coded
+  // Count records not yet coded
   logic [$clog2(RECORD_SLOTS):0] records_uncoded;
   logic                          idle_next;
 
@@ -677,7 +680,7 @@ module lzc_lane #(
   assign idle_next = (records_uncoded == '0) & ~rin_valid_q & coder_idle & hash_idle & positions_idle
                    & select_idle & bank_idle;
 
-  // output pin registers
+  // Register the outputs at the pins
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rin_credit      <= 1'b0;
