@@ -125,7 +125,8 @@ module kinvara_lzc (
 
   // Register the record input
   lzc_axis_slice #(
-    .WIDTH (128 + 16 + 1 + 4)
+    .WIDTH         (128 + 16 + 1 + 4),
+    .CONTROL_WIDTH (16 + 1 + 4)
   ) u_record_port (
     .clk       (clk),
     .rst_n     (port_reset_n),
@@ -351,7 +352,8 @@ module kinvara_lzc (
 
   // Register the frame output
   lzc_axis_slice #(
-    .WIDTH (128 + 16 + 1)
+    .WIDTH         (128 + 16 + 1),
+    .CONTROL_WIDTH (16 + 1)
   ) u_frame_port (
     .clk       (clk),
     .rst_n     (port_reset_n),

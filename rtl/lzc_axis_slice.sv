@@ -1,7 +1,8 @@
 // AXI4-Stream port register
 
 module lzc_axis_slice #(
-  parameter int WIDTH = 8
+  parameter int WIDTH         = 8,
+  parameter int CONTROL_WIDTH = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -46,7 +47,7 @@ module lzc_axis_slice #(
     end
   end
 
-  // Move data
+  // Move data, clearing the control bits at the top of the word in reset
   always_ff @(posedge clk) begin
     if (out_load && skid_valid)
       out_data <= skid_data;
@@ -54,6 +55,10 @@ module lzc_axis_slice #(
       out_data <= in_data;
     if (!out_load && in_accept)
       skid_data <= in_data;
+    if (!rst_n) begin
+      out_data[WIDTH-1:WIDTH-CONTROL_WIDTH] <= '0;
+      skid_data[WIDTH-1:WIDTH-CONTROL_WIDTH] <= '0;
+    end
   end
 
 endmodule

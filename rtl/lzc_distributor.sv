@@ -260,7 +260,10 @@ module lzc_distributor #(
                 dict_loaded <= length_correct;
               if (packet_kind == KIND_INDEX)
                 index_loaded <= length_correct;
-              state <= table_packet ? STATE_IDLE : STATE_STATUS;
+              if (table_packet)
+                state <= STATE_IDLE;
+              else
+                state <= STATE_STATUS;
             end
           end
         end

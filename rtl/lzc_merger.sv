@@ -67,6 +67,7 @@ module lzc_merger #(
   logic                   head_ready;
   logic                   pop_beat;
   logic [7:0]             head_keep;
+  logic [63:0]            head_data;
 
   // Register the lane outputs beside the merger
   always_ff @(posedge clk) begin
@@ -121,24 +122,29 @@ module lzc_merger #(
   // Find the oldest empty slot that each lane's next beat belongs to
   // Slots are taken in credit order, and a lane returns its beats in its own credit order, so a beat goes to
   // the first slot of its lane that is still empty. Beats of different lanes may arrive in any order.
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+  for (genvar lane = 0; lane < 4; lane++) begin : g_fill
+    logic [SLOTS-1:0] fill;
+
+    always_comb begin
       logic found;
       found = 1'b0;
-      fill_slot[lane] = '0;
+      fill = '0;
       for (int offset = 0; offset < SLOTS; offset++) begin
         logic [SLOT_WIDTH-1:0] slot;
         slot = read_slot + SLOT_WIDTH'(offset);
         if (!found && slot_used[slot] && !slot_filled[slot] && slot_lane[slot] == 2'(lane)) begin
           found = 1'b1;
-          fill_slot[lane][slot] = beat_valid[lane];
+          fill[slot] = beat_valid[lane];
         end
       end
     end
+
+    assign fill_slot[lane] = fill;
   end
 
   // Pack pairs of beats, starting every frame in a new output beat
   assign head_ready = slot_used[read_slot] & slot_filled[read_slot];
+  assign head_data = slot_data[read_slot];
   assign out_valid = head_ready & (low_valid | slot_last[read_slot]);
   assign pop_beat = head_ready & (~out_valid | out_ready);
 
@@ -150,10 +156,10 @@ module lzc_merger #(
 
   always_comb begin
     if (low_valid) begin
-      out_data = {slot_data[read_slot], low_data};
+      out_data = {head_data, low_data};
       out_keep = {head_keep, 8'hff};
     end else begin
-      out_data = {64'd0, slot_data[read_slot]};
+      out_data = {64'd0, head_data};
       out_keep = {8'h00, head_keep};
     end
   end
@@ -171,7 +177,7 @@ module lzc_merger #(
   always_ff @(posedge clk) begin
     if (pop_beat && frame_start) begin
       sent_lane <= slot_lane[read_slot];
-      sent_length <= slot_data[read_slot][17:8];
+      sent_length <= head_data[17:8];
     end
   end
 
@@ -206,16 +212,12 @@ module lzc_merger #(
   end
 
   // Select each slot's arriving beat by its one-hot fill
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_write[slot] = 1'b0;
-      slot_input[slot] = '0;
-      for (int lane = 0; lane < 4; lane++) begin
-        slot_write[slot] = slot_write[slot] | fill_slot[lane][slot];
-        if (fill_slot[lane][slot])
-          slot_input[slot] = slot_input[slot] | {beat_last[lane], beat_bytes[lane], beat_data[lane]};
-      end
-    end
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    assign slot_write[slot] = fill_slot[0][slot] | fill_slot[1][slot] | fill_slot[2][slot] | fill_slot[3][slot];
+    assign slot_input[slot] = ({68{fill_slot[0][slot]}} & {beat_last[0], beat_bytes[0], beat_data[0]})
+                            | ({68{fill_slot[1][slot]}} & {beat_last[1], beat_bytes[1], beat_data[1]})
+                            | ({68{fill_slot[2][slot]}} & {beat_last[2], beat_bytes[2], beat_data[2]})
+                            | ({68{fill_slot[3][slot]}} & {beat_last[3], beat_bytes[3], beat_data[3]});
   end
 
   always_ff @(posedge clk) begin
@@ -226,7 +228,7 @@ module lzc_merger #(
         {slot_last[slot], slot_bytes[slot], slot_data[slot]} <= slot_input[slot];
     end
     if (pop_beat && !out_valid)
-      low_data <= slot_data[read_slot];
+      low_data <= head_data;
   end
 
   assign idle = ~crediting & (slots_taken == '0) & ~low_valid;

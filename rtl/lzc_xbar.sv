@@ -109,14 +109,14 @@ module lzc_xbar (
   end
 
   // Steer each request to its bank
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        index_request_valid[bank][lane] = index_lane_valid[lane] & (index_lane_addr[lane][1:0] == 2'(bank));
-        index_request_addr[bank][lane] = index_lane_addr[lane][12:2];
-        dict_request_valid[bank][lane] = dict_lane_valid[lane] & (dict_lane_addr[lane][1:0] == 2'(bank));
-        dict_request_addr[bank][lane] = dict_lane_addr[lane][9:2];
-      end
+  for (genvar bank = 0; bank < 4; bank++) begin : g_steer
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign index_request_valid[bank][lane] = index_lane_valid[lane] & (index_lane_addr[lane][1:0] == 2'(bank));
+      assign index_request_addr[bank][lane] = index_lane_addr[lane][12:2];
+      assign dict_request_valid[bank][lane] = dict_lane_valid[lane] & (dict_lane_addr[lane][1:0] == 2'(bank));
+      assign dict_request_addr[bank][lane] = dict_lane_addr[lane][9:2];
+      assign index_lane_grant[lane][bank] = index_grant[bank][lane];
+      assign dict_lane_grant[lane][bank] = dict_grant[bank][lane];
     end
   end
 
@@ -175,16 +175,6 @@ module lzc_xbar (
       .wdata   (dict_write_data),
       .rdata   (dict_rdata[bank])
     );
-  end
-
-  // Gather each lane's grants
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        index_lane_grant[lane][bank] = index_grant[bank][lane];
-        dict_lane_grant[lane][bank] = dict_grant[bank][lane];
-      end
-    end
   end
 
   // Return the read words
