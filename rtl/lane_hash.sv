@@ -87,6 +87,11 @@ module lane_hash (
   logic [1:0]   word_count;
 
   // pipeline and queue
+  position_t               stage1;
+  position_t               stage2;
+  position_t               stage3;
+  position_t               stage4;
+  position_t               stage5;
   logic                    stage1_valid;
   logic                    stage2_valid;
   logic                    stage3_valid;
@@ -107,8 +112,12 @@ module lane_hash (
   assign last_position   = {1'b0, position} == record_length - 10'd1;
   assign position_hashed = {1'b0, position} + 10'd3 < record_length;
   assign need_second     = position_hashed && (position[4:0] >= 5'd29);
-  assign in_flight       = 3'(stage1_valid) + 3'(stage2_valid) + 3'(stage3_valid) + 3'(stage4_valid)
-                         + 3'(stage5_valid);
+  // Positions in flight that are already squashed will not need a queue place
+  assign in_flight       = 3'(stage1_valid && !older(stage1.seq, resolve_seq))
+                         + 3'(stage2_valid && !older(stage2.seq, resolve_seq))
+                         + 3'(stage3_valid && !older(stage3.seq, resolve_seq))
+                         + 3'(stage4_valid && !older(stage4.seq, resolve_seq))
+                         + 3'(stage5_valid && !older(stage5.seq, resolve_seq));
   assign room            = 4'(queue_count) + 4'(in_flight) < 4'(QUEUE_DEPTH);
   assign produce         = record_active && room && word_count != 2'd0
                            && (!need_second || word_count == 2'd2);
@@ -189,7 +198,6 @@ module lane_hash (
   assign window_bytes  = position[0] ? window_stage4[8 +: 32]    : window_stage4[0 +: 32];
 
   // Stage 1: the little-endian word
-  position_t   stage1;
   logic [31:0] stage1_word;
 
   always_ff @(posedge clk) begin
@@ -209,7 +217,6 @@ module lane_hash (
   end
 
   // Stage 2: one product per multiplier byte
-  position_t   stage2;
   logic [31:0] product0;
   logic [23:0] product1;
   logic [15:0] product2;
@@ -228,7 +235,6 @@ module lane_hash (
   end
 
   // Stage 3: the mixed word
-  position_t   stage3;
   logic [31:10] mixed;
 
   always_ff @(posedge clk) begin
@@ -258,7 +264,6 @@ module lane_hash (
   assign head_known  = !stage3.first && (head_written[own_bucket] || head_bypass);
 
   // Stage 4: head entry, head and chain writes, chain read at the head
-  position_t   stage4;
   logic [8:0]  stage4_bucket;
   logic [4:0]  stage4_check;
   logic [12:0] stage4_dict_bucket;
@@ -344,7 +349,6 @@ module lane_hash (
   );
 
   // Stage 5: chain entry of the head
-  position_t   stage5;
   logic [4:0]  stage5_check;
   logic [12:0] stage5_dict_bucket;
   logic [8:0]  stage5_dict_check;
@@ -481,6 +485,7 @@ module lane_hash (
         queue[i] <= hashed_position;
   end
 
-  assign hash_idle = !record_active && queue_count == 4'd0 && in_flight == 3'd0;
+  assign hash_idle = !record_active && queue_count == 4'd0
+                     && !(stage1_valid || stage2_valid || stage3_valid || stage4_valid || stage5_valid);
 
 endmodule

@@ -112,9 +112,24 @@ module lane_match #(
     entry_data = word;
   endfunction
 
-  // next job
+  // held and next jobs
+  typedef struct packed {
+    logic [1:0]  tag;
+    logic [4:0]  slot;
+    logic        own;
+    logic [15:0] base;
+    logic [4:0]  start;
+    logic [5:0]  address;
+    logic [9:0]  record_left;
+    logic [4:0]  word;
+    logic [10:0] limit;
+  } job_t;
+
+  logic         held_valid;
+  job_t         held;
   logic         next_valid;
   logic         next_setup;
+  job_t         next_job;
   logic [1:0]   next_tag;
   logic [4:0]   next_slot;
   logic         next_own;
@@ -122,8 +137,6 @@ module lane_match #(
   logic [4:0]   next_shift;
   logic [4:0]   next_start;
   logic [5:0]   next_address;
-  logic [9:0]   next_record_left;
-  logic [15:0]  next_base;
   logic [10:0]  next_left;
   logic [4:0]   next_word;
   logic [10:0]  next_limit;
@@ -193,6 +206,15 @@ module lane_match #(
   assign step_stop       = (|byte_fail) | compare_last;
   assign step_continue   = compare_active & ~step_stop;
   assign continue_wanted = step_continue | current_pending;
+  assign next_tag        = next_job.tag;
+  assign next_slot       = next_job.slot;
+  assign next_own        = next_job.own;
+  assign next_line       = next_job.base[15:5];
+  assign next_shift      = next_job.base[4:0];
+  assign next_start      = next_job.start;
+  assign next_address    = next_job.address;
+  assign next_word       = next_job.word;
+  assign next_limit      = next_job.limit;
   assign next_can_issue  = next_valid & ~next_setup & next_cam_valid
                          & (~next_low_needed | next_low_ok) & (~next_high_needed | next_high_ok);
 
@@ -257,6 +279,17 @@ module lane_match #(
   assign ahead1_hits = tag_hits(ahead1_tag, line_tag, line_ready);
   assign ahead2_hits = tag_hits(ahead2_tag, line_tag, line_ready);
   assign ahead3_hits = tag_hits(ahead3_tag, line_tag, line_ready);
+  logic [9:0]  held1_line;
+  logic [10:0] held0_tag;
+  logic [10:0] held1_tag;
+  entry_set_t  held0_hits;
+  entry_set_t  held1_hits;
+
+  assign held1_line = held.base[14:5] + 10'd1;
+  assign held0_tag  = line_tag_of(held.own, held.word, held.base[14:5]);
+  assign held1_tag  = line_tag_of(held.own, held.word, held1_line);
+  assign held0_hits = tag_hits(held0_tag, line_tag, line_ready);
+  assign held1_hits = tag_hits(held1_tag, line_tag, line_ready);
   assign next0_hits  = tag_hits(next0_tag, line_tag, line_ready);
   assign next1_hits  = tag_hits(next1_tag, line_tag, line_ready);
   assign next2_hits  = tag_hits(next2_tag, line_tag, line_ready);
@@ -292,29 +325,58 @@ module lane_match #(
   assign port_data = entry_data(port_select, line_data);
 
   // Derive the fields of an accepted job
+  job_t        job_fields;
   logic        job_accept;
+  logic        job_to_next;
+  logic        move_held;
   logic [15:0] job_base;
-  logic [9:0]  job_record_left;
   logic [5:0]  job_words;
-  logic [4:0]  job_word_offset;
 
-  assign job_ready       = ~next_valid | issue_next;
-  assign job_accept      = job_valid & job_ready;
-  assign job_base        = {1'b0, job_candidate} - {11'b0, job_position[4:0]};
-  assign job_record_left = job_record_length - {job_position[8:5], 5'b0};
-  assign job_words       = 6'(({1'b0, job_record_length} + 11'd31) >> 5);
-  assign job_word_offset = job_record_word + {1'b0, job_position[8:5]};
+  assign job_base               = {1'b0, job_candidate} - {11'b0, job_position[4:0]};
+  assign job_words              = 6'(({1'b0, job_record_length} + 11'd31) >> 5);
+  assign job_fields.tag         = job_tag;
+  assign job_fields.slot        = job_slot;
+  assign job_fields.own         = job_own;
+  assign job_fields.base        = job_base;
+  assign job_fields.start       = job_position[4:0];
+  assign job_fields.address     = {1'b0, job_record_word + {1'b0, job_position[8:5]}};
+  assign job_fields.record_left = job_record_length - {job_position[8:5], 5'b0};
+  assign job_fields.word        = job_record_word;
+  assign job_fields.limit       = job_own ? {5'b0, job_words} : 11'd1024;
 
-  // Finish the job fields one cycle after acceptance
-  logic [16:0] next_dict_left;
-  logic [10:0] next_left_setup;
-  logic        next_low_spill;
+  // A second job waits in the held stage, so that it can issue right after the first one
+  assign job_ready   = ~held_valid;
+  assign job_accept  = job_valid & job_ready;
+  assign job_to_next = job_accept & (~next_valid | issue_next);
+  assign move_held   = held_valid & (~next_valid | issue_next);
 
-  assign next_dict_left   = 17'd32768 - {next_base[15], next_base};
-  assign next_left_setup  = (!next_own && (next_dict_left < {7'b0, next_record_left}))
-                          ? next_dict_left[10:0] : {1'b0, next_record_left};
-  assign next_low_spill   = ({1'b0, next_start} + {1'b0, next_shift}) >= 6'd32;
+  // Finish the job fields one cycle after they are registered
+  logic        setup_own;
+  logic [15:0] setup_base;
+  logic [4:0]  setup_start;
+  logic [9:0]  setup_record_left;
+  logic [10:0] setup_limit;
+  logic [16:0] setup_dict_left;
+  logic [10:0] setup_left;
+  logic        setup_spill;
+  logic        setup_low_needed;
+  logic        setup_high_needed;
+  logic [10:0] setup_line;
+  logic [10:0] setup_next_line;
 
+  assign setup_own         = move_held ? held.own : next_job.own;
+  assign setup_base        = move_held ? held.base : next_job.base;
+  assign setup_start       = move_held ? held.start : next_job.start;
+  assign setup_record_left = move_held ? held.record_left : next_job.record_left;
+  assign setup_limit       = move_held ? held.limit : next_job.limit;
+  assign setup_line        = setup_base[15:5];
+  assign setup_next_line   = setup_line + 11'd1;
+  assign setup_dict_left   = 17'd32768 - {setup_base[15], setup_base};
+  assign setup_left        = (!setup_own && (setup_dict_left < {7'b0, setup_record_left}))
+                           ? setup_dict_left[10:0] : {1'b0, setup_record_left};
+  assign setup_spill       = ({1'b0, setup_start} + {1'b0, setup_base[4:0]}) >= 6'd32;
+  assign setup_low_needed  = line_in_range(setup_line, setup_limit) && !setup_spill;
+  assign setup_high_needed = line_in_range(setup_next_line, setup_limit);
 
   // Job registers
   always_ff @(posedge clk) begin
@@ -322,42 +384,50 @@ module lane_match #(
       next_valid     <= 1'b0;
       next_setup     <= 1'b0;
       next_cam_valid <= 1'b0;
+      held_valid     <= 1'b0;
     end else begin
       if (next_valid && next_setup)
         next_setup <= 1'b0;
       if (issue_next)
         next_valid <= 1'b0;
-      if (job_accept) begin
+      if (move_held) begin
+        next_valid <= 1'b1;
+        next_setup <= 1'b0;
+        held_valid <= 1'b0;
+      end
+      if (job_to_next) begin
         next_valid <= 1'b1;
         next_setup <= 1'b1;
+      end else if (job_accept) begin
+        held_valid <= 1'b1;
       end
-      next_cam_valid <= next_valid && !issue_next && !job_accept;
+      next_cam_valid <= move_held || (next_valid && !issue_next && !job_to_next);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (job_accept) begin
-      next_tag         <= job_tag;
-      next_slot        <= job_slot;
-      next_own         <= job_own;
-      next_base        <= job_base;
-      next_line        <= job_base[15:5];
-      next_shift       <= job_base[4:0];
-      next_start       <= job_position[4:0];
-      next_address     <= {1'b0, job_word_offset};
-      next_record_left <= job_record_left;
-      next_word        <= job_record_word;
-      next_limit       <= job_own ? {5'b0, job_words} : 11'd1024;
+    if (job_to_next)
+      next_job <= job_fields;
+    else if (move_held)
+      next_job <= held;
+    if (job_accept && !job_to_next)
+      held <= job_fields;
+    if (move_held || (next_valid && next_setup)) begin
+      next_left        <= setup_left;
+      next_low_needed  <= setup_low_needed;
+      next_high_needed <= setup_high_needed;
     end
-    if (next_valid && next_setup) begin
-      next_left        <= next_left_setup;
-      next_low_needed  <= line_in_range(next_line, next_limit) && !next_low_spill;
-      next_high_needed <= line_in_range(next1_line, next_limit);
+    if (move_held) begin
+      next_low_select  <= held0_hits;
+      next_low_ok      <= |held0_hits;
+      next_high_select <= held1_hits;
+      next_high_ok     <= |held1_hits;
+    end else begin
+      next_low_select  <= next0_hits;
+      next_low_ok      <= |next0_hits;
+      next_high_select <= next1_hits;
+      next_high_ok     <= |next1_hits;
     end
-    next_low_select  <= next0_hits;
-    next_low_ok      <= |next0_hits;
-    next_high_select <= next1_hits;
-    next_high_ok     <= |next1_hits;
   end
 
   // Current job state
@@ -524,39 +594,60 @@ module lane_match #(
   assign covered_next0  = |tag_hits(next0_tag, line_tag, held_lines);
   assign covered_next1  = |tag_hits(next1_tag, line_tag, held_lines);
 
+  logic        covered_next2;
+  logic        needed_next2;
   logic        urgent_current;
   logic        urgent_next;
-  logic        prefetch_low;
-  logic        prefetch_high;
+  logic        ahead_low;
+  logic        ahead_high;
+  logic        look_current;
+  logic        look_next;
 
+  assign covered_next2  = |tag_hits(next2_tag, line_tag, held_lines);
+  assign needed_next2   = next_valid && !next_setup && line_in_range(next2_line, next_limit)
+                          && ($signed(next_left) > 11'sd32);
   assign urgent_current = current_pending && needed_ahead1 && !covered_ahead1;
   assign urgent_next    = (needed_next0 && !covered_next0) || (needed_next1 && !covered_next1);
-  assign prefetch_low   = current_live && current_continued && needed_ahead2 && !covered_ahead2;
-  assign prefetch_high  = current_live && current_continued && needed_ahead3 && !covered_ahead3;
+
+  // Look one line beyond the step that a job can reach next
+  assign ahead_low    = high_loaded ? (current_continued && needed_ahead2 && !covered_ahead2)
+                                    : (needed_ahead1 && !covered_ahead1);
+  assign ahead_high   = high_loaded ? (current_continued && needed_ahead3 && !covered_ahead3)
+                                    : (current_continued && needed_ahead2 && !covered_ahead2);
+  assign look_current = current_live && (ahead_low || ahead_high);
+  assign look_next    = needed_next2 && !covered_next2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       demand_valid <= 1'b0;
     end else begin
-      demand_valid <= urgent_current | urgent_next | prefetch_low | prefetch_high;
+      demand_valid <= urgent_current | urgent_next | look_current | look_next;
     end
     demand_urgent <= urgent_current | urgent_next;
-    demand_slot   <= (urgent_current || !next_valid) ? current_slot : next_slot;
     if (urgent_current) begin
+      demand_slot  <= current_slot;
       demand_tag0  <= ahead1_tag;
       demand_tag1  <= ahead2_tag;
       demand_need0 <= 1'b1;
       demand_need1 <= needed_ahead2 && !covered_ahead2;
     end else if (urgent_next) begin
+      demand_slot  <= next_slot;
       demand_tag0  <= next0_tag;
       demand_tag1  <= next1_tag;
       demand_need0 <= needed_next0 && !covered_next0;
       demand_need1 <= needed_next1 && !covered_next1;
+    end else if (look_current) begin
+      demand_slot  <= current_slot;
+      demand_tag0  <= high_loaded ? ahead2_tag : ahead1_tag;
+      demand_tag1  <= high_loaded ? ahead3_tag : ahead2_tag;
+      demand_need0 <= ahead_low;
+      demand_need1 <= ahead_high;
     end else begin
-      demand_tag0  <= ahead2_tag;
-      demand_tag1  <= ahead3_tag;
-      demand_need0 <= prefetch_low;
-      demand_need1 <= prefetch_high;
+      demand_slot  <= next_slot;
+      demand_tag0  <= next2_tag;
+      demand_tag1  <= next2_tag;
+      demand_need0 <= look_next;
+      demand_need1 <= 1'b0;
     end
   end
 

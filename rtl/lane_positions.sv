@@ -156,6 +156,7 @@ module lane_positions #(
   endfunction
 
   // nets used ahead of their logic
+  logic               pick_move;
   logic               prefetch_split;
   logic               need_allocate0;
   logic               need_allocate1;
@@ -394,7 +395,7 @@ module lane_positions #(
   assign prefetch_onehot = (|prefetch_near) ? lowest(prefetch_near)
                          : (|prefetch_close) ? lowest(prefetch_close) : lowest(prefetch_waiting);
   assign prefetch_pick   = number_of(prefetch_onehot);
-  assign pick_load       = (|prefetch_waiting) && (!pick_valid || !prefetch_valid || prefetch_taken);
+  assign pick_load       = (|prefetch_waiting) && (!pick_valid || pick_move);
 
   always_comb begin
     prefetch_pick_candidate = 2'd3;
@@ -408,7 +409,7 @@ module lane_positions #(
       pick_valid <= 1'b0;
     end else if (pick_load) begin
       pick_valid <= 1'b1;
-    end else if (!prefetch_valid || prefetch_taken) begin
+    end else if (pick_move) begin
       pick_valid <= 1'b0;
     end
     if (pick_load) begin
@@ -446,17 +447,40 @@ module lane_positions #(
   assign pick_low_word  = pick_word + pick_line[4:0];
   assign pick_high_word = pick_word + pick_next_line[4:0];
 
+  // Prefetch candidate A straight from its index response when the prefetch register is free
+  logic        fast_load;
+  logic [15:0] fast_base;
+  logic [9:0]  fast_next_line;
+  logic        fast_spill;
+  logic [4:0]  fast_start;
+
+  assign fast_start     = slot_payload[irsp_index].position[4:0];
+  assign fast_base      = {1'b0, index_a} - {11'b0, fast_start};
+  assign fast_next_line = fast_base[14:5] + 10'd1;
+  assign fast_spill     = ({1'b0, fast_start} + {1'b0, fast_base[4:0]}) >= 6'd32;
+  assign fast_load      = irsp_valid && irsp_granted && index_check_equal && slot_busy[irsp_index]
+                          && !slot_dropped[irsp_index] && !drop_now[irsp_index]
+                          && (!prefetch_valid || prefetch_taken);
+  assign pick_move      = pick_valid && (!prefetch_valid || prefetch_taken) && !fast_load;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_valid <= 1'b0;
-    end else if (pick_valid && (!prefetch_valid || prefetch_taken)) begin
+    end else if (fast_load || pick_move) begin
       prefetch_valid <= 1'b1;
     end else if (prefetch_taken) begin
       prefetch_valid <= 1'b0;
     end
     if (prefetch_split)
       prefetch_need0 <= 1'b0;
-    if (pick_valid && (!prefetch_valid || prefetch_taken)) begin
+    if (fast_load) begin
+      prefetch_slot       <= irsp_index;
+      prefetch_generation <= irsp_generation;
+      prefetch_tag0       <= {1'b0, fast_base[14:5]};
+      prefetch_tag1       <= {1'b0, fast_next_line};
+      prefetch_need0      <= !fast_base[15] && !fast_spill;
+      prefetch_need1      <= !fast_base[15] && fast_base[14:5] != 10'd1023;
+    end else if (pick_move) begin
       prefetch_slot       <= pick_slot;
       prefetch_generation <= pick_generation;
       prefetch_tag0       <= pick_own ? {1'b1, 5'b0, pick_low_word} : {1'b0, pick_line[9:0]};
@@ -479,7 +503,7 @@ module lane_positions #(
   // Urgent demands come first, then prefetches, then demands that only look ahead
   logic use_demand;
 
-  assign use_demand = demand_valid && (demand_urgent || !prefetch_valid);
+  assign use_demand = demand_valid;
 
   always_comb begin
     if (use_demand) begin
@@ -565,6 +589,11 @@ module lane_positions #(
   set_t dict_eager;
   logic [3:0] bank_at_risk;
 
+  // A line that gains a reference in its reject cycle is still wanted
+  set_t entry_wanted;
+
+  assign entry_wanted = entry_referenced | (op_valid ? ((op_need0 ? hit0 : '0) | (op_need1 ? hit1 : '0)) : '0);
+
   always_comb begin
     bank_at_risk = '0;
     for (int e = 0; e < N; e++)
@@ -572,7 +601,7 @@ module lane_positions #(
         bank_at_risk[entry_tag[e][1:0]] = 1'b1;
     for (int e = 0; e < N; e++) begin
       line_reject_now[e] = drsp_valid && !drsp_granted && drsp_index == index_t'(e);
-      dict_waiting[e]    = !entry_tag[e][10] && entry_referenced[e]
+      dict_waiting[e]    = !entry_tag[e][10] && entry_wanted[e]
                            && (entry_state[e] == LINE_WAIT || (line_reject_now[e] && entry_state[e] == LINE_FLIGHT));
       dict_retry[e]      = dict_waiting[e] && (entry_retry[e] || line_reject_now[e]) && entry_tag[e][1:0] == own;
       dict_owned[e]      = dict_waiting[e] && !entry_retry[e] && !line_reject_now[e] && entry_tag[e][1:0] == own;
@@ -654,7 +683,7 @@ module lane_positions #(
         else if (index_reject_now[i])
           slot_index[i] <= INDEX_RETRY;
         if (index_response_now[i] && !slot_dropped[i] && !drop_now[i]) begin
-          if (index_check_equal)
+          if (index_check_equal && !fast_load)
             slot_prefetch[i][2] <= 1'b1;
           if (index_check_equal && index_b != index_a)
             slot_prefetch[i][3] <= 1'b1;

@@ -333,6 +333,12 @@ module matching_bench #(
         $display("%0d result tag %0d length %0d", cycle, result_tag, result_length);
       if (u_match.issue_next || u_match.issue_current)
         $display("%0d step %s addr %0d", cycle, u_match.issue_next ? "first" : "next", hist_match_addr);
+      if (!u_hash.record_active)
+        hash_no_record <= hash_no_record + 1;
+      else if (!u_hash.room)
+        hash_no_room <= hash_no_room + 1;
+      else if (!u_hash.produce)
+        hash_no_word <= hash_no_word + 1;
       if (u_match.next_valid && !u_match.next_setup && !u_match.next_can_issue)
         $display("%0d next waits: cam %0d low %0d/%0d high %0d/%0d", cycle, u_match.next_cam_valid,
                  u_match.next_low_needed, u_match.next_low_ok, u_match.next_high_needed, u_match.next_high_ok);
@@ -363,7 +369,15 @@ module matching_bench #(
   int in_end;
   int literal_direct;
   int jobs;
+  int hash_no_room;
+  int hash_no_word;
+  int hash_no_record;
+  int absent_unhashed;
+  int absent_queued;
+  int absent_other;
   int next_line_wait;
+  int next_wait_absent;
+  int next_wait_flight;
   int pending_line_wait;
   int prefetch_dropped;
   int takeovers;
@@ -379,13 +393,33 @@ module matching_bench #(
       literal_direct <= 0;
       jobs           <= 0;
       next_line_wait <= 0;
+      next_wait_absent <= 0;
+      next_wait_flight <= 0;
+      absent_unhashed <= 0;
+      hash_no_room <= 0;
+      hash_no_word <= 0;
+      hash_no_record <= 0;
+      absent_queued <= 0;
+      absent_other <= 0;
       pending_line_wait <= 0;
       prefetch_dropped <= 0;
       takeovers <= 0;
       drops <= 0;
     end else if (checked < symbol_count) begin
-      if (u_match.next_valid && !u_match.next_setup && !u_match.next_can_issue && !u_match.continue_wanted)
+      if (!u_hash.record_active)
+        hash_no_record <= hash_no_record + 1;
+      else if (!u_hash.room)
+        hash_no_room <= hash_no_room + 1;
+      else if (!u_hash.produce)
+        hash_no_word <= hash_no_word + 1;
+      if (u_match.next_valid && !u_match.next_setup && !u_match.next_can_issue && !u_match.continue_wanted) begin
         next_line_wait <= next_line_wait + 1;
+        if (|(u_match.tag_hits(u_match.next0_tag, line_tag, line_present))
+            || |(u_match.tag_hits(u_match.next1_tag, line_tag, line_present)))
+          next_wait_flight <= next_wait_flight + 1;
+        else
+          next_wait_absent <= next_wait_absent + 1;
+      end
       if (u_match.current_pending && !u_match.high_loaded)
         pending_line_wait <= pending_line_wait + 1;
       if (u_positions.prefetch_taken && u_positions.allocate_line && !(|u_positions.new_entry))
@@ -396,8 +430,15 @@ module matching_bench #(
         drops <= drops + 1;
       case (u_select.state)
         2'd0: begin
-          if (!oldest_valid)
+          if (!oldest_valid) begin
             wait_absent <= wait_absent + 1;
+            if (u_hash.queue_valid[0] && u_hash.queue[0].base.seq == resolve_seq)
+              absent_queued <= absent_queued + 1;
+            else if (11'(u_hash.seq - resolve_seq) < 11'd1024 && u_hash.seq != resolve_seq)
+              absent_other <= absent_other + 1;
+            else
+              absent_unhashed <= absent_unhashed + 1;
+          end
           else if (!oldest_ready)
             wait_index <= wait_index + 1;
           else if (u_select.literal_now)
@@ -455,6 +496,11 @@ module matching_bench #(
              cycle, real'(bytes_in) / real'(cycle));
     $display("bench: select cycles: no oldest %0d, index wait %0d, direct literal %0d, match %0d, decide %0d, end %0d, jobs %0d",
              wait_absent, wait_index, literal_direct, in_match, in_decide, in_end, jobs);
+    $display("bench: hash idle: no record %0d, no queue room %0d, no word %0d", hash_no_record, hash_no_room,
+             hash_no_word);
+    $display("bench: no oldest: not yet produced %0d, queue head %0d, in pipeline or queue %0d", absent_unhashed,
+             absent_queued, absent_other);
+    $display("bench: next job waits with a line on its way %0d, with no line %0d", next_wait_flight, next_wait_absent);
     $display("bench: line waits: next job %0d, continuation %0d; prefetch dropped %0d, takeovers %0d, oldest drops %0d",
              next_line_wait, pending_line_wait, prefetch_dropped, takeovers, drops);
     $display("bench: index requests %0d (%0d rejected), line requests %0d (%0d rejected)", index_requests,
