@@ -238,8 +238,8 @@ Record input (``rin``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The distributor sends a record only to a lane from which it holds an unused ``rin_credit``, and each record uses one
-credit. The beats of a record follow each other without a gap. A lane gives two credits after reset and one more each
-time a record's input words are freed. Table beats need no credit: they are sent only during a configuration barrier,
+credit. The beats of a record may have gaps between them, as the host's beats have. A lane gives two credits after
+reset and one more each time a record's input words are freed. Table beats need no credit: they are sent only during a configuration barrier,
 when the lane codes nothing, and the lane writes one entry per beat.
 
 Frame output (``rout``)

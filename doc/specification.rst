@@ -412,7 +412,9 @@ Distributor
 
 A record goes to the lane with the fewest queued bytes among those that hold a record credit (the lowest lane number
 wins a tie). A lane's queued bytes grow by a record's length when it is dispatched and shrink by it when the merger
-has sent its frame. If no lane holds a credit, or the order FIFO is full, ``s_axis_tready`` is low.
+has sent its frame. If no lane holds a credit, or the order FIFO (32 records) is full, dispatch waits. The port
+register then takes at most two more beats before ``s_axis_tready`` falls, because the ready is driven from a
+flip-flop.
 
 Bank crossbar and protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -63,3 +63,22 @@ build/%/synth/timing.func.txt: build/%/synth/timing.sha256
 	  { tail -n 20 build/$*/synth/timing.$$mode.log; exit 1; }; \
 	  grep "^synth $*:" build/$*/synth/timing.$$mode.log; \
 	done
+
+# Trial syntheses of the lane at each size of LANE_POSITIONS
+POSITIONS_SIZES ?= 8 16 24
+.PHONY: positions-table
+positions-table: $(foreach n,$(POSITIONS_SIZES),build/positions/$(n)/synth.v)
+	@printf '%-16s %8s %8s %12s %14s\n' LANE_POSITIONS cells flops "logic cells" "cell area um2"
+	@for n in $(POSITIONS_SIZES); do \
+	  awk -v n=$$n '/^cells/ {c=$$2} /^flops/ {f=$$2} /^logic cells/ {l=$$3} /^cell area/ {a=$$3} \
+	    END {printf "%-16s %8s %8s %12s %14s\n", n, c, f, l, a}' build/positions/$$n/summary.txt; \
+	done
+
+build/positions/%/synth.v: build/lzc_lane/synth/inputs.sha256
+	@mkdir -p $(@D)
+	@DESIGN=lzc_lane SYNTH_OUT=build/positions/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_FLATTEN=$(SYNTH_FLATTEN) \
+	SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS_lzc_lane) SYNTH_ABC_SCRIPT=$(SYNTH_ABC_SCRIPT) \
+	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_BLACKBOXES="" SYNTH_BLOCK_LIBS="" SYNTH_PARAMS="LANE_POSITIONS=$*" \
+	SYNTH_RTL="$(call synth_rtl,lzc_lane)" \
+	$(YOSYS) -q -c flow/synth/synth.tcl -l build/positions/$*/synth.log

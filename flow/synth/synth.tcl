@@ -51,6 +51,9 @@ foreach block $::env(SYNTH_BLACKBOXES) {
 if {!$::env(SYNTH_FLATTEN)} {
   lappend slang_args --keep-hierarchy
 }
+foreach parameter [expr {[info exists ::env(SYNTH_PARAMS)] ? $::env(SYNTH_PARAMS) : {}}] {
+  lappend slang_args -G $parameter
+}
 read_slang {*}$slang_args {*}$::env(SYNTH_RTL)
 setattr -unset init
 hierarchy -check -top $top
