@@ -92,6 +92,10 @@ module lane_hash (
   position_t               stage3;
   position_t               stage4;
   position_t               stage5;
+  logic                    stage2_alive;
+  logic                    stage3_alive;
+  logic                    stage4_alive;
+  logic                    stage5_alive;
   logic                    stage1_valid;
   logic                    stage2_valid;
   logic                    stage3_valid;
@@ -101,6 +105,12 @@ module lane_hash (
   logic [QUEUE_DEPTH-1:0]  queue_valid;
   logic [3:0]              queue_count;
   logic [2:0]              in_flight;
+
+  // Stop a record once every position of it is resolved, because its later heads are never read
+  logic [10:0] record_last_seq;
+  logic        record_resolved;
+
+  assign record_resolved = record_active && older(record_last_seq, resolve_seq);
 
   // Produce the next position
   logic        last_position;
@@ -112,14 +122,12 @@ module lane_hash (
   assign last_position   = {1'b0, position} == record_length - 10'd1;
   assign position_hashed = {1'b0, position} + 10'd3 < record_length;
   assign need_second     = position_hashed && (position[4:0] >= 5'd29);
-  // Positions in flight that are already squashed will not need a queue place
-  assign in_flight       = 3'(stage1_valid && !older(stage1.seq, resolve_seq))
-                         + 3'(stage2_valid && !older(stage2.seq, resolve_seq))
-                         + 3'(stage3_valid && !older(stage3.seq, resolve_seq))
-                         + 3'(stage4_valid && !older(stage4.seq, resolve_seq))
-                         + 3'(stage5_valid && !older(stage5.seq, resolve_seq));
+  // Positions in flight that are already squashed will not need a queue place. The squash is found one
+  // stage late, which only keeps a place a cycle longer.
+  assign in_flight       = 3'(stage1_valid) + 3'(stage2_valid && stage2_alive) + 3'(stage3_valid && stage3_alive)
+                         + 3'(stage4_valid && stage4_alive) + 3'(stage5_valid && stage5_alive);
   assign room            = 4'(queue_count) + 4'(in_flight) < 4'(QUEUE_DEPTH);
-  assign produce         = record_active && room && word_count != 2'd0
+  assign produce         = record_active && !record_resolved && room && word_count != 2'd0
                            && (!need_second || word_count == 2'd2);
   assign rec_ready       = !record_active;
 
@@ -127,7 +135,7 @@ module lane_hash (
   logic fetch_more;
   logic word_pop;
 
-  assign fetch_more     = record_active && {1'b0, fetch_index} < record_words
+  assign fetch_more     = record_active && !record_resolved && {1'b0, fetch_index} < record_words
                           && (3'(word_count) + 3'(fetch_fill)) < 3'd2;
   assign hist_hash_req  = fetch_more;
   assign hist_hash_addr = {1'b0, record_word + fetch_index};
@@ -162,6 +170,12 @@ module lane_hash (
         default: begin
         end
       endcase
+
+      if (record_resolved) begin
+        record_active <= 1'b0;
+        word_count    <= 2'd0;
+        seq           <= record_last_seq + 11'd1;
+      end
     end
   end
 
@@ -171,6 +185,7 @@ module lane_hash (
       record_length <= rec_length;
       record_cut    <= rec_cut;
       record_words  <= 6'(({1'b0, rec_length} + 11'd31) >> 5);
+      record_last_seq <= seq + {1'b0, rec_length} - 11'd1;
     end
     if (word_pop)
       word0 <= word1;
@@ -227,7 +242,8 @@ module lane_hash (
       stage2_valid <= 1'b0;
     else
       stage2_valid <= stage1_valid;
-    stage2   <= stage1;
+    stage2       <= stage1;
+    stage2_alive <= !older(stage1.seq, resolve_seq);
     product0 <= stage1_word * 32'hB1;
     product1 <= stage1_word[23:0] * 24'h79;
     product2 <= stage1_word[15:0] * 16'h37;
@@ -242,7 +258,8 @@ module lane_hash (
       stage3_valid <= 1'b0;
     else
       stage3_valid <= stage2_valid;
-    stage3 <= stage2;
+    stage3       <= stage2;
+    stage3_alive <= stage2_alive && !older(stage2.seq, resolve_seq);
     mixed  <= 22'((product0 + {product1, 8'b0} + {product2, 16'b0} + {product3, 24'b0}) >> 10);
   end
 
@@ -278,6 +295,7 @@ module lane_hash (
     else
       stage4_valid <= stage3_valid;
     stage4              <= stage3;
+    stage4_alive        <= stage3_alive && !older(stage3.seq, resolve_seq);
     stage4_bucket       <= own_bucket;
     stage4_check        <= own_check;
     stage4_dict_bucket  <= mixed[31:19];
@@ -363,6 +381,7 @@ module lane_hash (
     else
       stage5_valid <= stage4_valid;
     stage5             <= stage4;
+    stage5_alive       <= stage4_alive && !older(stage4.seq, resolve_seq);
     stage5_check       <= stage4_check;
     stage5_dict_bucket <= stage4_dict_bucket;
     stage5_dict_check  <= stage4_dict_check;
@@ -447,7 +466,7 @@ module lane_hash (
   logic                   queue_push;
   logic [3:0]             queue_count_after;
 
-  assign queue_push = stage5_valid && !older(stage5.seq, resolve_seq);
+  assign queue_push = stage5_valid && stage5_alive && !older(stage5.seq, resolve_seq);
   logic [QUEUE_DEPTH-1:0] queue_shift;
 
   assign queue_count_after = queue_count - 4'(|queue_remove);

@@ -210,7 +210,7 @@ module lane_positions #(
       line_data[e]     = entry_data[e];
       entry_free[e]    = entry_state[e] == LINE_FREE;
       entry_cached[e]  = entry_state[e] == LINE_VALID && !entry_referenced[e];
-      entry_movable[e] = entry_state[e] == LINE_VALID || entry_state[e] == LINE_WAIT;
+      entry_movable[e] = entry_state[e] == LINE_VALID;
     end
   end
 
@@ -303,7 +303,7 @@ module lane_positions #(
   always_comb begin
     for (int i = 0; i < N; i++) begin
       index_reject_now[i] = irsp_valid && !irsp_granted && irsp_index == index_t'(i);
-      retry_ready[i]      = slot_busy[i] && !slot_dropped[i] && !drop_now[i]
+      retry_ready[i]      = slot_busy[i] && !slot_dropped[i] && !squash_now[i]
                             && (slot_index[i] == INDEX_RETRY || index_reject_now[i])
                             && slot_payload[i].bucket[1:0] == own;
     end
@@ -378,7 +378,7 @@ module lane_positions #(
 
   always_comb begin
     for (int i = 0; i < N; i++)
-      prefetch_waiting[i] = slot_busy[i] && !slot_dropped[i] && !drop_now[i] && slot_prefetch[i] != 4'd0;
+      prefetch_waiting[i] = slot_busy[i] && !slot_dropped[i] && !squash_now[i] && slot_prefetch[i] != 4'd0;
   end
 
   // Prefetch first for the positions nearest to the oldest
@@ -459,7 +459,7 @@ module lane_positions #(
   assign fast_next_line = fast_base[14:5] + 10'd1;
   assign fast_spill     = ({1'b0, fast_start} + {1'b0, fast_base[4:0]}) >= 6'd32;
   assign fast_load      = irsp_valid && irsp_granted && index_check_equal && slot_busy[irsp_index]
-                          && !slot_dropped[irsp_index] && !drop_now[irsp_index]
+                          && !slot_dropped[irsp_index] && !squash_now[irsp_index]
                           && (!prefetch_valid || prefetch_taken);
   assign pick_move      = pick_valid && (!prefetch_valid || prefetch_taken) && !fast_load;
 
@@ -522,7 +522,7 @@ module lane_positions #(
     op_slot_live = 1'b0;
     for (int i = 0; i < N; i++)
       if (op_slot == index_t'(i))
-        op_slot_live = slot_busy[i] && !slot_dropped[i] && !drop_now[i];
+        op_slot_live = slot_busy[i] && !slot_dropped[i] && !squash_now[i];
     if (!use_demand && prefetch_generation != slot_generation[op_slot])
       op_slot_live = 1'b0;
     op_valid    = (demand_valid || prefetch_valid) && op_slot_live;
@@ -568,7 +568,7 @@ module lane_positions #(
   end
 
   assign allocate_pool   = (|entry_free) ? entry_free : (entry_cached & ~hit0 & ~hit1);
-  assign takeover_pool   = entry_movable & ~owned_by_oldest & ~hit0 & ~hit1 & ~dict_onehot & ~own_onehot;
+  assign takeover_pool   = entry_movable & ~owned_by_oldest & ~hit0 & ~hit1;
   assign allocate_onehot = allocate_line ? lowest(allocate_pool) : '0;
   assign takeover_onehot = (allocate_line && !(|allocate_pool) && op_may_take) ? lowest(takeover_pool) : '0;
   assign drop_oldest     = allocate_line && !(|allocate_pool) && op_may_take && !(|takeover_pool)
@@ -589,11 +589,6 @@ module lane_positions #(
   set_t dict_eager;
   logic [3:0] bank_at_risk;
 
-  // A line that gains a reference in its reject cycle is still wanted
-  set_t entry_wanted;
-
-  assign entry_wanted = entry_referenced | (op_valid ? ((op_need0 ? hit0 : '0) | (op_need1 ? hit1 : '0)) : '0);
-
   always_comb begin
     bank_at_risk = '0;
     for (int e = 0; e < N; e++)
@@ -601,7 +596,7 @@ module lane_positions #(
         bank_at_risk[entry_tag[e][1:0]] = 1'b1;
     for (int e = 0; e < N; e++) begin
       line_reject_now[e] = drsp_valid && !drsp_granted && drsp_index == index_t'(e);
-      dict_waiting[e]    = !entry_tag[e][10] && entry_wanted[e]
+      dict_waiting[e]    = !entry_tag[e][10] && entry_referenced[e]
                            && (entry_state[e] == LINE_WAIT || (line_reject_now[e] && entry_state[e] == LINE_FLIGHT));
       dict_retry[e]      = dict_waiting[e] && (entry_retry[e] || line_reject_now[e]) && entry_tag[e][1:0] == own;
       dict_owned[e]      = dict_waiting[e] && !entry_retry[e] && !line_reject_now[e] && entry_tag[e][1:0] == own;
@@ -806,9 +801,13 @@ module lane_positions #(
           if (drsp_granted) begin
             entry_state[e] <= LINE_VALID;
             entry_risky[e] <= 1'b0;
-          end else if (entry_referenced[e] || reference_set[e]) begin
+          end else if (entry_referenced[e]) begin
             entry_state[e] <= LINE_WAIT;
             entry_retry[e] <= 1'b1;
+          end else if (reference_set[e]) begin
+            // A line that lost every reference and gains one in its reject cycle starts a new request
+            entry_state[e] <= LINE_WAIT;
+            entry_risky[e] <= 1'b0;
           end else begin
             entry_state[e] <= LINE_FREE;
             entry_risky[e] <= 1'b0;

@@ -34,12 +34,34 @@ def special_records(dictionary, generator):
     return found
 
 
+def composed_record(dictionary, generator):
+    """A record built from dictionary slices, repeats of its own bytes, runs and random bytes."""
+    length = generator.choice([generator.randint(1, 40), generator.randint(64, 512), generator.randint(400, 600)])
+    data = bytearray()
+    while len(data) < length:
+        kind = generator.randrange(5)
+        size = generator.randint(1, 80)
+        if kind == 0:
+            start = generator.choice([generator.randrange(32768), 32768 - generator.randint(1, 64)])
+            data += dictionary[start:start + size]
+        elif kind == 1 and data:
+            start = generator.randrange(len(data))
+            for k in range(size):
+                data.append(data[start + k])
+        elif kind == 2:
+            data += bytes([generator.randrange(256)]) * size
+        else:
+            data += bytes(generator.randrange(256) for _ in range(size))
+    return bytes(data[:length])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--workload", type=int, default=40)
     parser.add_argument("--seed", type=int, default=5)
     parser.add_argument("--unconfigured", action="store_true")
+    parser.add_argument("--composed", type=int, default=0)
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -50,6 +72,7 @@ def main():
 
     generator = random.Random(arguments.seed)
     chosen = records.workload_records(arguments.workload) + special_records(configured.dictionary, generator)
+    chosen += [composed_record(configured.dictionary, generator) for _ in range(arguments.composed)]
     generator.shuffle(chosen)
 
     # dictionary lines and index words always hold the trained contents

@@ -491,7 +491,9 @@ module matching_bench #(
       if (cycle % 20000 == 0)
         $display("bench: cycle %0d, %0d of %0d symbols, %0d records", cycle, checked, symbol_count, done_record);
     end
-    repeat (20) @(posedge clk);
+    for (int k = 0; k < 100; k++)
+      if (!(hash_idle && positions_idle && select_idle && bank_idle))
+        @(posedge clk);
     $display("bench: %0d symbols checked, %0d records, %0d cycles, %0.3f bytes per cycle", checked, done_record,
              cycle, real'(bytes_in) / real'(cycle));
     $display("bench: select cycles: no oldest %0d, index wait %0d, direct literal %0d, match %0d, decide %0d, end %0d, jobs %0d",
@@ -510,6 +512,15 @@ module matching_bench #(
       $fatal(1, "mismatch or time-out");
     end
     if (!(hash_idle && positions_idle && select_idle && bank_idle)) begin
+      $display("bench: idle hash %0d positions %0d select %0d bank %0d; slots busy %b, queue %0d, active %0d",
+               hash_idle, positions_idle, select_idle, bank_idle, u_positions.slot_busy, u_hash.queue_count,
+               u_hash.record_active);
+      for (int e = 0; e < N; e++)
+        $display("bench: entry %0d state %0d tag %03h referenced %0d", e, u_positions.entry_state[e],
+                 u_positions.entry_tag[e], u_positions.entry_referenced[e]);
+      for (int i = 0; i < N; i++)
+        $display("bench: slot %0d busy %0d dropped %0d index %0d seq %0d", i, u_positions.slot_busy[i],
+                 u_positions.slot_dropped[i], u_positions.slot_index[i], u_positions.slot_payload[i].seq);
       $display("bench: FAIL");
       $fatal(1, "engine not idle at the end");
     end
