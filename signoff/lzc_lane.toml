@@ -54,3 +54,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
+
+# Memories of the top, for the top's bench in which the lane is tested
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]

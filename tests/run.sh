@@ -1,0 +1,39 @@
+#!/bin/bash
+# Test suite of every landing
+set -u
+cd "$(dirname "$0")/.."
+PYTHON=${PYTHON:-python3}
+JOBS=${JOBS:-8}
+LOGS=build/test
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "test $name: $*"
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "test $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "test $name: FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    tail -n 25 "$LOGS/$name.log" | sed 's/^/  /'
+  fi
+}
+
+step model $PYTHON -m pytest -p no:cacheprovider -q model/tests
+step signoff-lane signoff run signoff/lzc_lane.toml --only lock,design,bench -j "$JOBS" --out build/signoff/ci_lane
+step signoff-top signoff run signoff/kinvara_lzc.toml --only lock,design,bench -j "$JOBS" --out build/signoff/ci_top
+step bank-latency make bank-latency
+step lane-placement make ci-place PHYS_THREADS="$JOBS" SYNTH_THREADS="$JOBS"
+step early-top make early-top-synth SYNTH_THREADS="$JOBS"
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
