@@ -125,6 +125,28 @@ module lane_match #(
     logic [10:0] limit;
   } job_t;
 
+  typedef struct packed {
+    logic [10:0] left;
+    logic        low_needed;
+    logic        high_needed;
+  } job_limits_t;
+
+  // Stop at the record's end and, for the dictionary, at its end; read a line only if a step uses it
+  function automatic job_limits_t limits_of(input logic own, input logic [15:0] base, input logic [4:0] start,
+                                            input logic [9:0] record_left, input logic [10:0] limit);
+    logic [16:0] dict_left;
+    logic [10:0] line;
+    logic [10:0] next_line;
+    logic        spill;
+    dict_left             = 17'd32768 - {base[15], base};
+    limits_of.left        = (!own && (dict_left < {7'b0, record_left})) ? dict_left[10:0] : {1'b0, record_left};
+    line                  = base[15:5];
+    next_line             = line + 11'd1;
+    spill                 = ({1'b0, start} + {1'b0, base[4:0]}) >= 6'd32;
+    limits_of.low_needed  = !line[10] && line < limit && !spill;
+    limits_of.high_needed = !next_line[10] && next_line < limit;
+  endfunction
+
   logic         held_valid;
   job_t         held;
   logic         next_valid;
@@ -229,9 +251,10 @@ module lane_match #(
   logic [255:0] next_window;
   logic [255:0] next_low_data;
   logic [255:0] next_high_data;
+  logic [255:0] port_data;
 
   assign next_low_data  = entry_data(next_low_select, line_data);
-  assign next_high_data = entry_data(next_high_select, line_data);
+  assign next_high_data = port_data;
   assign current_window = align_window(pair_low, pair_high[247:0], current_shift);
   assign next_window    = align_window(next_low_data, next_high_data[247:0], next_shift);
 
@@ -300,22 +323,31 @@ module lane_match #(
   logic         port_high;
   logic         port_ahead;
   entry_set_t   port_select;
-  logic [255:0] port_data;
 
   assign current_more    = $signed(current_left) > 11'sd0;
   assign current_further = $signed(current_left) > 11'sd32;
 
+  // The port reads the next job's second line whenever that job could issue, since both jobs never issue
+  // together; the current job loads through it only while the next one cannot go.
+  logic port_for_next;
+
+  assign port_for_next = next_can_issue && !current_pending;
+
   always_comb begin
-    port_high      = 1'b0;
-    port_ahead     = 1'b0;
-    if ((current_pending || compare_active) && !high_loaded && high_ok)
-      port_high = 1'b1;
-    else if (compare_active && high_loaded && current_further && ahead_ok)
-      port_ahead = 1'b1;
+    port_high  = 1'b0;
+    port_ahead = 1'b0;
+    if (!port_for_next) begin
+      if ((current_pending || compare_active) && !high_loaded && high_ok)
+        port_high = 1'b1;
+      else if (compare_active && high_loaded && current_further && ahead_ok)
+        port_ahead = 1'b1;
+    end
   end
 
   always_comb begin
     port_select = '0;
+    if (port_for_next)
+      port_select = next_high_select;
     if (port_high)
       port_select = high_select;
     if (port_ahead)
@@ -350,33 +382,13 @@ module lane_match #(
   assign job_to_next = job_accept & (~next_valid | issue_next);
   assign move_held   = held_valid & (~next_valid | issue_next);
 
-  // Finish the job fields one cycle after they are registered
-  logic        setup_own;
-  logic [15:0] setup_base;
-  logic [4:0]  setup_start;
-  logic [9:0]  setup_record_left;
-  logic [10:0] setup_limit;
-  logic [16:0] setup_dict_left;
-  logic [10:0] setup_left;
-  logic        setup_spill;
-  logic        setup_low_needed;
-  logic        setup_high_needed;
-  logic [10:0] setup_line;
-  logic [10:0] setup_next_line;
+  // Finish the job fields one cycle after they are registered. Both stages compute them from their own
+  // registers, so that the late move only picks a result.
+  job_limits_t held_limits;
+  job_limits_t next_limits;
 
-  assign setup_own         = move_held ? held.own : next_job.own;
-  assign setup_base        = move_held ? held.base : next_job.base;
-  assign setup_start       = move_held ? held.start : next_job.start;
-  assign setup_record_left = move_held ? held.record_left : next_job.record_left;
-  assign setup_limit       = move_held ? held.limit : next_job.limit;
-  assign setup_line        = setup_base[15:5];
-  assign setup_next_line   = setup_line + 11'd1;
-  assign setup_dict_left   = 17'd32768 - {setup_base[15], setup_base};
-  assign setup_left        = (!setup_own && (setup_dict_left < {7'b0, setup_record_left}))
-                           ? setup_dict_left[10:0] : {1'b0, setup_record_left};
-  assign setup_spill       = ({1'b0, setup_start} + {1'b0, setup_base[4:0]}) >= 6'd32;
-  assign setup_low_needed  = line_in_range(setup_line, setup_limit) && !setup_spill;
-  assign setup_high_needed = line_in_range(setup_next_line, setup_limit);
+  assign held_limits = limits_of(held.own, held.base, held.start, held.record_left, held.limit);
+  assign next_limits = limits_of(next_job.own, next_job.base, next_job.start, next_job.record_left, next_job.limit);
 
   // Job registers
   always_ff @(posedge clk) begin
@@ -412,10 +424,14 @@ module lane_match #(
       next_job <= held;
     if (job_accept && !job_to_next)
       held <= job_fields;
-    if (move_held || (next_valid && next_setup)) begin
-      next_left        <= setup_left;
-      next_low_needed  <= setup_low_needed;
-      next_high_needed <= setup_high_needed;
+    if (move_held) begin
+      next_left        <= held_limits.left;
+      next_low_needed  <= held_limits.low_needed;
+      next_high_needed <= held_limits.high_needed;
+    end else if (next_valid && next_setup) begin
+      next_left        <= next_limits.left;
+      next_low_needed  <= next_limits.low_needed;
+      next_high_needed <= next_limits.high_needed;
     end
     if (move_held) begin
       next_low_select  <= held0_hits;
