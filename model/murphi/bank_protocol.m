@@ -14,12 +14,13 @@ const
   SILENT_REJECT: false;
   LOWEST_LANE_WINS: false;
   WRITE_WITHOUT_BARRIER: false;
+  RETURN_LATENCY: LATENCY;
 
   -- Banks and lanes rotate together, so there are as many banks as lanes.
   BANKS: LANES;
   WAIT_BOUND: LATENCY + BANKS;
   AGE_CAP: WAIT_BOUND + 1;
-  RETURN_STAGES: LATENCY - ARBITRATION;
+  RETURN_STAGES: RETURN_LATENCY - ARBITRATION;
 
 type
   lane_t: 0..LANES-1;
