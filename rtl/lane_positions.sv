@@ -281,17 +281,12 @@ module lane_positions #(
   // Allocate the lowest free slot
   set_t issue_slot_onehot;
   index_t issue_slot;
-  int unsigned free_count;
+  set_t free_slots;
 
-  always_comb begin
-    free_count = 0;
-    for (int i = 0; i < N; i++)
-      if (!slot_busy[i])
-        free_count = free_count + 1;
-  end
-
-  assign slot_free_any     = free_count != 0;
-  assign slot_free_last    = free_count == 1;
+  // Tell one free slot from several without counting them
+  assign free_slots     = ~slot_busy;
+  assign slot_free_any  = |free_slots;
+  assign slot_free_last = slot_free_any && !(|(free_slots & ~lowest(free_slots)));
   assign issue_slot_onehot = issue_valid ? lowest(~slot_busy) : '0;
   assign issue_slot        = number_of(lowest(~slot_busy));
 
