@@ -5,8 +5,10 @@ const
   LATENCY: 3;
   ARBITRATION: 1;
   TAGS: 2;
-  FULL_LANES: LANES;
   OWN_LEAD: 2;
+
+  -- Lanes from FULL_LANES on keep one request open, to make the three-lane run fit.
+  FULL_LANES: LANES;
 
   -- variants that must fail
   RETRY_AT_ONCE: false;
@@ -128,7 +130,8 @@ begin
     return true;
   end;
 
-  -- One request a bank that the lane did not own at launch may be open, so two rejects never share an owned cycle.
+  -- Only one request to a bank that the lane did not own at launch may be open, so that two rejects never wait for
+  -- the same owned cycle.
   for other: tag_t do
     if other != tag & lanes[lane].requests[other].status != IDLE & lanes[lane].requests[other].status != QUEUED then
       if lanes[lane].requests[other].bank = request.bank & lanes[lane].requests[other].foreign then
@@ -239,8 +242,7 @@ rule "edge"
      | (step = BANKS + 2 & barrier = WRITE))
 ==>
 var
-  arbitrated: bank_t;
-  winner: lane_t;
+  launched: bank_t;
   found: boolean;
   contender: lane_t;
   granted: array [lane_t] of boolean;
@@ -259,15 +261,15 @@ begin
     move_tag(expected[lane], lanes[lane].sent[LATENCY-1]);
   end;
 
-  -- arbitrate every bank
-  arbitrated := (now + 1 + BANKS * LATENCY - ARBITRATION) % BANKS;
+  -- arbitrate every bank by the owner of the requests' launch edge
+  launched := (now + 1 + BANKS * LATENCY - ARBITRATION) % BANKS;
   for lane: lane_t do
     undefine granted[lane];
   end;
   for bank: bank_t do
     found := false;
     for offset: bank_t do
-      contender := (owner_of(bank, arbitrated) + offset) % LANES;
+      contender := (owner_of(bank, launched) + offset) % LANES;
       if LOWEST_LANE_WINS then
         contender := offset;
       end;
@@ -279,7 +281,7 @@ begin
         end;
       end;
     end;
-    contender := owner_of(bank, arbitrated);
+    contender := owner_of(bank, launched);
     if !isundefined(crossbar.request[contender][ARBITRATION-1]) then
       if crossbar.request[contender][ARBITRATION-1] = bank then
         assert granted[contender] "the owner loses its bank";
