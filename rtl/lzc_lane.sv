@@ -1,7 +1,7 @@
 // Compression lane
 
 module lzc_lane #(
-  parameter int LANE_POSITIONS = 16
+  parameter int LANE_POSITIONS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
