@@ -369,24 +369,39 @@ bit packer and the output have buffers of their own and stall the coder or the o
 Positions and line buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A hashed position waits in ``lane_hash``'s queue of eight. Each cycle the oldest queued position whose index bank the
-lane owns is issued, and only such a position, so an index request is never rejected; a position without a dictionary lookup (index not loaded, or no candidate to fetch) is issued as
-soon as it is oldest. Issue takes a slot of ``lane_positions``. The last free slot is taken only by the oldest
-unresolved position, so younger positions can never hold every slot.
+A hashed position waits in ``lane_hash``'s queue of eight. At most one position enters a slot of ``lane_positions``
+each cycle. The oldest queued position goes first if it needs no index lookup (the dictionary is not usable, or the
+position is one of the record's last three). Otherwise the oldest queued position whose index bank the lane owns goes,
+and only such a position, so an index request is never rejected. The last free slot is taken only by the oldest
+unresolved position, so younger positions can never hold every slot. A slot held by a squashed position is not free.
 
 A position checks its index word and takes references to the lines that its candidates need: lines L and L+1 for a
-dictionary candidate that is not 32-byte aligned, the two history words for an own candidate. A line that an entry
-holds or awaits is shared by reference; otherwise a free entry is allocated and the entry issues the request. The
-entry owns its request. It accepts the returning data whatever the state of the position that caused it, and reissues
-a rejected request, only in a cycle whose ``bk_own`` names its bank, while any position refers to it.
+dictionary candidate that is not 32-byte aligned, the two history words for an own candidate. ``lane_positions``
+serves one such need each cycle, of the oldest position that has one. A line that an entry holds or awaits is shared
+by reference. Otherwise a free entry is allocated, and the entry issues the request. A younger position that finds no
+free entry tries again in a later cycle.
+
+The entry owns its request. It accepts the returning data whatever the state of the position that caused it. It
+reissues a rejected request at the first edge whose ``bk_own`` names its bank, ahead of any new dictionary request,
+while any position refers to it. A lane has at most one dictionary request to a bank that it does not own in flight
+or waiting for reissue. Without that limit three rejected requests to one bank would share its owned cycles, and the
+third would wait 13 cycles. The line request port sends first a reissue for the owned bank, then a new request for the
+owned bank, then any other new request.
 
 If the oldest unresolved position needs a line and no entry is free, it takes over an entry that its current step does
-not need, even one that it referred to for an earlier step or another candidate. The positions that referred to that
-entry drop the reference and ask for the line again when they need it. Because a step needs at most two lines, the
-oldest position can always go on, with any ``LANE_POSITIONS`` of 8 or more.
+not need and that has no request in flight or launching in that cycle. That may be an entry it referred to for an
+earlier step or another candidate. If no entry qualifies, it waits for a response, at most ``BANK_LATENCY`` cycles.
+The positions that referred to the entry drop the reference and ask for the line again when they need it. Because a
+step needs at most two lines, the oldest position can always go on, with any ``LANE_POSITIONS`` of 8 or more.
+
+An entry is free as soon as its last reference is dropped, or, if its request is in flight, when the response returns,
+and those data are dropped. A squashed position drops its references. Its slot is held until every response for it
+has returned; a squashed position whose index request was rejected frees its slot at once and is not reissued. With
+these rules no response reaches a slot or an entry of another generation, so the generation in ``lane_bank_port``'s
+record serves its assertion and never steers a response.
 
 A dictionary candidate in line 1023 that is not aligned needs no second line, because its match stops at the
-dictionary's end. No request ever wraps to line 0. A squashed position drops its references; its slot is held until every response for it has returned.
+dictionary's end. No request ever wraps to line 0.
 
 Match extension
 ~~~~~~~~~~~~~~~
@@ -456,7 +471,8 @@ of reset. The top drives ``bk_own`` with the owned bank two cycles ahead, so tha
 bank for the request it is deciding. Each bank's arbiter grants the owner first, then the other requesters in the order
 owner + 1, owner + 2, owner + 3 (mod 4). A lane reissues a rejected request only in a cycle whose ``bk_own`` names its
 bank, where it cannot lose, so no request waits more than ``BANK_LATENCY`` + 4 cycles. A configuration write wins over
-lane requests in its cycle, although the barrier leaves none.
+lane requests in its cycle, although the barrier leaves none: a lane shows ``st_idle`` only when no request is in
+flight or waiting for reissue.
 
 Merger
 ~~~~~~
@@ -480,3 +496,28 @@ loaded flags; ``st_error`` is cleared. The SRAM contents survive.
 Every flip-flop is a scan flip-flop with a synchronous reset. The top has 20 scan chains, four of its own and four in
 each lane, none crossing a level. In mode ``shift``, ``scan_en`` is 1 and every SRAM's enables are held low.
 ``lzc_clock_gate`` wraps the kit's clock gate, whose test enable is ``scan_en``.
+
+Verification
+------------
+
+The reference model (``model/``, Python) computes every frame bit for bit, and its decoder reads each compressed frame
+back to the record. Its generator trains the dictionary, the hash index and the tables on records from seed 1 and
+writes the test cases from seed 2, so no case record was seen in training. The cases are in ``tests/cases``, with the
+command that made them.
+
+The top-level testbench (``tb/kinvara_lzc_tb.sv``) sends the cases on ``s_axis`` and compares every ``m_axis`` beat
+with the model's. Its runs are listed in ``design.json``. The ``workload`` run sends 160 records of 64 to 512 bytes with
+``m_axis_tready`` high and prints ``FIGURE bytes_per_cycle``: record bytes over the cycles from the first record beat
+accepted to the last frame beat sent. The lane is tested where it stands, as ``u_lane0`` to ``u_lane3`` of this bench.
+
+``tb/bank_latency_tb.sv`` measures, without contention, the cycles from each lane's request register to its data
+register for every lane and bank, and fails unless every one of the 32 pairs takes exactly ``BANK_LATENCY``.
+``lane_bank_port`` asserts that every request is answered after exactly ``BANK_LATENCY`` cycles, that no request waits
+more than ``BANK_LATENCY`` + 4 cycles, that no response reaches a slot of another generation, and that every referenced
+line entry holds its line or awaits it.
+
+The bank protocol and the lane's position and line-buffer rules are checked in two Murphi models (``make model``,
+outside CI). The bank model has two lanes and two banks, and the line-buffer model one lane with three slots, three
+entries and four lines. Both check ownership, data, order and freedom from deadlock, and each fix of the reviews is
+shown to be needed by a variant without it, which fails. ``model/murphi/README.rst`` lists what each model leaves
+out: own-history lines, match steps beyond the first two lines, and reset.
