@@ -65,7 +65,7 @@ module lane_hash (
     logic [8:0]  check;
   } queued_t;
 
-  // Position a is older than position b
+  // Tell whether position a is older than position b
   function automatic logic older(input logic [10:0] a, input logic [10:0] b);
     older = 11'(a - b) >= 11'd1024;
   endfunction
@@ -263,7 +263,9 @@ module lane_hash (
     mixed  <= 22'((product0 + {product1, 8'b0} + {product2, 16'b0} + {product3, 24'b0}) >> 10);
   end
 
-  // Stage 3 reads the head of its own bucket
+  // Read the head of the bucket in stage 3
+  // A read and a masked write of one word in the same cycle are allowed, because the write leaves the
+  // other entries of the word alone and an entry being written is taken from the bypass instead.
   logic [8:0]   own_bucket;
   logic [4:0]   own_check;
   logic [511:0] head_written;
@@ -319,7 +321,7 @@ module lane_hash (
   assign head_write_bucket = stage4_bucket;
   assign head_write_entry  = {2'b0, stage4_check, stage4.position};
 
-  // Mark written buckets; a new record clears them
+  // Mark written buckets and clear them for a new record
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_written <= '0;

@@ -44,7 +44,7 @@ module lane_match #(
 
   typedef logic [N-1:0] entry_set_t;
 
-  // Tag of a line: own lines by history word, dictionary lines by line number
+  // Tag own lines by history word and dictionary lines by line number
   function automatic logic [10:0] line_tag_of(input logic own, input logic [4:0] word, input logic [9:0] line);
     logic [4:0] history_word;
     history_word = word + line[4:0];
@@ -54,12 +54,12 @@ module lane_match #(
       line_tag_of = {1'b0, line[9:0]};
   endfunction
 
-  // Line index within the record or the dictionary
+  // Check that a line lies in the record or the dictionary
   function automatic logic line_in_range(input logic [10:0] line, input logic [10:0] limit);
     line_in_range = !line[10] && (line < limit);
   endfunction
 
-  // Bytes below the count
+  // Mark the bytes below a count
   function automatic logic [31:0] lower_mask(input logic [5:0] count);
     logic [31:0] mask;
     for (int j = 0; j < 32; j++)
@@ -67,7 +67,7 @@ module lane_match #(
     lower_mask = mask;
   endfunction
 
-  // Limit of a step clamped to one word
+  // Clamp the limit of a step to one word
   function automatic logic [5:0] word_limit(input logic [10:0] left);
     if ($signed(left) >= 11'sd32)
       word_limit = 6'd32;
@@ -77,7 +77,7 @@ module lane_match #(
       word_limit = left[5:0];
   endfunction
 
-  // Window byte j is byte j + shift of the line pair
+  // Take byte j + shift of the line pair as window byte j
   function automatic logic [255:0] align_window(input logic [255:0] low, input logic [247:0] high,
                                                 input logic [4:0] shift);
     logic [503:0] stage0;
@@ -93,7 +93,7 @@ module lane_match #(
     align_window = shift[0] ? stage4[8 +: 256] : stage4[0 +: 256];
   endfunction
 
-  // Entries that hold a tag
+  // Find the entries that hold a tag
   function automatic entry_set_t tag_hits(input logic [10:0] tag,
                                           input logic [N-1:0][10:0] tags,
                                           input entry_set_t mask);
@@ -103,7 +103,7 @@ module lane_match #(
     tag_hits = hits;
   endfunction
 
-  // Data of the selected entry
+  // Read the selected entry
   function automatic logic [255:0] entry_data(input entry_set_t select, input logic [N-1:0][255:0] data);
     logic [255:0] word;
     word = '0;
@@ -131,7 +131,8 @@ module lane_match #(
     logic        high_needed;
   } job_limits_t;
 
-  // Stop at the record's end and, for the dictionary, at its end; read a line only if a step uses it
+  // Limit a job at the record's end, and a dictionary job also at the dictionary's end. A line that no
+  // byte of the first step uses is not read.
   function automatic job_limits_t limits_of(input logic own, input logic [15:0] base, input logic [4:0] start,
                                             input logic [9:0] record_left, input logic [10:0] limit);
     logic [16:0] dict_left;
@@ -246,7 +247,7 @@ module lane_match #(
   assign issue_current   = continue_wanted & high_loaded & hist_match_grant;
   assign issue_next      = ~continue_wanted & next_can_issue & hist_match_grant;
 
-  // Align both candidate windows; the next job's lines come straight from the line buffer
+  // Align both candidate windows. The next job's lines come straight from the line buffer.
   logic [255:0] current_window;
   logic [255:0] next_window;
   logic [255:0] next_low_data;
@@ -327,8 +328,8 @@ module lane_match #(
   assign current_more    = $signed(current_left) > 11'sd0;
   assign current_further = $signed(current_left) > 11'sd32;
 
-  // The port reads the next job's second line whenever that job could issue, since both jobs never issue
-  // together; the current job loads through it only while the next one cannot go.
+  // The port reads the next job's second line whenever that job could issue. The current job loads
+  // through it only while the next one cannot go, because both never issue in one cycle.
   logic port_for_next;
 
   assign port_for_next = next_can_issue && !current_pending;

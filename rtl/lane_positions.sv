@@ -130,7 +130,7 @@ module lane_positions #(
     LINE_VALID  = 2'd3
   } line_state_t;
 
-  // Lowest set member
+  // Keep the lowest member
   function automatic set_t lowest(input set_t members);
     set_t found;
     found = '0;
@@ -140,7 +140,7 @@ module lane_positions #(
     lowest = found;
   endfunction
 
-  // Number of a one-hot member
+  // Number a one-hot member
   function automatic index_t number_of(input set_t onehot);
     index_t number;
     number = '0;
@@ -150,7 +150,7 @@ module lane_positions #(
     number_of = number;
   endfunction
 
-  // Position a is older than position b
+  // Tell whether position a is older than position b
   function automatic logic older(input logic [10:0] a, input logic [10:0] b);
     older = 11'(a - b) >= 11'd1024;
   endfunction
@@ -495,7 +495,7 @@ module lane_positions #(
   logic        op_may_take;
   logic        op_slot_live;
 
-  // Urgent demands come first, then prefetches, then demands that only look ahead
+  // Serve demands before prefetches
   logic use_demand;
 
   assign use_demand = demand_valid;
@@ -758,6 +758,12 @@ module lane_positions #(
   end
 
   // Update the line entries
+  // A dictionary line is kept only while positions are in flight. The dictionary can be reloaded only
+  // while the engine is empty, and the status that follows the reload need not change dict_usable.
+  logic no_slot_busy;
+
+  assign no_slot_busy = !(|slot_busy);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < N; e++) begin
@@ -776,7 +782,7 @@ module lane_positions #(
             end
           end
           LINE_VALID: begin
-            if (!entry_referenced[e] && !reference_set[e] && (entry_tag[e][10] || !dict_usable))
+            if (!entry_referenced[e] && !reference_set[e] && (entry_tag[e][10] || !dict_usable || no_slot_busy))
               entry_state[e] <= LINE_FREE;
           end
           default: begin

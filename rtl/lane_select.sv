@@ -1,10 +1,10 @@
 // Match selection
 
-// verilator lint_off UNUSEDPARAM
 module lane_select #(
+  // verilator lint_off UNUSEDPARAM
   parameter int LANE_POSITIONS = 16
+  // verilator lint_on UNUSEDPARAM
 ) (
-// verilator lint_on UNUSEDPARAM
   input  logic         clk,
   input  logic         rst_n,
 

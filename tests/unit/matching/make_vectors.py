@@ -10,6 +10,7 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
 from model import casefiles, records  # noqa: E402
+from model.tables import Configuration  # noqa: E402
 from model.block import Block  # noqa: E402
 from model.parse import Literal, Match, RecordEnd, parse_record  # noqa: E402
 
@@ -62,6 +63,7 @@ def main():
     parser.add_argument("--seed", type=int, default=5)
     parser.add_argument("--unconfigured", action="store_true")
     parser.add_argument("--composed", type=int, default=0)
+    parser.add_argument("--reload", action="store_true", help="change the dictionary after half of the records")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -76,17 +78,34 @@ def main():
     generator.shuffle(chosen)
 
     # dictionary lines and index words always hold the trained contents
-    with open(out / "dictionary.hex", "w") as handle:
-        for line in range(1024):
-            handle.write(configured.dictionary[32 * line:32 * line + 32][::-1].hex() + "\n")
-    with open(out / "index.hex", "w") as handle:
-        for word in configured.index:
-            handle.write(f"{word:010x}\n")
+    # a second dictionary of the same kind, for a reload between two halves of the records
+    second = bytearray(configured.dictionary)
+    for start in range(0, 32768, 32):
+        second[start + 7] ^= 0x20
+        second[start + 23] ^= 0x20
+    # keep the index, so that the same lines are asked for again and a stale line would show
+    reloaded = Configuration.loaded(second, configured.index, configured.literal, configured.fse)
+    reload_at = 0
+    if arguments.reload:
+        half = len(chosen) // 2
+        slice_record = bytes(configured.dictionary[3000:3400])
+        chosen[half:half] = [slice_record, slice_record[-96:], slice_record]
+        reload_at = half + 1
+
+    for name, source in (("dictionary", configured), ("dictionary2", reloaded)):
+        with open(out / f"{name}.hex", "w") as handle:
+            for line in range(1024):
+                handle.write(bytes(source.dictionary[32 * line:32 * line + 32])[::-1].hex() + "\n")
+        with open(out / f"{name.replace('dictionary', 'index')}.hex", "w") as handle:
+            for word in source.index:
+                handle.write(f"{word:010x}\n")
 
     words = []
     lengths = []
     symbols = []
-    for record in chosen:
+    for number, record in enumerate(chosen):
+        if reload_at and number >= reload_at and not arguments.unconfigured:
+            configuration = reloaded
         cut = int(len(record) > 512)
         record = record[:512]
         lengths.append(f"{len(record) | (cut << 10):03x}")
@@ -106,7 +125,7 @@ def main():
     (out / "lengths.hex").write_text("\n".join(lengths) + "\n")
     (out / "symbols.hex").write_text("\n".join(symbols) + "\n")
     (out / "counts.hex").write_text(f"{len(lengths):x}\n{len(words):x}\n{len(symbols):x}\n"
-                                    f"{0 if arguments.unconfigured else 1:x}\n")
+                                    f"{0 if arguments.unconfigured else 1:x}\n{reload_at:x}\n")
     matches = sum(1 for text in symbols if text[0] == "4")
     print(f"vectors: {len(lengths)} records, {len(words)} words, {len(symbols)} symbols "
           f"({matches} matches) in {out}", flush=True)

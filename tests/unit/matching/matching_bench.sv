@@ -21,7 +21,11 @@ module matching_bench #(
   logic [255:0] record_words [MAXIMUM_WORDS];
   logic [10:0]  record_lengths [MAXIMUM_RECORDS];
   logic [27:0]  expected [MAXIMUM_SYMBOLS];
-  logic [31:0]  counts [4];
+  logic [31:0]  counts [5];
+  logic [255:0] dictionary2 [1024];
+  logic [38:0]  index_words2 [8192];
+  int           reload_at;
+  logic         reloaded;
 
   int record_count;
   int symbol_count;
@@ -263,7 +267,8 @@ module matching_bench #(
         rec_valid <= 1'b0;
       length = int'(record_lengths[next_record][9:0]);
       words  = (length + 31) / 32;
-      if ((!rec_valid || rec_ready) && next_record < record_count && ring_used - freed + words <= 32) begin
+      if ((!rec_valid || rec_ready) && next_record < record_count && ring_used - freed + words <= 32
+          && !(reload_at != 0 && !reloaded && next_record == reload_at)) begin
         for (int k = 0; k < words; k++)
           history[(ring_tail + k) % 32] <= record_words[next_word + k];
         record_word_count[next_record] <= words;
@@ -475,6 +480,10 @@ module matching_bench #(
     $readmemh("vectors/lengths.hex", record_lengths);
     $readmemh("vectors/symbols.hex", expected);
     $readmemh("vectors/counts.hex", counts);
+    $readmemh("vectors/dictionary2.hex", dictionary2);
+    $readmemh("vectors/index2.hex", index_words2);
+    reload_at      = int'(counts[4]);
+    reloaded       = 1'b0;
     record_count   = int'(counts[0]);
     symbol_count   = int'(counts[2]);
     dict_usable    = counts[3][0];
@@ -488,6 +497,17 @@ module matching_bench #(
     rst_n <= 1'b1;
     while (checked < symbol_count && errors == 0 && cycle < timeout) begin
       @(posedge clk);
+
+      // Reload the dictionary and the index behind a barrier, with dict_usable left high
+      if (reload_at != 0 && !reloaded && done_record == reload_at && !rec_valid
+          && hash_idle && positions_idle && select_idle && bank_idle) begin
+        repeat (3) @(posedge clk);
+        dictionary  = dictionary2;
+        index_words = index_words2;
+        reloaded    = 1'b1;
+        $display("bench: cycle %0d, dictionary and index reloaded after %0d records, %0d lines still held", cycle,
+                 done_record, $countones(line_ready));
+      end
       if (cycle % 20000 == 0)
         $display("bench: cycle %0d, %0d of %0d symbols, %0d records", cycle, checked, symbol_count, done_record);
     end
