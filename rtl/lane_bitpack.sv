@@ -156,9 +156,12 @@ module lane_bitpack (
     end
   end
 
+  // Write each gather slot through its own enable, as in the ingest
   always_ff @(posedge pack_clk) begin
-    if (chunk_valid && !chunk_last && (gather_index != 2'd3))
-      gather[64*gather_index +: 64] <= chunk;
+    for (int j = 0; j < 3; j++) begin
+      if (chunk_valid && !chunk_last && (int'(gather_index) == j))
+        gather[64*j +: 64] <= chunk;
+    end
   end
 
   // Hold a finished word until the port takes it

@@ -105,9 +105,13 @@ module lane_ingest #(
   assign hist_ingest_req  = word_complete;
   assign hist_ingest_addr = {1'b0, write_word};
 
+  // Write each gather slot through its own enable, since a shifted write
+  // of a part-select reads undefined bits in some simulators of the netlist.
   always_ff @(posedge clk) begin
-    if (record_beat && (beat_slot != 2'd3))
-      gather[64*beat_slot +: 64] <= beat_data;
+    for (int j = 0; j < 3; j++) begin
+      if (record_beat && (int'(beat_slot) == j))
+        gather[64*j +: 64] <= beat_data;
+    end
   end
 
   always_ff @(posedge clk) begin
