@@ -125,9 +125,19 @@ module lane_bank_port (
         bank_idle = 1'b0;
   end
 
+  // Check only after a reset has been seen, since the lane's reset arrives through registers
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check the bank protocol
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(index_response_valid && !index_record[BANK_LATENCY].valid))
         else $error("index data without a request %0d cycles earlier", BANK_LATENCY);
       assert (!(dict_response_valid && !dict_record[BANK_LATENCY].valid))

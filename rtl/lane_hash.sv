@@ -327,8 +327,10 @@ module lane_hash (
       head_written <= '0;
     end else if (head_clear) begin
       head_written <= '0;
-    end else if (head_write) begin
-      head_written[head_write_bucket] <= 1'b1;
+    end else begin
+      for (int b = 0; b < 512; b++)
+        if (head_write && head_write_bucket == 9'(b))
+          head_written[b] <= 1'b1;
     end
   end
 

@@ -587,8 +587,9 @@ module lane_positions #(
   always_comb begin
     bank_at_risk = '0;
     for (int e = 0; e < N; e++)
-      if (entry_risky[e])
-        bank_at_risk[entry_tag[e][1:0]] = 1'b1;
+      for (int b = 0; b < 4; b++)
+        if (entry_risky[e] && entry_tag[e][1:0] == 2'(b))
+          bank_at_risk[b] = 1'b1;
     for (int e = 0; e < N; e++) begin
       line_reject_now[e] = drsp_valid && !drsp_granted && drsp_index == index_t'(e);
       dict_waiting[e]    = !entry_tag[e][10] && entry_referenced[e]
@@ -680,8 +681,9 @@ module lane_positions #(
         end
 
         // prefetch picked
-        if (pick_load && prefetch_pick == index_t'(i))
-          slot_prefetch[i][prefetch_pick_candidate] <= 1'b0;
+        for (int k = 0; k < 4; k++)
+          if (pick_load && prefetch_pick == index_t'(i) && prefetch_pick_candidate == 2'(k))
+            slot_prefetch[i][k] <= 1'b0;
 
         // references
         if (!drop_now[i]) begin
@@ -780,6 +782,12 @@ module lane_positions #(
               entry_state[e] <= LINE_FREE;
               entry_risky[e] <= 1'b0;
             end
+
+            // A line that lost every reference and gains one in the same cycle starts a new request
+            if (!entry_referenced[e] && reference_set[e]) begin
+              entry_retry[e] <= 1'b0;
+              entry_risky[e] <= 1'b0;
+            end
           end
           LINE_VALID: begin
             if (!entry_referenced[e] && !reference_set[e] && (entry_tag[e][10] || !dict_usable || no_slot_busy))
@@ -868,6 +876,16 @@ module lane_positions #(
         positions_idle = 1'b0;
   end
 
+  // Check only after a reset has been seen, since the lane's reset arrives through registers
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Count cycles that a rejected request waits for its owned cycle
   logic [2:0] slot_retry_age [N];
   logic [2:0] entry_retry_age [N];
@@ -889,7 +907,7 @@ module lane_positions #(
   // A rejected request is visible in cycle t + 6 after its launch at edge t. Its reissue must launch by
   // edge t + 10, so it may wait at most three cycles after the reject.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int e = 0; e < N; e++)
         assert (!(entry_referenced[e] && entry_state[e] == LINE_FREE))
           else $error("line entry %0d is referenced but neither valid nor outstanding", e);

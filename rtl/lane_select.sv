@@ -113,6 +113,9 @@ module lane_select #(
         dispatch_tag = 2'(k);
   end
 
+  logic [3:0] dispatch_onehot;
+
+  assign dispatch_onehot   = dispatch_set & ~(dispatch_set - 4'd1);
   assign job_valid         = start_now || (state == STATE_MATCH && to_dispatch != 4'd0);
   assign job_tag           = dispatch_tag;
   assign job_slot          = start_now ? oldest_slot : slot;
@@ -162,13 +165,13 @@ module lane_select #(
             state       <= STATE_MATCH;
             to_dispatch <= found;
             if (job_ready)
-              to_dispatch[dispatch_tag] <= 1'b0;
+              to_dispatch <= found & ~dispatch_onehot;
             results_due <= 3'(found[0]) + 3'(found[1]) + 3'(found[2]) + 3'(found[3]);
           end
         end
         STATE_MATCH: begin
           if (job_valid && job_ready)
-            to_dispatch[dispatch_tag] <= 1'b0;
+            to_dispatch <= to_dispatch & ~dispatch_onehot;
           if (result_valid) begin
             results_due <= results_due - 3'd1;
             if (results_due == 3'd1)
