@@ -140,11 +140,19 @@ module lane_select #(
   logic [9:0]  next_position;
   logic        record_done;
 
+  // Decide in the cycle of the last result, or later from the kept best when the output is busy
+  logic        last_result;
+  logic [9:0]  final_length;
+  logic [15:0] final_offset;
+
+  assign last_result   = state == STATE_MATCH && result_valid && results_due == 3'd1;
+  assign final_length  = (last_result && better) ? result_length : best_length;
+  assign final_offset  = (last_result && better) ? offset[result_tag] : best_offset;
   assign output_free   = !sym_valid || sym_ready;
   assign literal_now   = state == STATE_WAIT && oldest_valid && oldest_ready && found == 4'd0 && output_free;
-  assign decide_now    = state == STATE_DECIDE && output_free;
-  assign take_match    = decide_now && best_length >= MINIMUM_MATCH;
-  assign advance       = take_match ? best_length : 10'd1;
+  assign decide_now    = (state == STATE_DECIDE || last_result) && output_free;
+  assign take_match    = decide_now && final_length >= MINIMUM_MATCH;
+  assign advance       = take_match ? final_length : 10'd1;
   assign next_position = (literal_now ? {1'b0, oldest_position} : {1'b0, position}) + advance;
   assign record_done   = next_position == (literal_now ? oldest_record_length : record_length);
 
@@ -228,8 +236,8 @@ module lane_select #(
     end else if (decide_now) begin
       sym_kind     <= take_match ? KIND_MATCH : KIND_LITERAL;
       sym_literal  <= value;
-      sym_length   <= best_length;
-      sym_offset   <= best_offset;
+      sym_length   <= final_length;
+      sym_offset   <= final_offset;
     end else if (state == STATE_END && output_free) begin
       sym_kind          <= KIND_END;
       sym_record_length <= record_length;
