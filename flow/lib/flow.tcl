@@ -197,6 +197,10 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
 # Place pins in order along one die edge, from the start coordinate upwards or
 # eastwards; returns the coordinate after the last pin
 proc place_pin_row {pins side start pitch layer} {

@@ -4,9 +4,30 @@ source flow/lzc_lane/setup.tcl
 open_design netlist
 check_constraints
 
-# Size the outline
-set die_width 116.16
-set die_height 115.2
+# Size the outline from the netlist at 52% utilization. The area allows for
+# the scan twins (0.073 um2 a flop) and 10% of repair and hold buffers; the
+# height is a whole number of 9.6 um M6 bands.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match DFFHQN* [$master getName]]} {
+    incr flops
+  }
+}
+set core_area [expr {(($cell_area + 0.0729 * $flops) * 1.10 + $macro_area) / 0.52}]
+set die_height [expr {9.6 * ceil((sqrt($core_area) + 1.08) / 9.6)}]
+set die_width [snap_up [expr {$core_area / ($die_height - 1.08) + 1.08}] 0.048]
+puts [format "outline: %.0f um2 of cells, %.0f of macros, %d flops: %.3f x %.3f um" $cell_area $macro_area $flops $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0.54 0.54 [expr {$die_width - 0.54}] [expr {$die_height - 0.54}]]
@@ -30,7 +51,7 @@ put_macro [instances_of fakeram7_256x32] [expr {$core_x0 + 40.0}] $core_y0 MY
 # Place the hash heads and chains on the north edge beside the hash unit
 set x [expr {$core_x0 + 40.0}]
 foreach table [instances_of fakeregfile_128x64] {
-  put_macro $table $x [expr {$core_y1 - 33.6}] MY
+  put_macro $table $x [snap_down [expr {$core_y1 - 33.6}] 0.048] MY
   set x [expr {$x + 16.0}]
 }
 check_macros
@@ -60,19 +81,17 @@ set start [expr {$start - $gap - [llength $index_port] * $pitch}]
 place_pin_row $index_port east $start $pitch M4
 
 # Keep the upper third of every 9.6 um M6 band free for the top
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set m6 [[ord::get_db_tech] findLayer M6]
-for {set band 0.0} {$band < $die_height} {set band [expr {$band + 9.6}]} {
-  set low [expr {$band + 6.4}]
-  set high [expr {min($band + 9.6, $die_height)}]
-  if {$low >= $die_height} break
+for {set band 0} {$band * 9.6 + 6.4 < $die_height - 0.001} {incr band} {
+  set low [expr {$band * 9.6 + 6.4}]
+  set high [expr {min($band * 9.6 + 9.6, $die_height)}]
   odb::dbObstruction_create $block $m6 0 [expr {round($low * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($high * $dbu)}]
 }
 
-# Insert taps and cut rows 2 um around the macros
+# Insert taps and cut rows 2 um around the macros, dropping rows narrower
+# than 5 um between them
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x 2 -halo_width_y 2 -row_min_width 5
 
 # Route signals on M2 to M6 (M1 holds rails and cell pins), the clock from M4
 set_routing_layers -signal M2-M6 -clock M4-M6
