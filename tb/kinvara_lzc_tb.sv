@@ -8,6 +8,9 @@ module kinvara_lzc_tb;
   localparam int EXPECTED_DEPTH = 1 << 17;
   localparam int SEGMENT_LIMIT = 16;
   localparam longint RESET_CYCLES = 16;
+
+  // Leave the first three cycles of a reset unjudged, because rst_n passes two register stages on its way to the
+  // port registers. Status outputs get a few cycles of slack after the event that changes them.
   localparam longint RESET_GRACE = 3;
   localparam longint RESET_QUIET = 4;
   localparam int ERROR_LATENCY = 32;
@@ -495,32 +498,6 @@ module kinvara_lzc_tb;
     end
     expected_end = segment_expected_end[k];
     $display("sending %s from cycle %0d", name, cycle);
-  endtask
-
-  // Queue the first records of a segment
-  task automatic queue_records(input string name, input int record_limit);
-    int k;
-    int records;
-    int frame_beats;
-    k = find_segment(name);
-    queue_segment(name);
-    records = 0;
-    for (int i = segment_stimulus_start[k]; i < segment_stimulus_end[k]; i++) begin
-      if (beat_role[i][ROLE_RECORD_FIRST]) begin
-        if (records == record_limit) begin
-          send_end = i;
-          break;
-        end
-        records++;
-      end
-    end
-    frame_beats = 0;
-    records = 0;
-    for (int i = segment_expected_start[k]; i < segment_expected_end[k] && records < record_limit; i++) begin
-      frame_beats++;
-      records += int'(expected[i][144]);
-    end
-    expected_end = segment_expected_start[k] + frame_beats;
   endtask
 
   task automatic wait_sent();
