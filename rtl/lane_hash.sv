@@ -419,28 +419,28 @@ module lane_hash (
   logic [QUEUE_DEPTH-1:0] queue_remove;
   logic                   drop_head;
 
+  // Squashed positions lead the queue, so a live position behind a squashed one is the oldest
   always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++)
       queue_squashed[i] = queue_valid[i] && older(queue[i].base.seq, resolve_seq);
+    for (int i = 0; i < QUEUE_DEPTH; i++)
       queue_issuable[i] = queue_valid[i] && !queue_squashed[i] && slot_free_any
                           && (!slot_free_last || queue[i].base.seq == resolve_seq)
                           && ((queue[i].lookup && queue[i].bucket[1:0] == own && !index_port_busy)
-                              || (!queue[i].lookup && i == 0));
-    end
+                              || (!queue[i].lookup && (i == 0 || queue_squashed[(i+QUEUE_DEPTH-1) % QUEUE_DEPTH])));
   end
 
-  assign drop_head = queue_squashed[0];
-
+  // Drop a squashed head only in a cycle without an issue
   always_comb begin
     queue_remove = '0;
-    if (drop_head) begin
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--)
+      if (queue_issuable[i])
+        queue_remove = QUEUE_DEPTH'(1) << i;
+    if (!(|queue_issuable) && queue_squashed[0])
       queue_remove[0] = 1'b1;
-    end else begin
-      for (int i = QUEUE_DEPTH - 1; i >= 0; i--)
-        if (queue_issuable[i])
-          queue_remove = QUEUE_DEPTH'(1) << i;
-    end
   end
+
+  assign drop_head = !(|queue_issuable) && queue_squashed[0];
 
   queued_t issued;
 
@@ -469,11 +469,18 @@ module lane_hash (
   // Close the gap and append the new position unless it is already squashed
   logic                   queue_push;
   logic [3:0]             queue_count_after;
+  logic [QUEUE_DEPTH-1:0] queue_append;
 
   assign queue_push = stage5_valid && stage5_alive && !older(stage5.seq, resolve_seq);
   logic [QUEUE_DEPTH-1:0] queue_shift;
 
   assign queue_count_after = queue_count - 4'(|queue_remove);
+
+  // Decode both places of the new position ahead of the late removal
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      queue_append[i] = queue_push && ((|queue_remove) ? queue_count == 4'(i + 1) : queue_count == 4'(i));
+  end
 
   always_comb begin
     logic removed;
@@ -492,7 +499,7 @@ module lane_hash (
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (queue_shift[i])
           queue_valid[i] <= (i < QUEUE_DEPTH - 1) ? queue_valid[(i+1) % QUEUE_DEPTH] : 1'b0;
-        if (queue_push && queue_count_after == 4'(i))
+        if (queue_append[i])
           queue_valid[i] <= 1'b1;
       end
       queue_count <= queue_count_after + 4'(queue_push);
@@ -504,7 +511,7 @@ module lane_hash (
       if (queue_shift[i])
         queue[i] <= queue[i+1];
     for (int i = 0; i < QUEUE_DEPTH; i++)
-      if (queue_push && queue_count_after == 4'(i))
+      if (queue_append[i])
         queue[i] <= hashed_position;
   end
 

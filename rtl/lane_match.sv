@@ -120,7 +120,6 @@ module lane_match #(
     logic [15:0] base;
     logic [4:0]  start;
     logic [5:0]  address;
-    logic [9:0]  record_left;
     logic [4:0]  word;
     logic [10:0] limit;
   } job_t;
@@ -151,7 +150,6 @@ module lane_match #(
   logic         held_valid;
   job_t         held;
   logic         next_valid;
-  logic         next_setup;
   job_t         next_job;
   logic [1:0]   next_tag;
   logic [4:0]   next_slot;
@@ -165,7 +163,6 @@ module lane_match #(
   logic [10:0]  next_limit;
   logic         next_low_needed;
   logic         next_high_needed;
-  logic         next_cam_valid;
   entry_set_t   next_low_select;
   logic         next_low_ok;
   entry_set_t   next_high_select;
@@ -197,18 +194,7 @@ module lane_match #(
   logic [31:0]  compare_skip;
   logic [31:0]  compare_limit;
   logic         compare_last;
-  logic         compare_first;
-  logic [4:0]   compare_start;
   logic [1:0]   compare_tag;
-
-  // count stage
-  logic         count_valid;
-  logic [31:0]  count_fail;
-  logic [4:0]   count_start;
-  logic         count_first;
-  logic         count_done;
-  logic [1:0]   count_tag;
-  logic [9:0]   count_total;
 
   // Compare the record word with the window
   logic [31:0] byte_equal;
@@ -238,7 +224,7 @@ module lane_match #(
   assign next_address    = next_job.address;
   assign next_word       = next_job.word;
   assign next_limit      = next_job.limit;
-  assign next_can_issue  = next_valid & ~next_setup & next_cam_valid
+  assign next_can_issue  = next_valid
                          & (~next_low_needed | next_low_ok) & (~next_high_needed | next_high_ok);
 
   // Request the next record word
@@ -296,27 +282,23 @@ module lane_match #(
   assign ahead1_tag = line_tag_of(current_own, current_word, ahead1_line[9:0]);
   assign ahead2_tag = line_tag_of(current_own, current_word, ahead2_line[9:0]);
   assign ahead3_tag = line_tag_of(current_own, current_word, ahead3_line[9:0]);
-  assign next0_tag  = line_tag_of(next_own, next_word, next_line[9:0]);
-  assign next1_tag  = line_tag_of(next_own, next_word, next1_line[9:0]);
-  assign next2_tag  = line_tag_of(next_own, next_word, next2_line[9:0]);
 
-  assign ahead1_hits = tag_hits(ahead1_tag, line_tag, line_ready);
-  assign ahead2_hits = tag_hits(ahead2_tag, line_tag, line_ready);
-  assign ahead3_hits = tag_hits(ahead3_tag, line_tag, line_ready);
-  logic [9:0]  held1_line;
-  logic [10:0] held0_tag;
-  logic [10:0] held1_tag;
-  entry_set_t  held0_hits;
-  entry_set_t  held1_hits;
-
-  assign held1_line = held.base[14:5] + 10'd1;
-  assign held0_tag  = line_tag_of(held.own, held.word, held.base[14:5]);
-  assign held1_tag  = line_tag_of(held.own, held.word, held1_line);
-  assign held0_hits = tag_hits(held0_tag, line_tag, line_ready);
-  assign held1_hits = tag_hits(held1_tag, line_tag, line_ready);
+  assign ahead1_hits = tag_hits(ahead1_tag, line_tag, line_present);
+  assign ahead2_hits = tag_hits(ahead2_tag, line_tag, line_present);
+  assign ahead3_hits = tag_hits(ahead3_tag, line_tag, line_present);
   assign next0_hits  = tag_hits(next0_tag, line_tag, line_ready);
   assign next1_hits  = tag_hits(next1_tag, line_tag, line_ready);
-  assign next2_hits  = tag_hits(next2_tag, line_tag, line_ready);
+  assign next2_hits  = tag_hits(next2_tag, line_tag, line_present);
+
+  // Look up the next job's lines in the cycle of use, and check the registered selects of the current
+  // job for data. An entry that holds data now was not reallocated at the last edge, so the tag that
+  // selected it is still its own.
+  assign next_low_select  = next0_hits;
+  assign next_low_ok      = |next0_hits;
+  assign next_high_select = next1_hits;
+  assign next_high_ok     = |next1_hits;
+  assign high_ok      = |(high_select & line_ready);
+  assign ahead_ok     = |(ahead_select & line_ready);
 
   // Give the line port to one loader
   logic         current_more;
@@ -364,6 +346,8 @@ module lane_match #(
   logic        move_held;
   logic [15:0] job_base;
   logic [5:0]  job_words;
+  logic [9:0]  job_record_left;
+  logic [9:0]  held_record_left;
 
   assign job_base               = {1'b0, job_candidate} - {11'b0, job_position[4:0]};
   assign job_words              = 6'(({1'b0, job_record_length} + 11'd31) >> 5);
@@ -373,9 +357,9 @@ module lane_match #(
   assign job_fields.base        = job_base;
   assign job_fields.start       = job_position[4:0];
   assign job_fields.address     = {1'b0, job_record_word + {1'b0, job_position[8:5]}};
-  assign job_fields.record_left = job_record_length - {job_position[8:5], 5'b0};
   assign job_fields.word        = job_record_word;
   assign job_fields.limit       = job_own ? {5'b0, job_words} : 11'd1024;
+  assign job_record_left        = job_record_length - {job_position[8:5], 5'b0};
 
   // A second job waits in the held stage, so that it can issue right after the first one
   assign job_ready   = ~held_valid;
@@ -386,35 +370,48 @@ module lane_match #(
   // Finish the job fields one cycle after they are registered. Both stages compute them from their own
   // registers, so that the late move only picks a result.
   job_limits_t held_limits;
-  job_limits_t next_limits;
+  job_limits_t job_limits;
 
-  assign held_limits = limits_of(held.own, held.base, held.start, held.record_left, held.limit);
-  assign next_limits = limits_of(next_job.own, next_job.base, next_job.start, next_job.record_left, next_job.limit);
+  assign held_limits = limits_of(held.own, held.base, held.start, held_record_left, held.limit);
+  assign job_limits  = limits_of(job_fields.own, job_fields.base, job_fields.start, job_record_left,
+                                 job_fields.limit);
+
+  // Tag the next job's lines when it is loaded, so that its lookup is a bare compare
+  logic [9:0] job_line;
+  logic [9:0] held_line;
+
+  assign job_line  = job_base[14:5];
+  assign held_line = held.base[14:5];
+
+  always_ff @(posedge clk) begin
+    if (job_to_next) begin
+      next0_tag <= line_tag_of(job_own, job_record_word, job_line);
+      next1_tag <= line_tag_of(job_own, job_record_word, job_line + 10'd1);
+      next2_tag <= line_tag_of(job_own, job_record_word, job_line + 10'd2);
+    end else if (move_held) begin
+      next0_tag <= line_tag_of(held.own, held.word, held_line);
+      next1_tag <= line_tag_of(held.own, held.word, held_line + 10'd1);
+      next2_tag <= line_tag_of(held.own, held.word, held_line + 10'd2);
+    end
+  end
 
   // Job registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid     <= 1'b0;
-      next_setup     <= 1'b0;
-      next_cam_valid <= 1'b0;
       held_valid     <= 1'b0;
     end else begin
-      if (next_valid && next_setup)
-        next_setup <= 1'b0;
       if (issue_next)
         next_valid <= 1'b0;
       if (move_held) begin
         next_valid <= 1'b1;
-        next_setup <= 1'b0;
         held_valid <= 1'b0;
       end
       if (job_to_next) begin
         next_valid <= 1'b1;
-        next_setup <= 1'b1;
       end else if (job_accept) begin
         held_valid <= 1'b1;
       end
-      next_cam_valid <= move_held || (next_valid && !issue_next && !job_to_next);
     end
   end
 
@@ -423,27 +420,18 @@ module lane_match #(
       next_job <= job_fields;
     else if (move_held)
       next_job <= held;
-    if (job_accept && !job_to_next)
-      held <= job_fields;
-    if (move_held) begin
+    if (job_accept && !job_to_next) begin
+      held             <= job_fields;
+      held_record_left <= job_record_left;
+    end
+    if (job_to_next) begin
+      next_left        <= job_limits.left;
+      next_low_needed  <= job_limits.low_needed;
+      next_high_needed <= job_limits.high_needed;
+    end else if (move_held) begin
       next_left        <= held_limits.left;
       next_low_needed  <= held_limits.low_needed;
       next_high_needed <= held_limits.high_needed;
-    end else if (next_valid && next_setup) begin
-      next_left        <= next_limits.left;
-      next_low_needed  <= next_limits.low_needed;
-      next_high_needed <= next_limits.high_needed;
-    end
-    if (move_held) begin
-      next_low_select  <= held0_hits;
-      next_low_ok      <= |held0_hits;
-      next_high_select <= held1_hits;
-      next_high_ok     <= |held1_hits;
-    end else begin
-      next_low_select  <= next0_hits;
-      next_low_ok      <= |next0_hits;
-      next_high_select <= next1_hits;
-      next_high_ok     <= |next1_hits;
     end
   end
 
@@ -499,87 +487,90 @@ module lane_match #(
     end
 
     // Register the lookups for the state of the next cycle
-    if (issue_next) begin
+    if (issue_next)
       high_select <= next2_hits;
-      high_ok     <= |next2_hits;
-    end else if (issue_current) begin
+    else if (issue_current)
       high_select <= ahead2_hits;
-      high_ok     <= |ahead2_hits;
-    end else begin
+    else
       high_select <= ahead1_hits;
-      high_ok     <= |ahead1_hits;
-    end
-    if (issue_next) begin
+    if (issue_next)
       ahead_select <= '0;
-      ahead_ok     <= 1'b0;
-    end else if (issue_current) begin
+    else if (issue_current)
       ahead_select <= ahead3_hits;
-      ahead_ok     <= |ahead3_hits;
-    end else begin
+    else
       ahead_select <= ahead2_hits;
-      ahead_ok     <= |ahead2_hits;
-    end
   end
 
   // Load the compare stage
+  // The stage loads in every cycle without an enable, because it is read only in the cycle after an issue.
+  // That keeps its 300 flops off the grant, which is the latest signal of the step.
   always_ff @(posedge clk) begin
-    if (issue_current || issue_next) begin
-      if (continue_wanted) begin
-        window        <= current_window;
-        compare_skip  <= '0;
-        compare_limit <= current_limit_mask;
-        compare_last  <= !current_further;
-        compare_first <= 1'b0;
-        compare_start <= 5'd0;
-        compare_tag   <= current_tag;
-      end else begin
-        window        <= next_window;
-        compare_skip  <= next_skip_mask;
-        compare_limit <= next_limit_mask;
-        compare_last  <= $signed(next_left) <= 11'sd32;
-        compare_first <= 1'b1;
-        compare_start <= next_start;
-        compare_tag   <= next_tag;
-      end
+    if (continue_wanted) begin
+      window        <= current_window;
+      compare_skip  <= '0;
+      compare_limit <= current_limit_mask;
+      compare_last  <= !current_further;
+      compare_tag   <= current_tag;
+    end else begin
+      window        <= next_window;
+      compare_skip  <= next_skip_mask;
+      compare_limit <= next_limit_mask;
+      compare_last  <= $signed(next_left) <= 11'sd32;
+      compare_tag   <= next_tag;
     end
   end
 
-  // Count the matching bytes one cycle later
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      count_valid <= 1'b0;
-    else
-      count_valid <= compare_active;
-    count_fail  <= byte_fail;
-    count_start <= compare_start;
-    count_first <= compare_first;
-    count_done  <= step_stop;
-    count_tag   <= compare_tag;
-  end
+  // Find the first failing byte through a tree of halves
+  function automatic logic [5:0] first_set(input logic [31:0] bits);
+    logic [15:0] any1;
+    logic [15:0] index1;
+    logic [7:0]  any2;
+    logic [15:0] index2;
+    logic [3:0]  any3;
+    logic [11:0] index3;
+    logic [1:0]  any4;
+    logic [7:0]  index4;
+    logic [4:0]  index5;
+    for (int k = 0; k < 16; k++) begin
+      any1[k]   = bits[2*k] | bits[2*k+1];
+      index1[k] = !bits[2*k];
+    end
+    for (int k = 0; k < 8; k++) begin
+      any2[k]         = any1[2*k] | any1[2*k+1];
+      index2[2*k +: 2] = any1[2*k] ? {1'b0, index1[2*k]} : {1'b1, index1[2*k+1]};
+    end
+    for (int k = 0; k < 4; k++) begin
+      any3[k]         = any2[2*k] | any2[2*k+1];
+      index3[3*k +: 3] = any2[2*k] ? {1'b0, index2[4*k +: 2]} : {1'b1, index2[4*k+2 +: 2]};
+    end
+    for (int k = 0; k < 2; k++) begin
+      any4[k]         = any3[2*k] | any3[2*k+1];
+      index4[4*k +: 4] = any3[2*k] ? {1'b0, index3[6*k +: 3]} : {1'b1, index3[6*k+3 +: 3]};
+    end
+    index5    = any4[0] ? {1'b0, index4[3:0]} : {1'b1, index4[7:4]};
+    first_set = (any4[0] | any4[1]) ? {1'b0, index5} : 6'd32;
+  endfunction
 
+  // Count the matching bytes in the compare cycle
+  // The base holds the bytes of the earlier steps minus the start, so that a single short add remains.
   logic [5:0] first_fail;
-  logic [9:0] step_count;
   logic [9:0] length_sum;
+  logic [9:0] count_base;
 
-  always_comb begin
-    first_fail = 6'd32;
-    for (int j = 31; j >= 0; j--)
-      if (count_fail[j])
-        first_fail = 6'(j);
-  end
-
-  assign step_count = {4'b0, first_fail} - {5'b0, count_start};
-  assign length_sum = (count_first ? 10'd0 : count_total) + step_count;
+  assign first_fail = first_set(byte_fail);
+  assign length_sum = count_base + {4'b0, first_fail};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= count_valid & count_done;
+      result_valid <= compare_active & step_stop;
     end
-    if (count_valid)
-      count_total <= length_sum;
-    result_tag    <= count_tag;
+    if (issue_next)
+      count_base <= -{5'b0, next_start};
+    else if (step_continue)
+      count_base <= count_base + 10'd32;
+    result_tag    <= compare_tag;
     result_length <= length_sum;
   end
 
@@ -602,8 +593,8 @@ module lane_match #(
   assign needed_ahead1 = !high_loaded && line_in_range(ahead1_line, current_limit) && current_more;
   assign needed_ahead2 = line_in_range(ahead2_line, current_limit) && current_further;
   assign needed_ahead3 = line_in_range(ahead3_line, current_limit) && ($signed(current_left) > 11'sd64);
-  assign needed_next0  = next_valid && !next_setup && next_low_needed;
-  assign needed_next1  = next_valid && !next_setup && next_high_needed;
+  assign needed_next0  = next_valid && next_low_needed;
+  assign needed_next1  = next_valid && next_high_needed;
 
   assign covered_ahead1 = |tag_hits(ahead1_tag, line_tag, held_lines);
   assign covered_ahead2 = |tag_hits(ahead2_tag, line_tag, held_lines);
@@ -621,7 +612,7 @@ module lane_match #(
   logic        look_next;
 
   assign covered_next2  = |tag_hits(next2_tag, line_tag, held_lines);
-  assign needed_next2   = next_valid && !next_setup && line_in_range(next2_line, next_limit)
+  assign needed_next2   = next_valid && line_in_range(next2_line, next_limit)
                           && ($signed(next_left) > 11'sd32);
   assign urgent_current = current_pending && needed_ahead1 && !covered_ahead1;
   assign urgent_next    = (needed_next0 && !covered_next0) || (needed_next1 && !covered_next1);

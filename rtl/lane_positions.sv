@@ -221,6 +221,21 @@ module lane_positions #(
         line_held = slot_refs[i];
   end
 
+  // Take the index response
+  set_t index_response_now;
+  logic index_check_equal;
+  logic [14:0] index_a;
+  logic [14:0] index_b;
+
+  assign index_check_equal = irsp_data[38:30] == slot_payload[irsp_index].check;
+  assign index_a           = irsp_data[29:15];
+  assign index_b           = irsp_data[14:0];
+
+  always_comb begin
+    for (int i = 0; i < N; i++)
+      index_response_now[i] = irsp_valid && irsp_granted && irsp_index == index_t'(i);
+  end
+
   // Find the oldest unresolved position, or the one after it when a literal is released
   set_t        oldest_match;
   set_t        following_match;
@@ -239,6 +254,11 @@ module lane_positions #(
 
   assign oldest_next = (release_valid && release_literal) ? following_match : oldest_match;
 
+  // Take the index word of the oldest position straight from its response
+  logic oldest_response;
+
+  assign oldest_response = |(index_response_now & oldest_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest_valid <= 1'b0;
@@ -248,7 +268,7 @@ module lane_positions #(
     oldest_slot <= 5'(number_of(oldest_next));
     for (int i = 0; i < N; i++) begin
       if (oldest_next[i]) begin
-        oldest_ready         <= slot_index[i] == INDEX_DONE;
+        oldest_ready         <= slot_index[i] == INDEX_DONE || oldest_response;
         oldest_position      <= slot_payload[i].position;
         oldest_byte          <= slot_payload[i].value;
         oldest_record_word   <= slot_payload[i].record_word;
@@ -258,10 +278,10 @@ module lane_positions #(
         oldest_head          <= slot_payload[i].head;
         oldest_chain_valid   <= slot_payload[i].chain_valid;
         oldest_chain         <= slot_payload[i].chain;
-        oldest_a_valid       <= slot_payload[i].a_valid;
-        oldest_a             <= slot_payload[i].a;
-        oldest_b_valid       <= slot_payload[i].b_valid;
-        oldest_b             <= slot_payload[i].b;
+        oldest_a_valid       <= oldest_response ? index_check_equal : slot_payload[i].a_valid;
+        oldest_a             <= oldest_response ? index_a : slot_payload[i].a;
+        oldest_b_valid       <= oldest_response ? index_check_equal && index_b != index_a : slot_payload[i].b_valid;
+        oldest_b             <= oldest_response ? index_b : slot_payload[i].b;
       end
     end
   end
@@ -324,21 +344,6 @@ module lane_positions #(
     end else if (issue_valid && issue_lookup) begin
       ireq_valid = 1'b1;
     end
-  end
-
-  // Take the index response
-  set_t index_response_now;
-  logic index_check_equal;
-  logic [14:0] index_a;
-  logic [14:0] index_b;
-
-  assign index_check_equal = irsp_data[38:30] == slot_payload[irsp_index].check;
-  assign index_a           = irsp_data[29:15];
-  assign index_b           = irsp_data[14:0];
-
-  always_comb begin
-    for (int i = 0; i < N; i++)
-      index_response_now[i] = irsp_valid && irsp_granted && irsp_index == index_t'(i);
   end
 
   // Free a dropped slot once no index response is due
@@ -616,11 +621,17 @@ module lane_positions #(
 
   index_t dict_index;
 
-  assign dreq_valid      = |dict_onehot;
-  assign dict_index      = number_of(dict_onehot);
+  // Send a new line's request in the cycle of its allocation when no waiting line goes
+  logic dict_direct;
+
+  assign dict_direct = !(|dict_onehot) && allocate_line && (|new_entry) && !allocate_tag[10]
+                       && (allocate_tag[1:0] == own || !bank_at_risk[allocate_tag[1:0]]);
+
+  assign dreq_valid      = (|dict_onehot) || dict_direct;
+  assign dict_index      = number_of(dict_direct ? new_entry : dict_onehot);
   assign dreq_entry      = 5'(dict_index);
-  assign dreq_line       = entry_tag[dict_index][9:0];
-  assign dreq_generation = entry_generation[dict_index];
+  assign dreq_line       = dict_direct ? allocate_tag[9:0] : entry_tag[dict_index][9:0];
+  assign dreq_generation = entry_generation[dict_index] + 2'(dict_direct);
 
   // Read an own history word
   set_t own_waiting;
@@ -827,9 +838,9 @@ module lane_positions #(
 
         // allocation and takeover
         if (new_entry[e]) begin
-          entry_state[e]      <= LINE_WAIT;
+          entry_state[e]      <= dict_direct ? LINE_FLIGHT : LINE_WAIT;
           entry_retry[e]      <= 1'b0;
-          entry_risky[e]      <= 1'b0;
+          entry_risky[e]      <= dict_direct && allocate_tag[1:0] != own;
           entry_generation[e] <= entry_generation[e] + 2'd1;
           entry_tag[e]        <= allocate_tag;
         end

@@ -344,9 +344,9 @@ module matching_bench #(
         hash_no_room <= hash_no_room + 1;
       else if (!u_hash.produce)
         hash_no_word <= hash_no_word + 1;
-      if (u_match.next_valid && !u_match.next_setup && !u_match.next_can_issue)
-        $display("%0d next waits: cam %0d low %0d/%0d high %0d/%0d", cycle, u_match.next_cam_valid,
-                 u_match.next_low_needed, u_match.next_low_ok, u_match.next_high_needed, u_match.next_high_ok);
+      if (u_match.next_valid && !u_match.next_can_issue)
+        $display("%0d next waits: low %0d/%0d high %0d/%0d", cycle, u_match.next_low_needed, u_match.next_low_ok,
+                 u_match.next_high_needed, u_match.next_high_ok);
       if (release_valid)
         $display("%0d release slot %0d resolve %0d", cycle, release_slot, resolve_seq);
       if (irsp_valid)
@@ -417,7 +417,7 @@ module matching_bench #(
         hash_no_room <= hash_no_room + 1;
       else if (!u_hash.produce)
         hash_no_word <= hash_no_word + 1;
-      if (u_match.next_valid && !u_match.next_setup && !u_match.next_can_issue && !u_match.continue_wanted) begin
+      if (u_match.next_valid && !u_match.next_can_issue && !u_match.continue_wanted) begin
         next_line_wait <= next_line_wait + 1;
         if (|(u_match.tag_hits(u_match.next0_tag, line_tag, line_present))
             || |(u_match.tag_hits(u_match.next1_tag, line_tag, line_present)))
