@@ -634,13 +634,16 @@ module lane_positions #(
   assign dreq_generation = entry_generation[dict_index] + 2'(dict_direct);
 
   // Read an own history word
+  // An entry stays waiting in the cycle after its grant and is left out of the next request then, so that
+  // the late grant of the history port reaches only the pending flag.
   set_t own_waiting;
   logic own_pending;
   index_t own_pending_entry;
 
   always_comb begin
     for (int e = 0; e < N; e++)
-      own_waiting[e] = entry_tag[e][10] && entry_referenced[e] && entry_state[e] == LINE_WAIT;
+      own_waiting[e] = entry_tag[e][10] && entry_referenced[e] && entry_state[e] == LINE_WAIT
+                       && !(own_pending && own_pending_entry == index_t'(e));
     if (|(own_waiting & owned_by_oldest))
       own_onehot = lowest(own_waiting & owned_by_oldest);
     else
@@ -809,7 +812,7 @@ module lane_positions #(
         endcase
 
         // requests
-        if (dict_onehot[e] || (own_onehot[e] && hist_positions_grant))
+        if (dict_onehot[e])
           entry_state[e] <= LINE_FLIGHT;
         if (dict_onehot[e]) begin
           entry_retry[e] <= 1'b0;
