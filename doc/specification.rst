@@ -497,6 +497,49 @@ Every flip-flop is a scan flip-flop with a synchronous reset. The top has 20 sca
 each lane, none crossing a level. In mode ``shift``, ``scan_en`` is 1 and every SRAM's enables are held low.
 ``lzc_clock_gate`` wraps the kit's clock gate, whose test enable is ``scan_en``.
 
+Floorplan
+---------
+
+The die holds the lanes in two columns, two lanes each, on either side of a central column with the eight banks and
+the crossbar. The east column is mirrored (MY), so every lane's inner edge, which carries all of its pins, faces the
+centre. ``u_lane0`` is north-west, ``u_lane1`` south-west, ``u_lane2`` north-east and ``u_lane3`` south-east. The
+central column holds, from west to east, a lane-side channel with the distributor, index strips I0 and I1, dictionary
+banks D0 over D1 with their pins facing east, the spine with the arbiters and return muxes, D2 over D3 facing west,
+I2 and I3, and a lane-side channel with the merger. ``s_axis`` enters on the west edge, ``m_axis`` leaves on the east
+edge, and ``clk``, ``rst_n``, the scan ports and the status outputs are on the south edge.
+
+The lane's outline follows from its synthesized netlist at ``LANE_POSITIONS`` = 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after synthesis
+     - 8,521
+   * - scan twins (0.073 um2 for each of 10,948 flip-flops)
+     - 799
+   * - repair and hold buffers (10% of the cells)
+     - 932
+   * - seven lane SRAMs
+     - 2,732
+   * - total, at 52% utilization
+     - 24,949
+
+This gives a lane of 155.1 x 163.2 um (aspect ratio 1.05), whose height is a whole number of 9.6 um M6 bands. The
+plan's first estimate was 116 x 116 um for 24,000 cells; the measured cell count of 66,559 is the reason for the
+difference. The outline is final only at RTL freeze, from the area after hold repair.
+
+The central column is 2 x (14 + 2 x 20.33 + 2 x 5 + 33.25) + 32 = 228 um wide: two lane-side channels of 14 um, four
+index strips of 20.33 um with 5 um gaps, two dictionary banks of 33.25 um and a spine of 32 um. With a margin of
+10 um on each side, the die is 2 x (10 + 155.1) + 228 = 558 um wide. It is 2 x 163.2 + 9.6 + 2 x 10 = 356 um high, with
+a plain channel of 9.6 um between the two lanes of a column (at most 12 um).
+
+The lane routes M1 to M6 and keeps one third of its M6 tracks for the top: bands repeating every 9.6 um from the
+lane's origin, whose upper 3.2 um carry no lane wire, pin or strap. The top routes M1 to M7, and M8 and M9 carry its
+power mesh, joined through M7 to the lanes' M6 straps. Static IR drop is shared out as 1% inside a lane and 2% at the
+top.
+
 Verification
 ------------
 
