@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow or of the checks that decided something. Timing is setup at the SS corner with the
+SDC's 5% derates and 35 ps of uncertainty, on estimated (placement) parasitics and an ideal clock. No run has reached
+clock tree synthesis or routing yet, so hold, overflow after global routing and DRC have no figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - cells
+     - utilization
+     - record
+   * - trial16-lane
+     - working tree after 3c1180d, ``LANE_POSITIONS`` = 16
+     - lane
+     - placement
+     - -0.067
+     - -108.8
+     - 87,259
+     - 49.0%
+     - ``trial16.rst``
+   * - trial16-top
+     - top of 2ff5f37, lane views of trial16-lane
+     - top
+     - placement
+     - +0.005
+     - 0.0
+     - 24,167
+     - 66.8%
+     - ``trial16.rst``
+   * - lane8
+     - 5246247 with 59425e0, ``LANE_POSITIONS`` = 8
+     - lane
+     - placement
+     - +0.026
+     - 0.0
+     - 63,735
+     - 48.4%
+     - ``lane8.rst``
+
+Checks on the RTL
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - commit
+     - result
+   * - ``signoff run --only lock,design,bench``, both levels
+     - bdc4cdc
+     - pass; 12 runs, 15 items at each level
+   * - coverage, lane
+     - bdc4cdc
+     - lines 98.6%, branches 97.7% (bar 90%)
+   * - mutants, top
+     - 59425e0
+     - 28 of 30 caught, 17 of 20 in control logic (``mutants.rst``)
+   * - mutants, lane
+     - bdc4cdc
+     - 27 of 30 caught, 16 of 20 in control logic
+   * - bank-latency bench
+     - e4edd38
+     - 6 cycles for all 4 lanes by 8 banks
+   * - workload, ``FIGURE bytes_per_cycle``
+     - e4edd38
+     - 1.525 (target 3.0)
+   * - Murphi models (``make model``)
+     - ac476d9
+     - every fixed model passes, every variant without a fix fails as expected

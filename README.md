@@ -1,0 +1,56 @@
+# Kinvara-LZC
+
+Kinvara-LZC is the record compressor of an SSD key-value controller. It compresses records of 64 to 512 bytes
+against a 32 KB trained dictionary and the record's own earlier bytes, codes literals with a preset Huffman table
+and sequences with three preset FSE tables, and sends one frame per record, in record order. It is built in ASAP7
+at 850 MHz as four placed instances of the lane partition `lzc_lane` and a top, `kinvara_lzc`, which holds the
+shared dictionary and hash index in eight SRAM banks, the bank crossbar, the record distributor and the output
+merger. The design is **not signed off**: the open items are listed below and in `signoff/pending` and `tb/pending`.
+
+![Placed lane](runs/lzc_lane_place.png)
+
+The specification is in `doc/specification.rst`, the ports in `doc/interface.rst` and the design review in
+`doc/design_review.rst`. Every figure below names the record in `runs/` that made it.
+
+## Targets and results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| throughput, sustained workload | at least 3.0 record bytes per cycle | 1.525 (missed) | `workload` bench run, e4edd38 |
+| bank latency, every lane and bank | at most 8 cycles, equal for all | 6 cycles for all 32 pairs | bank-latency bench, e4edd38 |
+| cells per lane | about 24,000 | 66,559 at `LANE_POSITIONS` = 8 (missed) | `runs/positions.rst`, 5246247 |
+| cells at the top | about 15,000 | 20,437 (missed) | `runs/positions.rst`, 5712bb4 |
+| placed setup at SS, lane | within 5% of 1.176 ns | +0.026 ns | `runs/lane8.rst`, 5246247 |
+| placed setup at SS, top | within 5% of 1.176 ns | +0.005 ns, with the views of a 16-position lane | `runs/trial16.rst`, 2ff5f37 |
+| lane outline | at most 1.4:1, 52% utilization | 155.1 x 163.2 um (1.05:1), 48.4% placed | `runs/lane8.rst` |
+| SLVT share | at most 35% of cells | 12.0% lane, 19.7% top, placed | `runs/lane8.rst`, `runs/trial16.rst` |
+| coverage | 90% of lines and branches | lane 98.6% and 97.7% | `runs/README.rst`, bdc4cdc |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 17, lane 27 and 16 | `runs/mutants.rst` |
+
+Routing, clock trees, hold, IR drop, DRC, LVS and the full sign-off run have not been done yet.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` at both levels signs
+the design off. It also uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout,
+the ORFS ASAP7 platform at `/opt/orfs/flow/platforms/asap7`, Python 3 with numpy and pytest, and, for `make model`
+only, rumur.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make test` | the test suite of every landing: model tests, lock, design and bench of both levels, the bank-latency bench, the lane's flow through placement with its checks, early sign-off of the top |
+| `make bench` | every run of the top-level testbench on the RTL |
+| `make bank-latency` | the bank latency of every lane and bank |
+| `make model-test`, `make cases` | the reference model's tests, and the test cases it writes |
+| `make throughput` | the cycle-level throughput model |
+| `make model` | the Murphi models of the bank protocol and the line buffer (outside CI) |
+| `make synth`, `make positions-table` | synthesis of both levels, and the lane at each `LANE_POSITIONS` |
+| `make place`, `make check-place` | floorplan, grid and placement of both levels, and their checks |
+
+`make test` is what CI runs. Generated files are written under `build/`.
+
+## Status
+
+Open items are listed with their figures in `signoff/pending` and `tb/pending`, and explained in `runs/`.
