@@ -326,6 +326,14 @@ are the trailing literals.
 Lanes
 -----
 
+Size
+~~~~
+
+``LANE_POSITIONS`` sets the positions in flight and the line-buffer entries of each lane, from 8 to 24. It is 8,
+the value nearest the lane's planned 24,000 cells: trial synthesis gave 66,559 cells at 8 and 87,898 at 16. The
+throughput model of these rules gives 2.10 record bytes per cycle over four lanes at 8 positions, 2.82 at 16 and
+3.24 at 24 on the sustained workload, so the target of 3.0 needs about 20 positions, or a smaller lane.
+
 History
 ~~~~~~~
 
