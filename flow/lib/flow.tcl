@@ -322,6 +322,7 @@ proc write_picture {path} {
   }
   set ::env(QT_QPA_PLATFORM) offscreen
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 1200.0}] $path
+  # Keep a pixel at 0.15 um at most, or the viewer leaves the cells out
+  save_image -resolution [expr {min($height / 1200.0, 0.15)}] $path
   puts "picture $path"
 }
