@@ -35,6 +35,19 @@ def special_records(dictionary, generator):
     return found
 
 
+def directed_record(name, dictionary):
+    """The record of a directed scenario."""
+    if name == "s1":
+        # position 0 matches all 128 bytes, positions 1 to 7 have candidates in 15 other lines
+        return bytes(dictionary[8015:8143])
+    if name == "s3":
+        # position 21 is an own match of 4 that squashes 22 to 24, which share lines 1019 and 1020 with position 25
+        return bytes.fromhex("88d6d27e4f0d8a973a2c227574ab5585fb37a2e9f73a2c22757365725f6964223a323031322c227473223a313731")
+    # random bytes give literals, so slots free one at a time
+    generator = random.Random(4)
+    return bytes(generator.randrange(256) for _ in range(512))
+
+
 def composed_record(dictionary, generator):
     """A record built from dictionary slices, repeats of its own bytes, runs and random bytes."""
     length = generator.choice([generator.randint(1, 40), generator.randint(64, 512), generator.randint(400, 600)])
@@ -64,6 +77,9 @@ def main():
     parser.add_argument("--unconfigured", action="store_true")
     parser.add_argument("--composed", type=int, default=0)
     parser.add_argument("--reload", action="store_true", help="change the dictionary after half of the records")
+    parser.add_argument("--record", action="append", default=[], help="record bytes in hex (repeatable)")
+    parser.add_argument("--only", action="store_true", help="take the --record records alone, in their order")
+    parser.add_argument("--scenario", choices=("s1", "s3", "s4"), help="the record of a directed scenario alone")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -73,9 +89,16 @@ def main():
     configuration = Block().configuration if arguments.unconfigured else configured
 
     generator = random.Random(arguments.seed)
-    chosen = records.workload_records(arguments.workload) + special_records(configured.dictionary, generator)
-    chosen += [composed_record(configured.dictionary, generator) for _ in range(arguments.composed)]
-    generator.shuffle(chosen)
+    given = [bytes.fromhex(text) for text in arguments.record]
+    if arguments.scenario:
+        chosen = [directed_record(arguments.scenario, configured.dictionary)]
+    elif arguments.only:
+        chosen = given
+    else:
+        chosen = records.workload_records(arguments.workload) + special_records(configured.dictionary, generator)
+        chosen += [composed_record(configured.dictionary, generator) for _ in range(arguments.composed)]
+        chosen += given
+        generator.shuffle(chosen)
 
     # dictionary lines and index words always hold the trained contents
     # a second dictionary of the same kind, for a reload between two halves of the records

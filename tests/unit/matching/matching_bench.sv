@@ -198,6 +198,33 @@ module matching_bench #(
 
   int own_shift;
 
+  // Scripted rejects: foreign requests of a kind to the banks of a mask, launched in a window of cycles
+  localparam int MAXIMUM_RULES = 16;
+  int          rule_count;
+  logic        rule_dict [MAXIMUM_RULES];
+  int unsigned rule_from [MAXIMUM_RULES];
+  int unsigned rule_until [MAXIMUM_RULES];
+  logic [3:0]  rule_banks [MAXIMUM_RULES];
+  int          scripted_index_rejects;
+  int          scripted_dict_rejects;
+
+  function automatic logic scripted_reject(input logic dict, input logic [1:0] bank, input int unsigned when);
+    scripted_reject = 1'b0;
+    for (int r = 0; r < rule_count; r++)
+      if (rule_dict[r] == dict && when >= rule_from[r] && when <= rule_until[r] && rule_banks[r][bank])
+        scripted_reject = 1'b1;
+  endfunction
+
+  logic index_owned_now;
+  logic dict_owned_now;
+  logic index_scripted_now;
+  logic dict_scripted_now;
+
+  assign index_owned_now    = 2'(cycle % 4) == bk_ireq_addr[1:0];
+  assign dict_owned_now     = 2'(cycle % 4) == bk_dreq_addr[1:0];
+  assign index_scripted_now = scripted_reject(1'b0, bk_ireq_addr[1:0], cycle);
+  assign dict_scripted_now  = scripted_reject(1'b1, bk_dreq_addr[1:0], cycle);
+
   assign bk_own        = 2'((cycle + 2 + own_shift) % 4);
   assign bk_irsp_valid = index_pipe_valid[4] && index_pipe_granted[4];
   assign bk_irsp_data  = index_pipe_data[4];
@@ -214,10 +241,10 @@ module matching_bench #(
     end else begin
       cycle <= cycle + 1;
       index_pipe_valid[0]   <= bk_ireq_valid;
-      index_pipe_granted[0] <= (2'(cycle % 4) == bk_ireq_addr[1:0]) || (($urandom % 100) >= reject_percent);
+      index_pipe_granted[0] <= index_owned_now || (!index_scripted_now && ($urandom % 100) >= reject_percent);
       index_pipe_data[0]    <= index_words[bk_ireq_addr];
       dict_pipe_valid[0]    <= bk_dreq_valid;
-      dict_pipe_granted[0]  <= (2'(cycle % 4) == bk_dreq_addr[1:0]) || (($urandom % 100) >= reject_percent);
+      dict_pipe_granted[0]  <= dict_owned_now || (!dict_scripted_now && ($urandom % 100) >= reject_percent);
       dict_pipe_data[0]     <= dictionary[bk_dreq_addr];
       for (int k = 1; k < 5; k++) begin
         index_pipe_valid[k]   <= index_pipe_valid[k-1];
@@ -227,6 +254,10 @@ module matching_bench #(
         dict_pipe_granted[k]  <= dict_pipe_granted[k-1];
         dict_pipe_data[k]     <= dict_pipe_data[k-1];
       end
+      if (bk_ireq_valid && !index_owned_now && index_scripted_now)
+        scripted_index_rejects <= scripted_index_rejects + 1;
+      if (bk_dreq_valid && !dict_owned_now && dict_scripted_now)
+        scripted_dict_rejects <= scripted_dict_rejects + 1;
       if (bk_ireq_valid)
         index_requests <= index_requests + 1;
       if (bk_dreq_valid)
@@ -458,6 +489,230 @@ module matching_bench #(
     end
   end
 
+  // Watch for a lane that stops giving symbols
+  int          watchdog;
+  int unsigned last_symbol_cycle;
+  logic        hung;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_symbol_cycle <= 0;
+      hung              <= 1'b0;
+    end else if (sym_valid && sym_ready) begin
+      last_symbol_cycle <= cycle;
+    end else if (watchdog != 0 && checked < symbol_count && !hung && cycle - last_symbol_cycle > watchdog) begin
+      hung <= 1'b1;
+      $display("bench: watchdog at cycle %0d, no symbol since cycle %0d, %0d of %0d symbols, oldest position %0d",
+               cycle, last_symbol_cycle, checked, symbol_count, resolve_seq);
+    end
+  end
+
+  // S1: the oldest position needs a line while every entry is in use
+  int full_needs;
+  int full_takeovers;
+  int full_drops;
+  int oldest_rejects;
+  int most_entries;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_needs     <= 0;
+      full_takeovers <= 0;
+      full_drops     <= 0;
+      oldest_rejects <= 0;
+      most_entries   <= 0;
+    end else begin
+      if ($countones(line_present) > most_entries)
+        most_entries <= $countones(line_present);
+      if (drsp_valid && !drsp_granted && u_positions.owned_by_oldest[drsp_entry[$clog2(N)-1:0]]) begin
+        oldest_rejects <= oldest_rejects + 1;
+        if (oldest_rejects < 6)
+          $display("s1: cycle %0d, line %0d of the oldest position %0d rejected (entry %0d)", cycle,
+                   u_positions.entry_tag[drsp_entry[$clog2(N)-1:0]][9:0], resolve_seq, drsp_entry);
+      end
+      if (u_positions.op_may_take && u_positions.allocate_line && !(|u_positions.entry_free)) begin
+        full_needs <= full_needs + 1;
+        if (|u_positions.takeover_onehot)
+          full_takeovers <= full_takeovers + 1;
+        if (u_positions.drop_oldest)
+          full_drops <= full_drops + 1;
+        if (full_needs < 8) begin
+          string outcome;
+          if (|u_positions.takeover_onehot)
+            outcome = "takes one over";
+          else if (u_positions.drop_oldest)
+            outcome = "drops its own earlier lines";
+          else
+            outcome = "waits for a response";
+          $display("s1: cycle %0d, the oldest position %0d needs line %0d, %0d of %0d entries in use, %0d of them held by younger positions only, %s",
+                   cycle, resolve_seq, u_positions.allocate_tag[9:0], $countones(line_present), N,
+                   $countones(u_positions.entry_referenced & ~u_positions.owned_by_oldest), outcome);
+        end
+      end
+    end
+  end
+
+  // S3: a rejected line whose requester was squashed while another position still refers to it
+  logic [10:0] requester_seq [N];
+  logic        requester_squashed [N];
+  int unsigned requester_squash_cycle [N];
+  logic        orphan_watch [N];
+  int unsigned entry_launch_cycle [N];
+  int          orphan_rejects;
+  int          orphan_served;
+  int          orphan_released;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      orphan_rejects  <= 0;
+      orphan_served   <= 0;
+      orphan_released <= 0;
+      for (int e = 0; e < N; e++) begin
+        requester_squashed[e] <= 1'b0;
+        orphan_watch[e]       <= 1'b0;
+      end
+    end else begin
+      for (int e = 0; e < N; e++) begin
+        if (dreq_valid && dreq_entry[$clog2(N)-1:0] == $clog2(N)'(e))
+          entry_launch_cycle[e] <= cycle;
+        if (u_positions.new_entry[e]) begin
+          requester_seq[e]      <= u_positions.slot_payload[u_positions.op_slot].seq;
+          requester_squashed[e] <= 1'b0;
+        end else if (u_positions.entry_state[e] != 2'd0 && !requester_squashed[e]) begin
+          for (int i = 0; i < N; i++)
+            if (u_positions.squash_now[i] && u_positions.slot_payload[i].seq == requester_seq[e]) begin
+              requester_squashed[e]     <= 1'b1;
+              requester_squash_cycle[e] <= cycle;
+            end
+        end
+        if (drsp_valid && !drsp_granted && drsp_entry[$clog2(N)-1:0] == $clog2(N)'(e) && requester_squashed[e]
+            && requester_squash_cycle[e] > entry_launch_cycle[e] && u_positions.entry_referenced[e]) begin
+          orphan_rejects  <= orphan_rejects + 1;
+          orphan_watch[e] <= 1'b1;
+          $display("s3: cycle %0d, line %0d rejected (entry %0d, launched at cycle %0d), its requester %0d was squashed at cycle %0d, %0d other positions refer to it",
+                   cycle, u_positions.entry_tag[e][9:0], e, entry_launch_cycle[e], requester_seq[e],
+                   requester_squash_cycle[e],
+                   $countones(u_positions.slot_busy & ~u_positions.slot_dropped & referrers(e)));
+        end
+        if (orphan_watch[e] && drsp_valid && drsp_granted && drsp_entry[$clog2(N)-1:0] == $clog2(N)'(e)) begin
+          orphan_watch[e] <= 1'b0;
+          orphan_served   <= orphan_served + 1;
+          $display("s3: cycle %0d, line %0d reissued and answered (entry %0d)", cycle,
+                   u_positions.entry_tag[e][9:0], e);
+        end else if (orphan_watch[e] && !u_positions.entry_referenced[e]) begin
+          orphan_watch[e] <= 1'b0;
+          orphan_released <= orphan_released + 1;
+          $display("s3: cycle %0d, line %0d no longer referenced (entry %0d)", cycle, u_positions.entry_tag[e][9:0],
+                   e);
+        end
+      end
+    end
+  end
+
+  function automatic logic [N-1:0] referrers(input int e);
+    for (int i = 0; i < N; i++)
+      referrers[i] = u_positions.slot_refs[i][e];
+  endfunction
+
+  // S4: slots that free while the oldest position waits in the queue for another bank
+  logic       oldest_queued;
+  logic [1:0] oldest_queued_bank;
+  logic       younger_owned;
+  int         queued_free_cycles;
+  int         held_back;
+  int         younger_entries;
+  int         oldest_entries;
+  int unsigned oldest_queued_since;
+  int         longest_queue_wait;
+
+  always_comb begin
+    oldest_queued      = 1'b0;
+    oldest_queued_bank = '0;
+    younger_owned      = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (u_hash.queue_valid[i] && !u_hash.queue_squashed[i] && u_hash.queue[i].base.seq == resolve_seq) begin
+        oldest_queued      = u_hash.queue[i].lookup;
+        oldest_queued_bank = u_hash.queue[i].bucket[1:0];
+      end
+      if (u_hash.queue_valid[i] && !u_hash.queue_squashed[i] && u_hash.queue[i].base.seq != resolve_seq
+          && u_hash.queue[i].lookup && u_hash.queue[i].bucket[1:0] == own)
+        younger_owned = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_free_cycles  <= 0;
+      held_back           <= 0;
+      younger_entries     <= 0;
+      oldest_entries      <= 0;
+      longest_queue_wait  <= 0;
+      oldest_queued_since <= 0;
+    end else begin
+      if (oldest_queued && oldest_queued_bank != own && slot_free_any) begin
+        queued_free_cycles <= queued_free_cycles + 1;
+        if (slot_free_last && younger_owned && !index_port_busy) begin
+          held_back <= held_back + 1;
+          if (held_back < 6)
+            $display("s4: cycle %0d, one slot free, the lane owns bank %0d, the oldest position %0d waits for bank %0d, a younger position of bank %0d is held back",
+                     cycle, own, resolve_seq, oldest_queued_bank, own);
+        end
+      end
+      if (oldest_queued && issue_valid && issue_seq != resolve_seq) begin
+        younger_entries <= younger_entries + 1;
+        if (younger_entries < 4)
+          $display("s4: cycle %0d, the younger position %0d of bank %0d takes one of %0d free slots, the oldest position %0d waits for bank %0d",
+                   cycle, issue_seq, issue_bucket[1:0], $countones(~u_positions.slot_busy), resolve_seq,
+                   oldest_queued_bank);
+      end
+      if (!oldest_queued)
+        oldest_queued_since <= cycle + 1;
+      if (issue_valid && issue_seq == resolve_seq && oldest_queued) begin
+        oldest_entries <= oldest_entries + 1;
+        if (int'(cycle - oldest_queued_since) > longest_queue_wait)
+          longest_queue_wait <= int'(cycle - oldest_queued_since);
+      end
+    end
+  end
+
+  // Judge a directed scenario by its evidence
+  string scenario;
+  string rules_file;
+
+  task automatic report_scenario();
+    logic reached;
+    logic passed;
+    passed = errors == 0 && checked == symbol_count && !hung;
+    $display("%s: %0d of %0d entries in use at most, the oldest needed a line with every entry in use %0d times (takeover %0d, own lines dropped %0d), %0d of its line requests rejected",
+             scenario, most_entries, N, full_needs, full_takeovers, full_drops, oldest_rejects);
+    $display("%s: %0d rejected lines of a squashed requester still referenced, %0d reissued and answered, %0d released",
+             scenario, orphan_rejects, orphan_served, orphan_released);
+    $display("%s: %0d cycles with a free slot while the oldest waited in the queue for another bank, %0d slots taken by younger positions meanwhile, last slot held back %0d times, the oldest entered from the queue %0d times, longest wait %0d cycles",
+             scenario, queued_free_cycles, younger_entries, held_back, oldest_entries, longest_queue_wait);
+    case (scenario)
+      "s1":    reached = full_needs > 0 && oldest_rejects > 0;
+      "s3":    reached = orphan_rejects > 0;
+      "s4":    reached = held_back > 0 && younger_entries > 0;
+      default: $fatal(1, "unknown scenario %s", scenario);
+    endcase
+    if (scenario == "s3")
+      passed = passed && orphan_served + orphan_released == orphan_rejects;
+    if (hung)
+      $display("%s: FAIL, the lane hung after cycle %0d", scenario, last_symbol_cycle);
+    else if (errors != 0)
+      $display("%s: FAIL, wrong symbol", scenario);
+    else if (checked != symbol_count)
+      $display("%s: FAIL, time-out at cycle %0d", scenario, cycle);
+    else if (!passed)
+      $display("%s: FAIL, a rejected line was never fetched again", scenario);
+    else if (!reached)
+      $display("%s: FAIL, the situation was not reached", scenario);
+    else
+      $display("%s: PASS", scenario);
+    if (!reached || !passed)
+      $fatal(1, "scenario %s failed", scenario);
+  endtask
+
   // Run
   initial begin
     trace = $test$plusargs("trace");
@@ -473,6 +728,31 @@ module matching_bench #(
       own_shift = 0;
     if (!$value$plusargs("timeout=%d", timeout))
       timeout = 400000;
+    if (!$value$plusargs("watchdog=%d", watchdog))
+      watchdog = 0;
+    if (!$value$plusargs("scenario=%s", scenario))
+      scenario = "";
+    rule_count = 0;
+    if ($value$plusargs("rejects=%s", rules_file)) begin
+      int handle;
+      string kind;
+      handle = $fopen(rules_file, "r");
+      if (handle == 0)
+        $fatal(1, "cannot open the reject script %s", rules_file);
+      while (rule_count < MAXIMUM_RULES
+             && $fscanf(handle, "%s %d %d %b", kind, rule_from[rule_count], rule_until[rule_count],
+                        rule_banks[rule_count]) == 4) begin
+        if (kind != "dict" && kind != "index")
+          $fatal(1, "unknown request kind %s in %s", kind, rules_file);
+        rule_dict[rule_count] = kind == "dict";
+        $display("bench: reject foreign %s requests to banks %b launched in cycles %0d to %0d", kind,
+                 rule_banks[rule_count], rule_from[rule_count], rule_until[rule_count]);
+        rule_count++;
+      end
+      if (!$feof(handle) || rule_count == 0)
+        $fatal(1, "unreadable line in the reject script %s", rules_file);
+      $fclose(handle);
+    end
     void'($urandom(seed));
     $readmemh("vectors/dictionary.hex", dictionary);
     $readmemh("vectors/index.hex", index_words);
@@ -491,11 +771,13 @@ module matching_bench #(
     index_rejects  = 0;
     dict_requests  = 0;
     dict_rejects   = 0;
+    scripted_index_rejects = 0;
+    scripted_dict_rejects  = 0;
     $display("bench: %0d records, %0d symbols, %0d positions, steal %0d%%, reject %0d%%, stall %0d%%, seed %0d",
              record_count, symbol_count, N, steal_percent, reject_percent, stall_percent, seed);
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
-    while (checked < symbol_count && errors == 0 && cycle < timeout) begin
+    while (checked < symbol_count && errors == 0 && cycle < timeout && !hung) begin
       @(posedge clk);
 
       // Reload the dictionary and the index behind a barrier, with dict_usable left high
@@ -525,8 +807,11 @@ module matching_bench #(
     $display("bench: next job waits with a line on its way %0d, with no line %0d", next_wait_flight, next_wait_absent);
     $display("bench: line waits: next job %0d, continuation %0d; prefetch dropped %0d, takeovers %0d, oldest drops %0d",
              next_line_wait, pending_line_wait, prefetch_dropped, takeovers, drops);
-    $display("bench: index requests %0d (%0d rejected), line requests %0d (%0d rejected)", index_requests,
-             index_rejects, dict_requests, dict_rejects);
+    $display("bench: index requests %0d (%0d rejected), line requests %0d (%0d rejected), scripted rejects %0d index %0d line",
+             index_requests, index_rejects, dict_requests, dict_rejects, scripted_index_rejects,
+             scripted_dict_rejects);
+    if (scenario != "")
+      report_scenario();
     if (errors != 0 || checked != symbol_count) begin
       $display("bench: FAIL");
       $fatal(1, "mismatch or time-out");
