@@ -40,6 +40,9 @@ def directed_record(name, dictionary):
     if name == "s1":
         # position 0 matches all 128 bytes, positions 1 to 7 have candidates in 15 other lines
         return bytes(dictionary[8015:8143])
+    if name == "s1index":
+        # the same after two literals, whose index banks make the long match's lookup wait
+        return bytes([0x1C, 0x2E]) + bytes(dictionary[8015:8143])
     if name == "s3":
         # position 21 is an own match of 4 that squashes 22 to 24, which share lines 1019 and 1020 with position 25
         return bytes.fromhex("88d6d27e4f0d8a973a2c227574ab5585fb37a2e9f73a2c22757365725f6964223a323031322c227473223a313731")
@@ -79,7 +82,7 @@ def main():
     parser.add_argument("--reload", action="store_true", help="change the dictionary after half of the records")
     parser.add_argument("--record", action="append", default=[], help="record bytes in hex (repeatable)")
     parser.add_argument("--only", action="store_true", help="take the --record records alone, in their order")
-    parser.add_argument("--scenario", choices=("s1", "s3", "s4"), help="the record of a directed scenario alone")
+    parser.add_argument("--scenario", choices=("s1", "s1index", "s3", "s4"), help="the record of a directed scenario alone")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)

@@ -513,6 +513,21 @@ module matching_bench #(
   int full_drops;
   int oldest_rejects;
   int most_entries;
+  int unsigned issue_cycle_of [2048];
+  int younger_first;
+  int full_late;
+
+  // Count the younger positions whose index lookups went before the oldest's
+  always_comb begin
+    younger_first = 0;
+    for (int k = 1; k < N; k++)
+      if (issue_cycle_of[11'(resolve_seq + 11'(k))] < issue_cycle_of[resolve_seq])
+        younger_first++;
+  end
+
+  always_ff @(posedge clk)
+    if (issue_valid)
+      issue_cycle_of[issue_seq] <= cycle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -520,6 +535,7 @@ module matching_bench #(
       full_takeovers <= 0;
       full_drops     <= 0;
       oldest_rejects <= 0;
+      full_late      <= 0;
       most_entries   <= 0;
     end else begin
       if ($countones(line_present) > most_entries)
@@ -536,6 +552,8 @@ module matching_bench #(
           full_takeovers <= full_takeovers + 1;
         if (u_positions.drop_oldest)
           full_drops <= full_drops + 1;
+        if (younger_first > 0)
+          full_late <= full_late + 1;
         if (full_needs < 8) begin
           string outcome;
           if (|u_positions.takeover_onehot)
@@ -547,6 +565,8 @@ module matching_bench #(
           $display("s1: cycle %0d, the oldest position %0d needs line %0d, %0d of %0d entries in use, %0d of them held by younger positions only, %s",
                    cycle, resolve_seq, u_positions.allocate_tag[9:0], $countones(line_present), N,
                    $countones(u_positions.entry_referenced & ~u_positions.owned_by_oldest), outcome);
+          $display("s1: cycle %0d, the oldest position %0d was issued at cycle %0d, after %0d of the next %0d positions",
+                   cycle, resolve_seq, issue_cycle_of[resolve_seq], younger_first, N - 1);
         end
       end
     end
@@ -683,17 +703,18 @@ module matching_bench #(
     logic reached;
     logic passed;
     passed = errors == 0 && checked == symbol_count && !hung;
-    $display("%s: %0d of %0d entries in use at most, the oldest needed a line with every entry in use %0d times (takeover %0d, own lines dropped %0d), %0d of its line requests rejected",
-             scenario, most_entries, N, full_needs, full_takeovers, full_drops, oldest_rejects);
+    $display("%s: %0d of %0d entries in use at most, the oldest needed a line with every entry in use %0d times (takeover %0d, own lines dropped %0d, issued after a younger position %0d), %0d of its line requests rejected",
+             scenario, most_entries, N, full_needs, full_takeovers, full_drops, full_late, oldest_rejects);
     $display("%s: %0d rejected lines of a squashed requester still referenced, %0d reissued and answered, %0d released",
              scenario, orphan_rejects, orphan_served, orphan_released);
     $display("%s: %0d cycles with a free slot while the oldest waited in the queue for another bank, %0d slots taken by younger positions meanwhile, last slot held back %0d times, the oldest entered from the queue %0d times, longest wait %0d cycles",
              scenario, queued_free_cycles, younger_entries, held_back, oldest_entries, longest_queue_wait);
     case (scenario)
-      "s1":    reached = full_needs > 0 && oldest_rejects > 0;
-      "s3":    reached = orphan_rejects > 0;
-      "s4":    reached = held_back > 0 && younger_entries > 0;
-      default: $fatal(1, "unknown scenario %s", scenario);
+      "s1":      reached = full_needs > 0 && oldest_rejects > 0;
+      "s1index": reached = full_late > 0;
+      "s3":      reached = orphan_rejects > 0;
+      "s4":      reached = held_back > 0 && younger_entries > 0;
+      default:   $fatal(1, "unknown scenario %s", scenario);
     endcase
     if (scenario == "s3")
       passed = passed && orphan_served + orphan_released == orphan_rejects;
@@ -733,6 +754,8 @@ module matching_bench #(
     if (!$value$plusargs("scenario=%s", scenario))
       scenario = "";
     rule_count = 0;
+    for (int k = 0; k < 2048; k++)
+      issue_cycle_of[k] = '1;
     if ($value$plusargs("rejects=%s", rules_file)) begin
       int handle;
       string kind;

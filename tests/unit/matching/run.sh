@@ -23,7 +23,7 @@ if [ "${1:-}" = "directed" ]; then
   mkdir -p "$work"
   build_bench "$work" 8
   failed=""
-  for scenario in s1 s3 s4; do
+  for scenario in s1 s1index s3 s4; do
     echo "matching: scenario $scenario"
     mkdir -p "$work/$scenario"
     python3 "$root/tests/unit/matching/make_vectors.py" --out "$work/$scenario/vectors" --scenario "$scenario"
@@ -36,7 +36,7 @@ if [ "${1:-}" = "directed" ]; then
     # Put the caller's arguments first, because the first of two equal plusargs wins
     (cd "$work/$scenario" && "$work/obj_8/bench" "$@" +steal=0 +reject=0 +stall=0 +watchdog=1000 \
       +scenario="$scenario" ${rejects:+"+rejects=rejects.txt"}) > "$work/$scenario/run.log" 2>&1 || true
-    grep "^$scenario: \|^bench: watchdog\|^bench: symbol\|^bench: reject\|%Error\|%Fatal\|Assertion" "$work/$scenario/run.log" || true
+    grep "^$scenario: \|^${scenario%index}: \|^bench: watchdog\|^bench: symbol\|^bench: reject\|%Error\|%Fatal\|Assertion" "$work/$scenario/run.log" || true
     tail -40 "$work/$scenario/run.log" | grep -q "^$scenario: PASS$" || failed="$failed $scenario"
   done
   if [ -n "$failed" ]; then
