@@ -115,7 +115,8 @@ Second review
      - serious
      - The oldest unresolved position takes over an entry that it does not refer to. Younger positions that lose the
        line request it again.
-     - line-buffer Murphi model (variant without the takeover must deadlock)
+     - line-buffer Murphi model (variant without the takeover must deadlock); unit-bench scenarios ``s1`` and
+       ``s1index`` (``tests/unit/matching``)
    * - S2
      - With a 2-bit record tag in each head, the fifth record finds the first record's head at its own position and
        codes a match with offset 0.
@@ -129,13 +130,14 @@ Second review
      - serious
      - The line-buffer entry, not the position, owns the request. It accepts the data whatever the position's state
        and reissues a reject while any position refers to it.
-     - line-buffer Murphi model (variant where the position owns the request must deadlock)
+     - line-buffer Murphi model (variant where the position owns the request must deadlock); unit-bench scenario
+       ``s3``
    * - S4
      - Slots freed in cycles when the lane owns banks 1 to 3 all go to younger queued positions, and the oldest
        position, whose bank is 0, never gets a slot.
      - serious
      - Only the oldest unresolved position may take the last free slot.
-     - line-buffer Murphi model (variant without the rule must deadlock)
+     - line-buffer Murphi model (variant without the rule must deadlock); unit-bench scenario ``s4``
    * - S5
      - Lane 0 holds two frames in a row, of 10 and 20 beats. The merger reads the head count before the first frame's
        last beat has left, and credits the second frame 10 beats.
