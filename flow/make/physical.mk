@@ -1,7 +1,6 @@
 # Physical design
 
 OPENROAD ?= openroad
-PYTHON ?= python3
 PHYS_THREADS ?= 4
 PHYS_NETLIST_lzc_lane ?= build/lzc_lane/synth/synth.v
 PHYS_NETLIST_kinvara_lzc ?= build/kinvara_lzc/synth/synth.v
