@@ -26,7 +26,7 @@ build/$(1)/$(2).odb: build/$(1)/$(2).sha256
 	@echo "$(1) $(2)"
 	@PHYS_OUT=build/$(1) PHYS_THREADS=$(PHYS_THREADS) PHYS_NETLIST=$(PHYS_NETLIST_$(1)) PHYS_SDC=$(PHYS_SDC_$(1)) \
 	  PLATFORM_DIR=$$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -no_splash -threads $(PHYS_THREADS) flow/$(1)/$(2).tcl \
-	  > build/$(1)/$(2).log 2>&1 || { grep -v -e '^\[INFO ODB-0227\]' -e '^\[INFO PPL-0070\]' build/$(1)/$(2).log | tail -n 30; exit 1; }
+	  > build/$(1)/$(2).log 2>&1 || { rm -f build/$(1)/$(2).odb; grep -a -v -e '^\[INFO ODB-0227\]' -e '^\[INFO PPL-0070\]' build/$(1)/$(2).log | tail -n 30; exit 1; }
 	@sed -n '/^stage $(2)$$$$/,$$$$p' build/$(1)/$(2).log | grep -E '^(utilization|cells|setup|slvt)' | sed 's/^/  /' || true
 endef
 
