@@ -32,7 +32,7 @@ step signoff-lane signoff run signoff/lzc_lane.toml --only lock,design,bench,mut
 step signoff-top signoff run signoff/kinvara_lzc.toml --only lock,design,bench,mutants -j "$JOBS" --out build/signoff/ci_top
 step bank-latency make bank-latency
 step review-cases sh tests/unit/matching/run.sh directed
-step lane-global make ci-lane-global PHYS_THREADS="$JOBS" SYNTH_THREADS="$JOBS"
+step lane-placement make ci-place PHYS_THREADS="$JOBS" SYNTH_THREADS="$JOBS"
 step early-top make early-top-synth SYNTH_THREADS="$JOBS"
 
 echo "failed steps: ${failures[*]:-none}"
