@@ -44,6 +44,24 @@ clock tree synthesis or routing yet, so hold, overflow after global routing and 
      - 63,735
      - 48.4%
      - ``lane8.rst``
+   * - place-e4edd38 lane
+     - e4edd38, ``LANE_POSITIONS`` = 8
+     - lane
+     - placement
+     - +0.011
+     - 0.0
+     - 63,477
+     - 48.8%
+     - ``placed.rst``
+   * - place-e4edd38 top
+     - e4edd38, lane views of place-e4edd38 lane
+     - top
+     - placement
+     - +0.011
+     - 0.0
+     - 23,145
+     - 65.7%
+     - ``placed.rst``
 
 Checks on the RTL
 -----------------

@@ -7,7 +7,7 @@ at 850 MHz as four placed instances of the lane partition `lzc_lane` and a top, 
 shared dictionary and hash index in eight SRAM banks, the bank crossbar, the record distributor and the output
 merger. The design is **not signed off**: the open items are listed below and in `signoff/pending` and `tb/pending`.
 
-![Placed lane](runs/lzc_lane_place.png)
+![Placed top with its four lanes](runs/kinvara_lzc_place.png)
 
 The specification is in `doc/specification.rst`, the ports in `doc/interface.rst` and the design review in
 `doc/design_review.rst`. Every figure below names the record in `runs/` that made it.
@@ -18,12 +18,12 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 |---|---|---|---|
 | throughput, sustained workload | at least 3.0 record bytes per cycle | 1.525 (missed) | `workload` bench run, e4edd38 |
 | bank latency, every lane and bank | at most 8 cycles, equal for all | 6 cycles for all 32 pairs | bank-latency bench, e4edd38 |
-| cells per lane | about 24,000 | 66,559 at `LANE_POSITIONS` = 8 (missed) | `runs/positions.rst`, 5246247 |
+| cells per lane | about 24,000 | 65,310 at `LANE_POSITIONS` = 8 (missed) | `runs/placed.rst`, e4edd38 |
 | cells at the top | about 15,000 | 20,437 (missed) | `runs/positions.rst`, 5712bb4 |
-| placed setup at SS, lane | within 5% of 1.176 ns | +0.026 ns | `runs/lane8.rst`, 5246247 |
-| placed setup at SS, top | within 5% of 1.176 ns | +0.005 ns, with the views of a 16-position lane | `runs/trial16.rst`, 2ff5f37 |
-| lane outline | at most 1.4:1, 52% utilization | 155.1 x 163.2 um (1.05:1), 48.4% placed | `runs/lane8.rst` |
-| SLVT share | at most 35% of cells | 12.0% lane, 19.7% top, placed | `runs/lane8.rst`, `runs/trial16.rst` |
+| placed setup at SS, lane | within 5% of 1.176 ns | +0.011 ns, TNS 0 | `runs/placed.rst`, e4edd38 |
+| placed setup at SS, top | within 5% of 1.176 ns | +0.011 ns, TNS 0 | `runs/placed.rst`, e4edd38 |
+| lane outline and die | at most 1.4:1, 52% utilization | lane 153.7 x 163.2 um (1.06:1), 48.8% placed; die 555.2 x 356.0 um | `runs/placed.rst`, e4edd38 |
+| SLVT share | at most 35% of cells | 8.6% lane, 17.4% top, placed | `runs/placed.rst`, e4edd38 |
 | coverage | 90% of lines and branches | lane 98.6% and 97.7% | `runs/README.rst`, bdc4cdc |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 17, lane 27 and 16 | `runs/mutants.rst` |
 
