@@ -53,4 +53,13 @@ only, rumur.
 
 ## Status
 
-Open items are listed with their figures in `signoff/pending` and `tb/pending`, and explained in `runs/`.
+Both levels are synthesized and placed with setup met at SS, and the RTL passes its bench, coverage and mutants at
+both levels. Open:
+
+- The sustained workload gives 1.525 record bytes per cycle against 3.0. The specification's rules give 2.10 at the
+  chosen 8 positions in flight, so the target needs about 20 positions or a smaller lane.
+- A lane has 65,310 cells and the top 20,437, against estimates of 24,000 and 15,000.
+- Clock trees, routing, GDS, the views of a routed lane, the scan shift simulation, the four-state simulation, flat
+  timing, IR drop and the full `signoff run` have not been done.
+
+The misses stand with their figures in `signoff/pending`, and `runs/` explains them.
