@@ -563,7 +563,7 @@ top.
 Bumps
 ~~~~~
 
-At 555 x 356 um the die has room for only six C4 bumps at a 150 um pitch, so it is bumped with micro-bumps for
+At 567 x 356 um the die has room for only six C4 bumps at a 150 um pitch, so it is bumped with micro-bumps for
 assembly on a silicon interposer. The supply bumps form a regular array over the die. Each bump is centred on a
 crossing of an M9 strap pair with an M8 strap pair, so its pad covers one VDD and one VSS strap of each layer.
 
@@ -575,18 +575,18 @@ crossing of an M9 strap pair with an M8 strap pair, so its pad covers one VDD an
    * - pitch
      - 43.2 um in x and in y, twice the pitch of the M8 and M9 mesh
    * - array
-     - 12 columns by 8 rows, 96 bumps
+     - 13 columns by 8 rows, 104 bumps
    * - first and last bump centre
-     - (27.74, 27.74) um and (502.94, 330.14) um from the die's lower left corner
+     - (27.74, 27.74) um and (546.14, 330.14) um from the die's lower left corner
    * - supply
-     - VDD where column plus row is even, VSS elsewhere, 48 bumps each
+     - VDD where column plus row is even, VSS elsewhere, 52 bumps each
    * - pad
      - 25 um
 
 A bump feeds the grid where the M9 strap of its own net crosses the M8 strap of that net under its pad, which is
 1.6 um north-east of the centre for VDD and 1.6 um south-west for VSS. These crossings are the only sources for the
 top's static IR drop. The plan assumes 6 mW for each top bank and 2 mW for each lane macro at full rate, which with
-the cells at a default activity of 0.2 comes to about 230 mW, or 7 mA for each VDD bump.
+the cells at a default activity of 0.2 comes to about 230 mW, or 6.3 mA for each VDD bump.
 
 Verification
 ------------

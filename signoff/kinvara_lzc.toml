@@ -57,22 +57,22 @@ reason = "scan flip-flops are swapped in and stitched after placement"
 # flow/power/bumps.tcl (make bumps) from the top's M9 and M8 straps
 [power]
 sources.VDD = [
-  ["M9", 29.340, 29.340], ["M9", 115.740, 29.340], ["M9", 202.140, 29.340], ["M9", 288.540, 29.340], ["M9", 374.940, 29.340], ["M9", 461.340, 29.340],
+  ["M9", 29.340, 29.340], ["M9", 115.740, 29.340], ["M9", 202.140, 29.340], ["M9", 288.540, 29.340], ["M9", 374.940, 29.340], ["M9", 461.340, 29.340], ["M9", 547.740, 29.340],
   ["M9", 72.540, 72.540], ["M9", 158.940, 72.540], ["M9", 245.340, 72.540], ["M9", 331.740, 72.540], ["M9", 418.140, 72.540], ["M9", 504.540, 72.540],
-  ["M9", 29.340, 115.740], ["M9", 115.740, 115.740], ["M9", 202.140, 115.740], ["M9", 288.540, 115.740], ["M9", 374.940, 115.740], ["M9", 461.340, 115.740],
+  ["M9", 29.340, 115.740], ["M9", 115.740, 115.740], ["M9", 202.140, 115.740], ["M9", 288.540, 115.740], ["M9", 374.940, 115.740], ["M9", 461.340, 115.740], ["M9", 547.740, 115.740],
   ["M9", 72.540, 158.940], ["M9", 158.940, 158.940], ["M9", 245.340, 158.940], ["M9", 331.740, 158.940], ["M9", 418.140, 158.940], ["M9", 504.540, 158.940],
-  ["M9", 29.340, 202.140], ["M9", 115.740, 202.140], ["M9", 202.140, 202.140], ["M9", 288.540, 202.140], ["M9", 374.940, 202.140], ["M9", 461.340, 202.140],
+  ["M9", 29.340, 202.140], ["M9", 115.740, 202.140], ["M9", 202.140, 202.140], ["M9", 288.540, 202.140], ["M9", 374.940, 202.140], ["M9", 461.340, 202.140], ["M9", 547.740, 202.140],
   ["M9", 72.540, 245.340], ["M9", 158.940, 245.340], ["M9", 245.340, 245.340], ["M9", 331.740, 245.340], ["M9", 418.140, 245.340], ["M9", 504.540, 245.340],
-  ["M9", 29.340, 288.540], ["M9", 115.740, 288.540], ["M9", 202.140, 288.540], ["M9", 288.540, 288.540], ["M9", 374.940, 288.540], ["M9", 461.340, 288.540],
+  ["M9", 29.340, 288.540], ["M9", 115.740, 288.540], ["M9", 202.140, 288.540], ["M9", 288.540, 288.540], ["M9", 374.940, 288.540], ["M9", 461.340, 288.540], ["M9", 547.740, 288.540],
   ["M9", 72.540, 331.740], ["M9", 158.940, 331.740], ["M9", 245.340, 331.740], ["M9", 331.740, 331.740], ["M9", 418.140, 331.740], ["M9", 504.540, 331.740],
 ]
 sources.VSS = [
   ["M9", 69.340, 26.140], ["M9", 155.740, 26.140], ["M9", 242.140, 26.140], ["M9", 328.540, 26.140], ["M9", 414.940, 26.140], ["M9", 501.340, 26.140],
-  ["M9", 26.140, 69.340], ["M9", 112.540, 69.340], ["M9", 198.940, 69.340], ["M9", 285.340, 69.340], ["M9", 371.740, 69.340], ["M9", 458.140, 69.340],
+  ["M9", 26.140, 69.340], ["M9", 112.540, 69.340], ["M9", 198.940, 69.340], ["M9", 285.340, 69.340], ["M9", 371.740, 69.340], ["M9", 458.140, 69.340], ["M9", 544.540, 69.340],
   ["M9", 69.340, 112.540], ["M9", 155.740, 112.540], ["M9", 242.140, 112.540], ["M9", 328.540, 112.540], ["M9", 414.940, 112.540], ["M9", 501.340, 112.540],
-  ["M9", 26.140, 155.740], ["M9", 112.540, 155.740], ["M9", 198.940, 155.740], ["M9", 285.340, 155.740], ["M9", 371.740, 155.740], ["M9", 458.140, 155.740],
+  ["M9", 26.140, 155.740], ["M9", 112.540, 155.740], ["M9", 198.940, 155.740], ["M9", 285.340, 155.740], ["M9", 371.740, 155.740], ["M9", 458.140, 155.740], ["M9", 544.540, 155.740],
   ["M9", 69.340, 198.940], ["M9", 155.740, 198.940], ["M9", 242.140, 198.940], ["M9", 328.540, 198.940], ["M9", 414.940, 198.940], ["M9", 501.340, 198.940],
-  ["M9", 26.140, 242.140], ["M9", 112.540, 242.140], ["M9", 198.940, 242.140], ["M9", 285.340, 242.140], ["M9", 371.740, 242.140], ["M9", 458.140, 242.140],
+  ["M9", 26.140, 242.140], ["M9", 112.540, 242.140], ["M9", 198.940, 242.140], ["M9", 285.340, 242.140], ["M9", 371.740, 242.140], ["M9", 458.140, 242.140], ["M9", 544.540, 242.140],
   ["M9", 69.340, 285.340], ["M9", 155.740, 285.340], ["M9", 242.140, 285.340], ["M9", 328.540, 285.340], ["M9", 414.940, 285.340], ["M9", 501.340, 285.340],
-  ["M9", 26.140, 328.540], ["M9", 112.540, 328.540], ["M9", 198.940, 328.540], ["M9", 285.340, 328.540], ["M9", 371.740, 328.540], ["M9", 458.140, 328.540],
+  ["M9", 26.140, 328.540], ["M9", 112.540, 328.540], ["M9", 198.940, 328.540], ["M9", 285.340, 328.540], ["M9", 371.740, 328.540], ["M9", 458.140, 328.540], ["M9", 544.540, 328.540],
 ]

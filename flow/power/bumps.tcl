@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 # the column and row add up to an even number and VSS elsewhere
 set pitch 43.2
 set first {27.74 27.74}
-set columns 12
+set columns 13
 set rows 8
 set pad 25.0
 
