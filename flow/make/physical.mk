@@ -15,7 +15,7 @@ LANE_VIEWS := $(addprefix build/lzc_lane/views/,lzc_lane.lef lzc_lane_slow.lib l
 # The top is floorplanned and placed with the early views
 PHYS_ENV_kinvara_lzc = LANE_VIEWS=build/lzc_lane/early_views
 
-.PHONY: phys-inputs floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane final-lane views-lane views-lane-early floorplan-top place-top cts-top grt-top route-top final-top final place check-place check-place-lane check-place-top test-check test-gates early-lane early-top ci-place
+.PHONY: phys-inputs floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane final-lane views-lane views-lane-early floorplan-top place-top cts-top grt-top route-top eco-top final-top final place check-place check-place-lane check-place-top test-check test-gates early-lane early-top ci-place
 .PRECIOUS: build/%.sha256 build/%.odb
 
 # One stage of one level: $(1) level, $(2) stage, $(3) files it reads besides its scripts.
@@ -54,16 +54,18 @@ $(eval $(call phys_stage,lzc_lane,cts,build/lzc_lane/place.odb $(PHYS_SDC_lzc_la
 $(eval $(call phys_stage,lzc_lane,grt,build/lzc_lane/cts.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
 $(eval $(call phys_stage,lzc_lane,route,build/lzc_lane/grt.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
 
-# Extract the routed lane for its ECO, which mends the last slew and
-# capacitance misses on the real wires. The ECO is not yet part of the chain
-# to the final lane: its incremental global routing had not ended after 45
-# minutes.
-build/lzc_lane/route.spef: build/lzc_lane/route.odb flow/eco/extract.tcl
-	@echo "lzc_lane extract route"
-	@PHYS_OUT=build/lzc_lane PHYS_THREADS=$(PHYS_THREADS) PHYS_LEVEL=lzc_lane EXTRACT_STAGE=route PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(PHYS_THREADS) flow/eco/extract.tcl > build/lzc_lane/route.extract.log 2>&1 \
-	  || { tail -n 20 build/lzc_lane/route.extract.log; exit 1; }
-$(eval $(call phys_stage,lzc_lane,eco,build/lzc_lane/route.odb build/lzc_lane/route.spef $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
+# Extract a routed level for its ECO, which mends the last slew, capacitance
+# and hold misses on the real wires. $(1) level
+define eco_extract
+build/$(1)/route.spef: build/$(1)/route.odb flow/eco/extract.tcl
+	@echo "$(1) extract route"
+	@PHYS_OUT=build/$(1) PHYS_THREADS=$(PHYS_THREADS) PHYS_LEVEL=$(1) EXTRACT_STAGE=route PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(PHYS_THREADS) flow/eco/extract.tcl > build/$(1)/route.extract.log 2>&1 \
+	  || { tail -n 20 build/$(1)/route.extract.log; exit 1; }
+endef
+
+$(eval $(call eco_extract,lzc_lane))
+$(eval $(call phys_stage,lzc_lane,eco,build/lzc_lane/route.odb build/lzc_lane/route.spef $(PHYS_SDC_lzc_lane),$(PHYS_LATE) flow/eco/eco.tcl))
 $(eval $(call phys_stage,lzc_lane,final,build/lzc_lane/route.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
 
 # The final stage writes the netlist, the DEF and the parasitics beside the database
@@ -121,6 +123,8 @@ TOP_MACROS := fakeram7_256x256 fakeram7_2048x39
 $(eval $(call phys_stage,kinvara_lzc,cts,build/kinvara_lzc/place.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
 $(eval $(call phys_stage,kinvara_lzc,grt,build/kinvara_lzc/cts.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
 $(eval $(call phys_stage,kinvara_lzc,route,build/kinvara_lzc/grt.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
+$(eval $(call eco_extract,kinvara_lzc))
+$(eval $(call phys_stage,kinvara_lzc,eco,build/kinvara_lzc/route.odb build/kinvara_lzc/route.spef $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE) flow/eco/eco.tcl))
 $(eval $(call phys_stage,kinvara_lzc,final,build/kinvara_lzc/route.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
 
 build/kinvara_lzc/final.def build/kinvara_lzc/final.v $(foreach corner,SS TT FF,build/kinvara_lzc/final.$(corner).spef): build/kinvara_lzc/final.odb
@@ -134,6 +138,7 @@ build/kinvara_lzc/final.gds: build/kinvara_lzc/final.def build/lzc_lane/final.gd
 cts-top: build/kinvara_lzc/cts.odb
 grt-top: build/kinvara_lzc/grt.odb
 route-top: build/kinvara_lzc/route.odb
+eco-top: build/kinvara_lzc/eco.odb
 final-top: build/kinvara_lzc/final.gds
 final: final-lane final-top
 

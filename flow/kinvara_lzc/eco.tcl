@@ -1,0 +1,37 @@
+# Top ECO on the routed database
+
+source flow/kinvara_lzc/setup.tcl
+source flow/late/corners.tcl
+source flow/eco/eco.tcl
+
+set ::scan_en_free 1
+set ::clock_tree_built 1
+open_design_corners route
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+report_slack eco_before_repair
+set before [eco_snapshot]
+remove_fillers
+
+# Repair slew and capacitance on the extracted wires, then setup with scan_en
+# low and hold with it free
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_pin_swap -setup_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# Route the changes on M2 to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+eco_route $before [eco_fillers] $build_dir/eco.drc.rpt
+
+check_supplies
+estimate_parasitics -global_routing
+report_slack eco
+report_stage eco
+save_stage eco
