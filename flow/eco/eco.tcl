@@ -48,7 +48,40 @@ proc eco_route {before fillers drc_report} {
   filler_placement $fillers
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+  # The router can stop on a pin without an access point on a net that was not
+  # touched (DRT-1231). Rip up every net of that pin's instance and route again.
+  global build_dir
+  set log $build_dir/eco.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
+    set pin ""
+    if {[file exists $log]} {
+      set channel [open $log]
+      foreach line [split [read $channel] "\n"] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+      }
+      close $channel
+    }
+    if {$attempt >= 4 || ![string match *DRT-1231* $message] || $pin eq ""} {
+      error "eco: detailed route failed: $message"
+    }
+    set inst_name [join [lrange [split $pin /] 0 end-1] /]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: attempt $attempt stopped at $pin, its instance's nets ripped up"
+  }
   return [dict size $touched]
 }
 
