@@ -173,3 +173,10 @@ early-top: build/kinvara_lzc/place.odb
 
 # The lane through placement with its checks, for every landing
 ci-place: check-place-lane test-check test-gates early-lane
+
+# Layout pictures of the final GDS of each level, kept under runs/
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: pictures
+pictures: build/lzc_lane/final.gds build/kinvara_lzc/final.gds
+	@$(PICTURE_PYTHON) flow/late/picture.py build/lzc_lane/final.gds runs/lzc_lane_route.png 1200
+	@$(PICTURE_PYTHON) flow/late/picture.py build/kinvara_lzc/final.gds runs/kinvara_lzc_route.png 1600

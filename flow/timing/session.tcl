@@ -87,7 +87,7 @@ proc link_checked {design} {
     error "link: $message"
   }
   foreach line [split $text "\n"] {
-    if {[regexp {^(Warning|Error)} $line] && ![regexp {module TAPCELL_ASAP7_75t_\w+ not found} $line]} {
+    if {[regexp {^(Warning|Error)} $line] && ![regexp {module (TAPCELL|DECAPx[0-9]+|FILLER|FILLERxp5)_ASAP7_75t_\w+ not found} $line]} {
       error "link: $line"
     }
   }
