@@ -55,8 +55,10 @@ detailed_placement
 # Build the register tree with the bank clock pins off it. The lanes stay on it,
 # balanced by the insertion delay that their timing views give.
 set detached [detach_macro_clocks lzc_lane]
+# Keep as many buffer levels behind the clock gates as on the free branches,
+# since the first top tree clocked registers from 335 to 930 ps
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -apply_ndr none -dont_use_dummy_load
 attach_macro_clocks $detached
 
 # Read the constraints again, so that port budgets follow the tree
@@ -70,7 +72,7 @@ report_slack cts_before_repair
 # scan_en free, so that shift paths are repaired too. The hold margin leaves
 # room for flat timing at the top.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin 10
 unset_case_analysis [get_ports scan_en]

@@ -11,7 +11,7 @@ estimate_parasitics -placement
 
 # Buffer the ports and repair slew, load and fanout
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalise, then repair setup at the slow corner

@@ -78,5 +78,15 @@ proc attach_macro_clocks {detached} {
     }
     $iterm connect $best
     puts [format "clock: %s on %s, %.1f um from its driver" [$iterm getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    # An SRAM's clock pin loads its leaf like several flops: drive the leaf
+    # with the largest buffer, or the registers on it miss the clock slew limit
+    foreach driver [$best getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set leaf [$driver getInst]
+      if {[[$leaf getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
+        $leaf swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+        puts "clock: [$leaf getName] upsized to BUFx24 for [$iterm getName]"
+      }
+    }
   }
 }

@@ -26,7 +26,7 @@ report_slack cts_before_repair
 # scan_en free, so that shift paths are repaired too. The hold margin leaves
 # room for flat timing at the top.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin 10
 unset_case_analysis [get_ports scan_en]

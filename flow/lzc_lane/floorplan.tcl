@@ -41,11 +41,13 @@ lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
 set history [instances_of fakeram7_64x256]
 put_macro $history $core_x0 [expr {($core_y0 + $core_y1) / 2 - 23.4}] MY
 
-# Stack the FSE tables in the south-west corner
-set y $core_y0
+# Stack the FSE tables in the south-west corner, one to each 9.6 um M6 band,
+# each across the band's VSS and VDD straps (1.6 and 4.0 um above the band's
+# foot), so that the macro grid's M5 straps reach both from inside the table
+set y [expr {$core_y0 + 0.36}]
 foreach table [instances_of fakeram7_64x28] {
   put_macro $table $core_x0 $y MY
-  set y [expr {$y + 8.0}]
+  set y [expr {$y + 9.6}]
 }
 
 # Place the literal table on the south edge beside the entropy coder

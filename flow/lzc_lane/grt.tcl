@@ -18,7 +18,7 @@ report_slack grt_before_repair
 # then route the changes
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin 10
 unset_case_analysis [get_ports scan_en]

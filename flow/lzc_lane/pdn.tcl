@@ -22,9 +22,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # the core's edge, which sits 0.54 um above the lane's origin.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.112 -pitch 9.6 -offset [expr {1.6 - 0.54}]
 
-# Join the macros' M4 supply pins to the M5 straps above them
+# Join the macros' M4 supply pins to M6 through M5 straps of their own, five
+# times as dense as the core's: with the core's straps 5.4 um apart alone, the
+# table SRAMs in the south-west corner dropped 2.6% of VDD at sign-off
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_supplies

@@ -58,12 +58,22 @@ read_slang {*}$slang_args {*}$::env(SYNTH_RTL)
 setattr -unset init
 hierarchy -check -top $top
 
+# Map arrays to registers before any pass can merge or widen their words, so
+# that each flop keeps the name of its RTL bit (array[word][bit]); the RTL
+# comparison at sign-off pairs registers by name
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Optimise generic logic
 puts "synth $top: generic synthesis"
+# State machines keep the RTL's encoding (-nofsm), so that their state
+# registers keep their names and widths
 if {$::env(SYNTH_FLATTEN)} {
-  synth -top $top -flatten -run :fine
+  synth -top $top -flatten -nofsm -run :fine
 } else {
-  synth -top $top -run :fine
+  synth -top $top -nofsm -run :fine
 }
 synth -top $top -run fine: -noabc
 chformal -remove
