@@ -560,6 +560,10 @@ lane's origin, whose upper 3.2 um carry no lane wire, pin or strap. The top rout
 power mesh, joined through M7 to the lanes' M6 straps. Static IR drop is shared out as 1% inside a lane and 2% at the
 top.
 
+Inside the lane, M5 straps 5.4 um apart join the M2 rails to the M6 straps. Each SRAM has a grid of its own, with M5
+straps 1.08 um apart over its M4 supply pins. The three FSE tables (6 um high) are stacked one to a 9.6 um band, each
+across that band's VSS and VDD straps, so that their supply current reaches M6 without leaving the table.
+
 Bumps
 ~~~~~
 
