@@ -16,10 +16,13 @@ remove_fillers
 
 # Repair slew and capacitance on the extracted wires, then setup with scan_en
 # low and hold with it free
+# Split nets of more than 20 loads, since buffers that placement left with 50
+# loads missed the slew limit once routed
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5 -cap_margin 5
+set_max_fanout 20 [current_design]
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap -setup_margin 5
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 detailed_placement
