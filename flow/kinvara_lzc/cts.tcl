@@ -4,44 +4,10 @@ source flow/kinvara_lzc/setup.tcl
 source flow/late/corners.tcl
 source flow/late/clock.tcl
 
-# Compare the routed lane's abstract with the early one that the floorplan and
-# placement used. The two may differ only in the lower edge of the bloated
-# obstructions, where the routed lane has wires lower down.
-proc read_abstract {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  set edge ""
-  regexp {\n\s*RECT\s+0 ([0-9.]+) [0-9.]+ [0-9.]+ ;} $text -> edge
-  regsub -all {(\n\s*RECT\s+0) [0-9.]+ ([0-9.]+ [0-9.]+ ;)} $text {\1 EDGE \2} text
-  return [list $text $edge]
-}
-lassign [read_abstract build/lzc_lane/views/lzc_lane.lef] routed routed_edge
-lassign [read_abstract build/lzc_lane/early_views/lzc_lane.lef] early early_edge
-if {$routed ne $early || $routed_edge eq "" || $early_edge eq ""} {
-  error "the routed lane's abstract differs from its early abstract: place the top again"
-}
-
 # Leave scan_en free, so that hold repair also sees the shift paths
 set ::scan_en_free 1
 open_design_corners place
 estimate_parasitics -placement
-
-# Cover the strip along each lane's lower edge that the routed lane occupies
-# and the early abstract left open
-if {$routed_edge < $early_edge} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "lzc_lane"} continue
-    set box [$inst getBBox]
-    set low [expr {[$box yMin] + round($routed_edge * [$block getDbUnitsPerMicron])}]
-    set high [expr {[$box yMin] + round($early_edge * [$block getDbUnitsPerMicron])}]
-    foreach layer {M1 M2 M3 M4 M5} {
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $low [$box xMax] $high
-    }
-  }
-  puts "lanes: lower edge covered from $routed_edge to $early_edge um"
-}
 
 # Drive each gated branch from a stronger clock gate, since an ICGx1 far from
 # its branch gives 220 ps edges and delays the branch by 130 ps

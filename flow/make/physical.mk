@@ -12,8 +12,9 @@ PHYS_SDC_kinvara_lzc ?= flow/constraints/kinvara_lzc.func.sdc
 PHYS_LIBRARY := $(wildcard flow/lib/*.tcl)
 LANE_MACROS := fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32 fakeram7_64x28
 LANE_VIEWS := $(addprefix build/lzc_lane/views/,lzc_lane.lef lzc_lane_slow.lib lzc_lane_typical.lib lzc_lane_fast.lib)
-# The top is floorplanned and placed with the early views
-PHYS_ENV_kinvara_lzc = LANE_VIEWS=build/lzc_lane/early_views
+# The top is built from the routed lane's views at every stage: a top placed
+# with the early abstract kept that abstract's implant and metal obstructions,
+# which sign-off found to differ from the routed lane's LEF
 
 .PHONY: phys-inputs floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane final-lane views-lane views-lane-early floorplan-top place-top cts-top grt-top route-top eco-top final-top final place check-place check-place-lane check-place-top test-check test-gates early-lane early-top ci-place
 .PRECIOUS: build/%.sha256 build/%.odb
@@ -109,10 +110,10 @@ views-lane-early: $(LANE_EARLY_VIEWS)
 views-lane: $(LANE_VIEWS)
 
 # Top
-$(eval $(call phys_stage,kinvara_lzc,floorplan,$(PHYS_NETLIST_kinvara_lzc) $(PHYS_SDC_kinvara_lzc) $(LANE_EARLY_VIEWS) flow/scan/swap.tcl))
-$(eval $(call phys_stage,kinvara_lzc,pdn,build/kinvara_lzc/floorplan.odb $(PHYS_SDC_kinvara_lzc) $(LANE_EARLY_VIEWS)))
-$(eval $(call phys_stage,kinvara_lzc,global,build/kinvara_lzc/pdn.odb $(PHYS_SDC_kinvara_lzc) $(LANE_EARLY_VIEWS) flow/scan/stitch.tcl))
-$(eval $(call phys_stage,kinvara_lzc,place,build/kinvara_lzc/global.odb $(PHYS_SDC_kinvara_lzc) $(LANE_EARLY_VIEWS)))
+$(eval $(call phys_stage,kinvara_lzc,floorplan,$(PHYS_NETLIST_kinvara_lzc) $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS) flow/scan/swap.tcl))
+$(eval $(call phys_stage,kinvara_lzc,pdn,build/kinvara_lzc/floorplan.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS)))
+$(eval $(call phys_stage,kinvara_lzc,global,build/kinvara_lzc/pdn.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS) flow/scan/stitch.tcl))
+$(eval $(call phys_stage,kinvara_lzc,place,build/kinvara_lzc/global.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS)))
 
 floorplan-top: build/kinvara_lzc/floorplan.odb
 place-top: build/kinvara_lzc/place.odb

@@ -1,0 +1,97 @@
+Lane second pass at commit 155003c
+==================================
+
+The first routed lane (``routed.rst``) left four sign-off misses whose cause was in the flow: registers that synthesis
+renamed, IR drop at the FSE tables, slew, and the clock slew at one SRAM leaf. The flow of commit 155003c changes the
+following, and ``make final-lane`` built the lane again from synthesis with it. The RTL is the frozen 5712bb4.
+
+- Synthesis maps every array to flip-flops before any other pass, and keeps the state machines in their RTL encoding
+  (``-nofsm``). Each flip-flop then carries the name of its RTL bit, such as ``u_hash.queue[3][87]``.
+- Each SRAM has a grid of its own with M5 straps 1.08 um apart. The three FSE tables are stacked one to a 9.6 um band,
+  each across its band's VSS and VDD straps, so that the macro grid reaches M6 inside the table. With the tables 8 um
+  apart, the smallest one lay under a VSS strap only, and its VDD pins were left open.
+- A clock leaf that receives an SRAM clock pin is driven by a BUFx24.
+- ``repair_design`` runs with a slew margin of 15% and a capacitance margin of 10%.
+
+The outline follows the netlist's own cell area (8,436 um2, from 8,415), so the lane is 159.744 x 163.2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - cells
+     - utilization
+   * - placement (SS, ideal clock)
+     - +0.005
+     -
+     - 63,287
+     - 46.9%
+   * - clock tree and hold repair (SS and FF)
+     - +0.003
+     - +0.002
+     - 76,825
+     - 51.8%
+   * - global routing and repair
+     - -0.023
+     - +0.009
+     - 77,662
+     - 52.1%
+   * - routed, extracted (SS and FF)
+     - -0.032
+     - +0.003
+     - 77,662
+     - 52.1%
+
+Detailed routing ended with no violation after 8 passes (56 minutes at 8 threads).
+
+Sign-off
+--------
+
+``signoff run signoff/lzc_lane.toml -j 4`` judged this lane in full. IR drop now passes, the RTL comparison fell from
+4,796 registers to 30, and the clock slew from four pins at 71.4 ps to one at 65.3 ps:
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/SS: 42 pins over; worst _068912_/A2 0.3486 ns (at most 0.32)
+                      slew/func/FF: 50 pins over; worst _068912_/A2 0.36 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.04534 ns, bk_drsp_data[202] to drsp_data[202]$_DFF_P_/D;
+                      19 of 22472 endpoints miss, by 0.2661 ns in all
+   OPEN  clocks       slew/func/TT: 65.261 ps (at most 60), table_write_data[27]$_DFFE_PP_/CLK; 1 of 10882 pins over
+   OPEN  rtl          registers: 30 of 10999 registers' next states differ from the RTL: u_entropy.s5_lead[10], ...
+   PASS  ir           (the pending row of the first run no longer has a miss under it)
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first pass (f88917e)
+     - second pass (155003c)
+   * - IR drop, VDD and VSS
+     - 2.64%, 2.01%
+     - within 1%
+   * - RTL comparison, registers differing
+     - 4,796 of 10,325
+     - 30 of 10,999
+   * - clock slew at TT
+     - 71.4 ps on 4 pins
+     - 65.3 ps on 1 pin
+   * - slew, pins over at SS
+     - 13
+     - 42
+   * - setup at SS
+     - +0.002 ns
+     - -0.045 ns
+
+Slew. Every pin over the limit is a load of a buffer that placement left with about 50 loads, such as a BUFx10 on 51
+pins. The flow's own repair on its extracted wires does not find these pins over the limit, and the margin did not
+reach them. The ECO stage (``make eco-lane``) now limits fanout to 20 before ``repair_design``; its first round on
+this lane repaired setup and hold and touched 8,721 nets, and it had not finished routing when this record was written.
+
+Setup. The 19 failing endpoints are bank response registers fed from the east edge, whose input budget leaves
+0.353 ns inside the lane. The flow read -32 ps on its own extraction.
+
+RTL comparison. The 30 registers are the upper bits of ``u_entropy.s5_lead``, whose names are present on both sides.
+Their cause is not yet traced. The final netlist is proved equal to the synthesized one (equiv), and the gate-level
+simulation of all 24 runs passes.
