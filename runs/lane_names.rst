@@ -49,7 +49,10 @@ Detailed routing ended with no violation after 8 passes (56 minutes at 8 threads
 Sign-off
 --------
 
-``signoff run signoff/lzc_lane.toml -j 4`` judged this lane in full. IR drop now passes, the RTL comparison fell from
+``signoff run signoff/lzc_lane.toml -j 4`` judged this lane in full and ended ``SIGNOFF FAIL`` with 22 checks
+passing. Hold is met at every corner in both modes (+0.003 ns at FF, +0.023 ns at SS), setup at TT and FF
+(+0.068 and +0.132 ns), and the tree reaches the registers 317 ps after ``clk`` at SS, with 57 ps between them.
+The run's power is 51.0 mW. IR drop now passes, the RTL comparison fell from
 4,796 registers to 30, and the clock slew from four pins at 71.4 ps to one at 65.3 ps:
 
 .. code-block:: text
@@ -60,7 +63,8 @@ Sign-off
                       19 of 22472 endpoints miss, by 0.2661 ns in all
    OPEN  clocks       slew/func/TT: 65.261 ps (at most 60), table_write_data[27]$_DFFE_PP_/CLK; 1 of 10882 pins over
    OPEN  rtl          registers: 30 of 10999 registers' next states differ from the RTL: u_entropy.s5_lead[10], ...
-   PASS  ir           (the pending row of the first run no longer has a miss under it)
+   FAIL  ir           pending/*: nothing fails under the pending row lzc_lane:ir: remove the row
+                      (drop/VDD 0.87643 %, drop/VSS 0.82243 %, both within 1%)
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +74,7 @@ Sign-off
      - second pass (155003c)
    * - IR drop, VDD and VSS
      - 2.64%, 2.01%
-     - within 1%
+     - 0.88%, 0.82%
    * - RTL comparison, registers differing
      - 4,796 of 10,325
      - 30 of 10,999

@@ -7,7 +7,7 @@ at 850 MHz as four placed instances of the lane partition `lzc_lane` and a top, 
 shared dictionary and hash index in eight SRAM banks, the bank crossbar, the record distributor and the output
 merger. The design is **not signed off**: the open items are listed below and in `signoff/pending` and `tb/pending`.
 
-![Placed top with its four lanes](runs/kinvara_lzc_place.png)
+![Routed top with its four lanes](runs/kinvara_lzc_route.png)
 
 The specification is in `doc/specification.rst`, the ports in `doc/interface.rst` and the design review in
 `doc/design_review.rst`. Every figure below names the record in `runs/` that made it.
@@ -18,21 +18,24 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 |---|---|---|---|
 | throughput, sustained workload | at least 3.0 record bytes per cycle | 1.525 (missed) | `workload` bench run, e4edd38 |
 | bank latency, every lane and bank | at most 8 cycles, equal for all | 6 cycles for all 32 pairs | bank-latency bench, e4edd38 |
-| cells per lane | about 24,000 | 65,310 after synthesis, 77,488 routed (missed) | `runs/routed.rst`, f88917e |
+| cells per lane | about 24,000 | 65,541 after synthesis, 77,662 routed (missed) | `runs/lane_names.rst`, 155003c |
 | cells at the top | about 15,000 | 20,437 after synthesis (missed) | `runs/positions.rst`, 5712bb4 |
-| lane setup and hold, routed, both modes, SS, TT and FF | not negative | setup +0.002 ns, hold +0.003 ns | lane sign-off, `runs/routed.rst`, f88917e |
-| lane outline | 52% after hold repair, at most 1.4:1 | 159.456 x 163.2 um (26,023 um2), 52.0%, 1.02:1 | `runs/routed.rst`, f88917e |
-| lane clock insertion delay | 300 ps at SS | 302 ps, 60 ps between registers | lane sign-off, f88917e |
+| lane setup and hold, routed, both modes, SS, TT and FF | not negative | setup -0.045 ns on 19 endpoints (missed), hold +0.003 ns | lane sign-off, `runs/lane_names.rst`, 155003c |
+| lane outline | 52% after hold repair, at most 1.4:1 | 159.744 x 163.2 um (26,070 um2), 52.1%, 1.02:1 | `runs/lane_names.rst`, 155003c |
+| lane clock insertion delay | 300 ps at SS | 317 ps, 57 ps between registers | lane sign-off, 155003c |
 | lane M6 bands | free of lane wires | free | `make check-bands`, f88917e |
-| lane DRC, LVS, router violations | none | 0, pass, 0 | lane sign-off, f88917e |
-| lane slew | Liberty's 320 ps; clock pins 60 ps at TT | 337 ps at 46 pins; 71 ps at 4 clock pins (missed) | lane sign-off, f88917e |
-| static IR drop, lane | 1% of 3% | 2.64% VDD, 2.01% VSS (missed) | lane sign-off, f88917e |
+| lane DRC, LVS, router violations | none | 0, pass, 0 | lane sign-off, 155003c |
+| lane slew | Liberty's 320 ps; clock pins 60 ps at TT | 360 ps at 50 pins; 65 ps at 1 clock pin (missed) | lane sign-off, 155003c |
+| static IR drop, lane | 1% of 3% | 0.88% VDD, 0.82% VSS (met) | lane sign-off, `runs/lane_names.rst`, 155003c |
+| static IR drop, top with the first lane | 2% of 3% | 5.61% VDD, 5.18% VSS (missed) | top sign-off, `runs/top_routed.rst`, bb93246 |
+| top setup and hold, routed | not negative | setup -0.089 ns, hold -0.060 ns (missed) | top sign-off, bb93246 |
+| top DRC-free routing, LVS, RTL comparison | pass | router 0 violations, LVS pass, rtl pass | top sign-off, bb93246 |
 | SLVT share | at most 35% of cells | 7.2% lane routed, 11.3% top after global routing | `make check-threshold`, lane sign-off |
 | coverage | 90% of lines and branches | lane 98.6% and 97.7%; top 98.9% and 98.1% | sign-off, f88917e and CI |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, top 28 and 17 | `runs/mutants.rst` |
 
-The top has been placed, given its clock tree and globally routed with the routed lane's views (setup -0.059 ns,
-hold -0.151 ns after global routing, estimated wires); its detailed routing, GDS and sign-off have not finished.
+The top is routed (commit bb93246) with the lanes of the first pass, and its full `signoff run` is recorded in
+`runs/top_routed.rst`.
 
 ## Tools
 
@@ -54,7 +57,8 @@ only, rumur.
 | `make synth`, `make positions-table` | synthesis of both levels, and the lane at each `LANE_POSITIONS` |
 | `make place`, `make check-place` | floorplan, grid and placement of both levels, and their checks |
 | `make final` | both levels to GDS: clock trees, routing, extraction, the lane's views and the top's merged GDS |
-| `make eco-lane` | the lane's ECO on its routed database (not in the chain to the final lane yet) |
+| `make eco-lane`, `make eco-top` | each level's ECO on its routed database: fanout, slew, setup and hold repair on the extracted wires, then routing of the changes (not in the chain to the final databases yet) |
+| `make pictures` | the layout pictures of both levels under `runs/` |
 | `make signoff` | `signoff run` of the lane and then the top, and the project's own checks |
 | `make check-layout`, `make check-ir`, `make flat-timing`, `make clock-figures`, `make scan`, `make fourstate` | the project's own checks: M6 bands, outline, channels and SLVT; IR drop of both levels; flat timing across both levels; clock figures; scan shift; four-state reset |
 
@@ -62,16 +66,20 @@ only, rumur.
 
 ## Status
 
-The RTL is frozen at commit 5712bb4. The lane is routed at its derived outline, and its full `signoff run` passes
-every slack item in both modes and at every corner, DRC, LVS, routing, equivalence and gate simulation. Open, each
-with its figure in `signoff/pending` and its cause in `runs/`:
+The RTL is frozen at commit 5712bb4. The lane's second pass (commit 155003c) keeps register names in synthesis and
+gives each SRAM a dense M5 grid. Its full `signoff run` passes IR drop, DRC, LVS, routing, equivalence, gate
+simulation, bench, coverage and mutants. The top is routed with the lanes of the first pass. Open, each with its
+figure in `signoff/pending` and its cause in `runs/`:
 
 - The sustained workload gives 1.525 record bytes per cycle against 3.0. The specification's rules give only 2.10 at
   the chosen 8 positions in flight, so the target needs about 20 positions or a smaller lane.
-- A lane has 65,310 cells after synthesis and the top 20,437, against estimates of 24,000 and 15,000.
-- The lane misses the slew limit by up to 17 ps on 46 pins and the clock slew limit on 4 pins, and its IR drop is
-  2.6% against its 1% share. The ECO stage that mends the slew did not finish.
-- The RTL comparison of the lane cannot partner registers that synthesis leaves unnamed.
-- The top is globally routed with 0.151 ns of hold misses; its detailed routing, GDS, sign-off, flat timing and IR drop
-  have not been run to the end.
-- The project's IR check, which adds both levels' drops per rail, fails on the placed levels (4.6% on VDD).
+- A lane has 65,541 cells after synthesis and the top 20,364, against estimates of 24,000 and 15,000.
+- The lane misses setup by 45 ps on 19 bank response registers, the slew limit on 50 loads of high-fanout placement
+  buffers, and the clock slew limit on one pin. The ECO stage that repairs them on the extracted wires has not yet
+  finished a round.
+- The RTL comparison of the lane leaves 30 bits of `u_entropy.s5_lead` without a partner.
+- The top misses slew, setup (89 ps) and hold (60 ps), its port registers lie up to 93 ps from their mean clock
+  arrival, its IR drop is 5.6%, and it was built with the lane's early abstract. It must be built again on the
+  lane of the second pass, from the routed lane's views.
+- From one random start, gate simulation of the top's synthesized netlist shows a lane's reset released for one cycle
+  at power-up.
