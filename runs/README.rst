@@ -71,6 +71,24 @@ routed lane's figures are from extracted parasitics with its built tree, at SS a
      - 77,488
      - 52.0%
      - ``routed.rst``
+   * - route-155003c lane
+     - 5712bb4 (frozen), flow of 155003c
+     - lane
+     - routed and extracted
+     - -0.032
+     - -0.202
+     - 77,662
+     - 52.1%
+     - ``lane_names.rst``
+   * - route-bb93246 top
+     - 5712bb4, flow of bb93246, lanes of route-f88917e
+     - top
+     - routed and extracted
+     - -0.089
+     - -9.538
+     - 36,561
+     - 66.8%
+     - ``top_routed.rst``
 
 Checks
 ------
@@ -103,6 +121,18 @@ Checks
      - f88917e
      - FAIL: 23 checks pass, every slack item met (setup +0.002 ns, hold +0.003 ns); electrical, clocks, ir, rtl and
        record open (``routed.rst``)
+   * - ``signoff run`` in full, routed lane, second pass
+     - 155003c
+     - FAIL: 22 checks pass, IR drop 0.88% met, hold +0.003 ns; setup -0.045 ns, slew, one clock pin and 30 registers
+       of the RTL comparison open (``lane_names.rst``)
+   * - ``signoff run`` in full, routed top
+     - bb93246
+     - FAIL: lock, RTL comparison, equivalence, LVS, routing, bench, coverage and 12 more pass; slack, electrical,
+       clocks, macros, IR drop and gate simulation fail (``top_routed.rst``)
+   * - flat timing of both routed levels (``make flat-timing``), func at SS
+     - 88f63a1 on route-f88917e and route-bb93246
+     - setup -88.8 ps on 306 endpoints, hold -33.5 ps on 21 endpoints from lane outputs into the merger; fails as it
+       must
    * - lane clock tree, sign-off figures
      - f88917e
      - 302 ps at SS, 226 ps at TT, 184 ps at FF from ``clk`` to the registers; 60 ps between registers
