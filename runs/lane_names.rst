@@ -91,7 +91,9 @@ The run's power is 51.0 mW. IR drop now passes, the RTL comparison fell from
 Slew. Every pin over the limit is a load of a buffer that placement left with about 50 loads, such as a BUFx10 on 51
 pins. The flow's own repair on its extracted wires does not find these pins over the limit, and the margin did not
 reach them. The ECO stage (``make eco-lane``) now limits fanout to 20 before ``repair_design``; its first round on
-this lane repaired setup and hold and touched 8,721 nets, and it had not finished routing when this record was written.
+this lane touched 8,721 nets, most of them of cells that legalization moved, and its detailed routing was stopped
+in its first pass (15,974 violations at 70%). An ECO that moves only new and resized cells, with the rest locked, is
+the next step.
 
 Setup. The 19 failing endpoints are bank response registers fed from the east edge, whose input budget leaves
 0.353 ns inside the lane. The flow read -32 ps on its own extraction.
