@@ -38,7 +38,7 @@ keep-outs and shorts on M2 and M3.
 Sign-off
 --------
 
-``signoff run signoff/kinvara_lzc.toml -j 4`` judged the top in full. Lock, size, design, structure, placement,
+``signoff run signoff/kinvara_lzc.toml -j 4`` judged the top. Lock, size, design, structure, placement,
 equivalence, the RTL comparison, crossings, grid, parasitics, corners, coverage, exceptions, constrained, SDC, power,
 bench, routing and LVS pass. These fail:
 
@@ -80,5 +80,6 @@ registered reset is released for one cycle before the external reset reaches it.
 sees index data from the top's random bank pipeline. The final netlist passes every run, as do the three other starts.
 This is a power-up hazard of the reset distribution, and is open.
 
-Not run: DRC of the top GDS had not finished when this record was written, and the levels, goals and record checks
-follow it.
+Not run: the run was stopped after 70 of the 411 DRC windows of the top's GDS, so DRC, mutants, levels, goals and
+record were not judged in it. An earlier ``signoff run --only lock,design,bench,coverage,mutants,size,goals`` of the
+same RTL passed mutants (5 survivors, listed in its notes) and left goals open at 1.525 bytes per cycle.
