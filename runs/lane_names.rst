@@ -101,3 +101,8 @@ Setup. The 19 failing endpoints are bank response registers fed from the east ed
 RTL comparison. The 30 registers are the upper bits of ``u_entropy.s5_lead``, whose names are present on both sides.
 Their cause is not yet traced. The final netlist is proved equal to the synthesized one (equiv), and the gate-level
 simulation of all 24 runs passes.
+
+M6 bands. ``make check-bands`` on this lane finds 4 of 1,521 M6 signal shapes inside a reserved band, each the end of a
+short M6 jog that reaches 24 to 88 nm past the band's edge (net4872 at x 37.884 um, y 92.488 to 92.888 um, in band 9).
+The first pass had none. The router keeps wires out of the band's obstruction but not their line ends, so the
+obstruction needs a margin of about 0.1 um on each side.

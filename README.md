@@ -23,7 +23,7 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 | lane setup and hold, routed, both modes, SS, TT and FF | not negative | setup -0.045 ns on 19 endpoints (missed), hold +0.003 ns | lane sign-off, `runs/lane_names.rst`, 155003c |
 | lane outline | 52% after hold repair, at most 1.4:1 | 159.744 x 163.2 um (26,070 um2), 52.1%, 1.02:1 | `runs/lane_names.rst`, 155003c |
 | lane clock insertion delay | 300 ps at SS | 317 ps, 57 ps between registers | lane sign-off, 155003c |
-| lane M6 bands | free of lane wires | free | `make check-bands`, f88917e |
+| lane M6 bands | free of lane wires | free in the first pass; 4 wire ends reach up to 88 nm into a band in the second (missed) | `make check-bands`, f88917e and 155003c |
 | lane DRC, LVS, router violations | none | 0, pass, 0 | lane sign-off, 155003c |
 | lane slew | Liberty's 320 ps; clock pins 60 ps at TT | 360 ps at 50 pins; 65 ps at 1 clock pin (missed) | lane sign-off, 155003c |
 | static IR drop, lane | 1% of 3% | 0.88% VDD, 0.82% VSS (met) | lane sign-off, `runs/lane_names.rst`, 155003c |
