@@ -139,6 +139,9 @@ Checks
    * - reserved M6 bands, routed lane (``make check-bands``)
      - e187eb2
      - free: no wire, via, strap or pin in a band
+   * - reserved M6 bands, lane second pass (``make check-bands``)
+     - 155003c
+     - FAIL: 4 of 1,521 M6 signal shapes reach 24 to 88 nm into a band (``lane_names.rst``)
    * - scan shift on the placed lane (CI)
      - fcfd006
      - four chains of 2,724 or 2,725 flip-flops shift; a broken chain fails
