@@ -129,10 +129,11 @@ Checks
      - bb93246
      - FAIL: lock, RTL comparison, equivalence, LVS, routing, bench, coverage and 12 more pass; slack, electrical,
        clocks, macros, IR drop and gate simulation fail (``top_routed.rst``)
-   * - flat timing of both routed levels (``make flat-timing``), func at SS
+   * - flat timing of both routed levels (``make flat-timing``)
      - 88f63a1 on route-f88917e and route-bb93246
-     - setup -88.8 ps on 306 endpoints, hold -33.5 ps on 21 endpoints from lane outputs into the merger; fails as it
-       must
+     - func: setup -88.8 ps on 306 endpoints at SS, hold -33.5 ps at SS and -59.2 ps at FF (328 endpoints), worst
+       from lane outputs into the merger; shift, with ``scan_en`` free: hold -172.7 ps at SS and -104.5 ps at FF.
+       Fails, as it must on these misses
    * - lane clock tree, sign-off figures
      - f88917e
      - 302 ps at SS, 226 ps at TT, 184 ps at FF from ``clk`` to the registers; 60 ps between registers
