@@ -140,6 +140,11 @@ Checks
    * - reserved M6 bands, routed lane (``make check-bands``)
      - e187eb2
      - free: no wire, via, strap or pin in a band
+   * - clock figures across both routed levels (``make clock-figures``)
+     - 88f63a1 on route-f88917e and route-bb93246
+     - FAIL: at SS the top's own registers are clocked 586 to 914 ps after ``clk`` (328 ps apart), each lane's
+       registers within 61 ps; the lanes' registers lie 52 to 134 ps before the top's registers at their boundary,
+       against 58.8 ps
    * - reserved M6 bands, lane second pass (``make check-bands``)
      - 155003c
      - FAIL: 4 of 1,521 M6 signal shapes reach 24 to 88 nm into a band (``lane_names.rst``)

@@ -65,7 +65,10 @@ Slew and capacitance. The worst pins are inputs of placement buffers on nets tha
 
 Clocks and hold. The top's registers are clocked from 335 to 930 ps after ``clk``. Port registers lie up to 93 ps
 from their mean against 59 ps, and the hold misses are paths from the lanes' outputs into the merger and the return
-path, whose registers are clocked late. The flow of commit 155003c builds the top tree with ``-balance_levels``.
+path, whose registers are clocked late. The flow of commit 155003c builds the top tree with ``-balance_levels``. The
+project's clock figures (``make clock-figures``) put the top's own registers at 586 to 914 ps at SS, each lane's
+registers within 61 ps of each other at 596 to 615 ps on average, and the lanes 52 to 134 ps ahead of the top's
+registers at their boundary.
 
 Abstract. The top was floorplanned and placed with the lane's early abstract, written after its tree, and the tree
 and routing stages kept the master of that abstract. Sign-off compares it with the routed lane's LEF and finds nine
