@@ -145,6 +145,13 @@ Checks
      - FAIL: at SS the top's own registers are clocked 586 to 914 ps after ``clk`` (328 ps apart), each lane's
        registers within 61 ps; the lanes' registers lie 52 to 134 ps before the top's registers at their boundary,
        against 58.8 ps
+   * - IR drop of both routed levels added per rail (``make check-ir``), 104 bumps
+     - c3593be on route-f88917e and route-bb93246
+     - FAIL: VDD 1.20% in the lane and 2.00% at the top, 3.20% in all; VSS 0.93% and 2.10%, 3.03% in all
+       (at most 1%, 2% and 3%). The lane of the second pass drops 0.88% at sign-off
+   * - outline, channels and SLVT of both routed levels (``make check-layout``)
+     - c3593be on route-f88917e and route-bb93246
+     - pass: lane 52.0%, 1.023:1, channels 9.6 um, SLVT 7.2% in the lane and 11.3% at the top
    * - reserved M6 bands, lane second pass (``make check-bands``)
      - 155003c
      - FAIL: 4 of 1,521 M6 signal shapes reach 24 to 88 nm into a band (``lane_names.rst``)
