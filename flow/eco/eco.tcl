@@ -1,5 +1,61 @@
 # ECO helpers for a routed database
 
+# Upsize the drivers of the nets on which a load's slew exceeds threshold,
+# then report the loads over limit. Both are in the SDC's time unit.
+proc eco_upsize_slow_drivers {threshold limit} {
+  global build_dir
+  set larger {
+    BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx10
+    BUFx8 BUFx12 BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24
+    INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 INVx4 INVx6 INVx5 INVx8 INVx6 INVx11 INVx8 INVx13
+    INVx11 INVx13
+  }
+  set_max_transition $threshold [current_design]
+  report_check_types -max_slew -violators > $build_dir/eco.slew.rpt
+  set_max_transition $limit [current_design]
+  set drivers {}
+  set channel [open $build_dir/eco.slew.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  close $channel
+  set upsized 0
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} $master -> size flavor] || ![dict exists $larger $size]} {
+      puts "eco: $name ($master) left for repair"
+      continue
+    }
+    replace_cell $cell [get_lib_cells */[dict get $larger $size]$flavor]
+    incr upsized
+  }
+  report_check_types -max_slew -violators > $build_dir/eco.slew_after.rpt
+  puts "eco: [dict size $drivers] drivers of slow loads, $upsized upsized"
+}
+
+# Legalize added and resized cells around the others, which are locked
+proc eco_legalize {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "eco: [llength $locked] cells locked for legalization"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Master and origin of every instance
 proc eco_snapshot {} {
   set snapshot {}
@@ -31,10 +87,10 @@ proc eco_touched_nets {before} {
 # and let the detailed router route what has no wires. Incremental global
 # routing on a database read from disk did not end in 45 minutes on the lane,
 # where the full global route takes a few.
-proc eco_route {before fillers drc_report} {
+proc eco_route {before fillers drc_report {force 0}} {
   set touched [eco_touched_nets $before]
   puts "eco: [dict size $touched] nets touched"
-  if {[dict size $touched] == 0} {
+  if {[dict size $touched] == 0 && !$force} {
     filler_placement $fillers
     global_connect
     return 0

@@ -21,8 +21,10 @@ set core_y [lindex [ord::get_core_area] 1]
 set m6_offset [expr {fmod($lane_y + 1.6 - $core_y + 9.6, 9.6)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.112 -pitch 9.6 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# Halve the mesh pitch to the lanes' M7 pitch, since the first routed top
+# dropped 2% in the mesh alone and each bump met one crossing
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 
 # Join the layers. Cuts above M6 get explicit pitches, since pdngen's default
 # arrays break the deck's via spacing there.

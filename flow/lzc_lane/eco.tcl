@@ -29,24 +29,48 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Repair slew and capacitance on the extracted wires, then setup with scan_en
-# low and hold with it free
-# Split nets of more than 20 loads, since buffers that placement left with 50
-# loads missed the slew limit once routed
-unset_case_analysis [get_ports scan_en]
-set_max_fanout 20 [current_design]
-repair_design -slew_margin 15 -cap_margin 10
+# Upsize the drivers of nets whose loads come within 12% of the slew limit.
+# repair_design judges slew at the driver, and these loads sit far out on
+# wires of about 50 loads.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 5
+eco_upsize_slow_drivers 280 320
+
+# Repair setup by sizing and threshold swaps only, so that every net keeps
+# its extracted parasitics, then hold with scan_en free
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning -setup_margin 20
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
-detailed_placement
+
+# Legalize only what was added or resized
+eco_legalize $before
 check_placement -verbose
+
+# Widen each band's keep-out by 0.1 um on both sides, since the router let
+# four M6 wire ends reach up to 88 nm into a band. The router rips up what
+# now overlaps it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m6 [[ord::get_db_tech] findLayer M6]
+set margin [expr {round(0.1 * $dbu)}]
+set die_top [[$block getDieArea] yMax]
+set widened 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m6} continue
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y0 [expr {max(0, [$box yMin] - $margin)}]
+  set y1 [expr {min($die_top, [$box yMax] + $margin)}]
+  odb::dbObstruction_destroy $obstruction
+  odb::dbObstruction_create $block $m6 $x0 $y0 $x1 $y1
+  incr widened
+}
+puts "eco: $widened M6 band keep-outs widened by 0.1 um"
 
 # Route the changes on M2 to M6
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
-eco_route $before [eco_fillers] $build_dir/eco.drc.rpt
+eco_route $before [eco_fillers] $build_dir/eco.drc.rpt 1
 
 check_supplies
 estimate_parasitics -global_routing

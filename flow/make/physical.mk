@@ -55,8 +55,9 @@ $(eval $(call phys_stage,lzc_lane,cts,build/lzc_lane/place.odb $(PHYS_SDC_lzc_la
 $(eval $(call phys_stage,lzc_lane,grt,build/lzc_lane/cts.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
 $(eval $(call phys_stage,lzc_lane,route,build/lzc_lane/grt.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
 
-# Extract a routed level for its ECO, which mends the last slew, capacitance
-# and hold misses on the real wires. $(1) level
+# Extract a routed level for its ECO, which mends the last slew, capacitance,
+# setup and hold misses on the real wires. The lane's final stage reads the ECO's
+# database. $(1) level
 define eco_extract
 build/$(1)/route.spef: build/$(1)/route.odb flow/eco/extract.tcl
 	@echo "$(1) extract route"
@@ -67,7 +68,7 @@ endef
 
 $(eval $(call eco_extract,lzc_lane))
 $(eval $(call phys_stage,lzc_lane,eco,build/lzc_lane/route.odb build/lzc_lane/route.spef $(PHYS_SDC_lzc_lane),$(PHYS_LATE) flow/eco/eco.tcl))
-$(eval $(call phys_stage,lzc_lane,final,build/lzc_lane/route.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
+$(eval $(call phys_stage,lzc_lane,final,build/lzc_lane/eco.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
 
 # The final stage writes the netlist, the DEF and the parasitics beside the database
 build/lzc_lane/final.def build/lzc_lane/final.v $(foreach corner,SS TT FF,build/lzc_lane/final.$(corner).spef): build/lzc_lane/final.odb

@@ -42,8 +42,8 @@ if {$x_first - $pad / 2 < $die_x0 || $y_first - $pad / 2 < $die_y0 || $x_last + 
   error "bump array runs off the die ([ord::get_die_area])"
 }
 
-# Put a source on every crossing of the net's M9 and M8 straps under each pad,
-# where the M9 strap meets the mesh
+# Put a source on every crossing of the net's M9 and M8 straps that lies wholly
+# under the round pad
 set sites [open $out/sites.csv w]
 puts $sites "bump,net,x,y,sources"
 foreach net {VDD VSS} {
@@ -60,11 +60,13 @@ for {set row 0} {$row < $rows} {incr row} {
     foreach strap $vertical($net) {
       lassign $strap sx0 sy0 sx1 sy1
       set strap_x [expr {($sx0 + $sx1) / 2}]
-      if {abs($strap_x - $x) > $pad / 2} continue
+      set reach_x [expr {abs($strap_x - $x) + ($sx1 - $sx0) / 2}]
+      if {$reach_x > $pad / 2} continue
       foreach cross $horizontal($net) {
         lassign $cross cx0 cy0 cx1 cy1
         set cross_y [expr {($cy0 + $cy1) / 2}]
-        if {abs($cross_y - $y) > $pad / 2 || $strap_x < $cx0 || $strap_x > $cx1 || $cross_y < $sy0 || $cross_y > $sy1} continue
+        set reach_y [expr {abs($cross_y - $y) + ($cy1 - $cy0) / 2}]
+        if {hypot($reach_x, $reach_y) > $pad / 2 || $strap_x < $cx0 || $strap_x > $cx1 || $cross_y < $sy0 || $cross_y > $sy1} continue
         lappend sources($net) [list [format %.3f $strap_x] [format %.3f $cross_y]]
         incr count
       }
