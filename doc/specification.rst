@@ -569,7 +569,7 @@ Bumps
 
 At 567 x 356 um the die has room for only six C4 bumps at a 150 um pitch, so it is bumped with micro-bumps for
 assembly on a silicon interposer. The supply bumps form a regular array over the die. Each bump is centred on a
-crossing of an M9 strap pair with an M8 strap pair, so its pad covers one VDD and one VSS strap of each layer.
+crossing of an M9 strap pair with an M8 strap pair, and its pad covers two straps of each net on each layer.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +577,7 @@ crossing of an M9 strap pair with an M8 strap pair, so its pad covers one VDD an
    * - item
      - value
    * - pitch
-     - 43.2 um in x and in y, twice the pitch of the M8 and M9 mesh
+     - 43.2 um in x and in y, four times the pitch of the M8 and M9 mesh (10.8 um)
    * - array
      - 13 columns by 8 rows, 104 bumps
    * - first and last bump centre
@@ -587,10 +587,11 @@ crossing of an M9 strap pair with an M8 strap pair, so its pad covers one VDD an
    * - pad
      - 25 um
 
-A bump feeds the grid where the M9 strap of its own net crosses the M8 strap of that net under its pad, which is
-1.6 um north-east of the centre for VDD and 1.6 um south-west for VSS. These crossings are the only sources for the
-top's static IR drop. The plan assumes 6 mW for each top bank and 2 mW for each lane macro at full rate, which with
-the cells at a default activity of 0.2 comes to about 230 mW, or 6.3 mA for each VDD bump.
+A bump feeds the grid at every crossing of its own net's M9 and M8 straps that lies wholly under its round pad. With
+the mesh at 10.8 um there are three, one 1.6 um north-east of the centre for VDD (south-west for VSS) and one 10.8 um
+from it in each direction that stays under the pad. These crossings are the only sources for the top's static IR
+drop. The plan assumes 6 mW for each top bank and 2 mW for each lane macro at full rate, which with the cells at a
+default activity of 0.2 comes to about 230 mW, or 6.3 mA for each VDD bump.
 
 Verification
 ------------

@@ -55,6 +55,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
 
+# The top bit of each FSE state register is loaded with a constant 1, which
+# synthesis keeps as a tie in place of the register
+[[retimed]]
+registers = ["u_entropy.s4_state[0][6]", "u_entropy.s4_state[1][6]", "u_entropy.s4_state[2][6]"]
+reason = "u_entropy.s4_state[c][6] is always loaded with 1 (the state lies in 64 to 127), so synthesis replaces the register by a constant; what it feeds rests on the random runs"
+
 # Memories of the top, for the top's bench in which the lane is tested
 [[macro]]
 name = "fakeram7_256x256"

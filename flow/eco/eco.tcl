@@ -1,8 +1,10 @@
 # ECO helpers for a routed database
 
-# Upsize the drivers of the nets on which a load's slew exceeds threshold,
-# then report the loads over limit. Both are in the SDC's time unit.
-proc eco_upsize_slow_drivers {threshold limit} {
+# Split the nets on which a load's slew exceeds threshold (in the SDC's time
+# unit): upsize the driver, and drive each group of at most 12 nearby loads
+# from a buffer of its own at the group's centre. The slow loads hang on long
+# wires of about 50 loads, so upsizing alone gains a few ps.
+proc eco_split_slow_nets {threshold limit} {
   global build_dir
   set larger {
     BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx10
@@ -13,30 +15,62 @@ proc eco_upsize_slow_drivers {threshold limit} {
   set_max_transition $threshold [current_design]
   report_check_types -max_slew -violators > $build_dir/eco.slew.rpt
   set_max_transition $limit [current_design]
-  set drivers {}
+  set nets {}
   set channel [open $build_dir/eco.slew.rpt]
   foreach line [split [read $channel] "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    if {$pin ne ""} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
     }
   }
   close $channel
-  set upsized 0
-  foreach name [dict keys $drivers] {
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
-    if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} $master -> size flavor] || ![dict exists $larger $size]} {
-      puts "eco: $name ($master) left for repair"
-      continue
+
+  set block [ord::get_db_block]
+  set buffers 0
+  foreach name [dict keys $nets] {
+    set net [get_nets $name]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} $master -> size flavor] && [dict exists $larger $size]} {
+        replace_cell $cell [lindex [get_lib_cells */[dict get $larger $size]$flavor] 0]
+      }
     }
-    replace_cell $cell [get_lib_cells */[dict get $larger $size]$flavor]
-    incr upsized
+
+    # Group the loads by bisecting along the longer side
+    set loads {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [$iterm getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    set groups [list $loads]
+    set done {}
+    while {[llength $groups] > 0} {
+      set group [lindex $groups 0]
+      set groups [lrange $groups 1 end]
+      if {[llength $group] <= 12} {
+        lappend done $group
+        continue
+      }
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -real -index $axis $group]
+      set half [expr {[llength $sorted] / 2}]
+      lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    foreach group $done {
+      set x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group]}]
+      set y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]] / [llength $group]}]
+      set pins [get_pins [lmap load $group {lindex $load 0}]]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] -net $net -load_pins $pins \
+        -location [list $x $y] -buffer_name eco_split_$buffers -net_name eco_split_net_$buffers
+      incr buffers
+    }
   }
-  report_check_types -max_slew -violators > $build_dir/eco.slew_after.rpt
-  puts "eco: [dict size $drivers] drivers of slow loads, $upsized upsized"
+  puts "eco: [dict size $nets] nets with slow loads split by $buffers buffers"
 }
 
 # Legalize added and resized cells around the others, which are locked

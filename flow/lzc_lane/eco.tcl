@@ -29,11 +29,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Upsize the drivers of nets whose loads come within 12% of the slew limit.
-# repair_design judges slew at the driver, and these loads sit far out on
-# wires of about 50 loads.
+# Give the global router the routed nets first: without them, resizing
+# crashes in its callback (GlobalRouter::addDirtyNet)
+global_route -allow_congestion
+
+# Split the nets whose loads come within 12% of the slew limit. repair_design
+# judges slew at the driver, and these loads sit far out on wires of about 50
+# loads.
 set_case_analysis 0 [get_ports scan_en]
-eco_upsize_slow_drivers 280 320
+eco_split_slow_nets 280 320
 
 # Repair setup by sizing and threshold swaps only, so that every net keeps
 # its extracted parasitics, then hold with scan_en free
