@@ -73,13 +73,16 @@ proc eco_split_slow_nets {threshold limit} {
   puts "eco: [dict size $nets] nets with slow loads split by $buffers buffers"
 }
 
-# Legalize added and resized cells around the others, which are locked
+# Legalize added and resized cells around the others, which are locked.
+# Cells swapped to another threshold in place stay where they are.
 proc eco_legalize {before} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]} continue
+    set was [dict get $before $name]
+    if {[lrange $was 1 2] ne [list [$inst getOrigin] [$inst getOrient]]} continue
+    if {[lindex $was 0] ne [[$inst getMaster] getName] && ![eco_same_pins [[ord::get_db] findMaster [lindex $was 0]] [$inst getMaster]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -102,10 +105,19 @@ proc eco_snapshot {} {
 # Signal nets on every instance that was added, resized or moved since the snapshot
 proc eco_touched_nets {before} {
   set touched {}
+  set swapped 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    # Keep the wires of a cell swapped in place to another threshold, whose pins
+    # are drawn alike. Rerouting such nets in the first ECO detoured them by up
+    # to 60 um around the lane's input pins.
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [lrange $now 1 2]
+        && [eco_same_pins [[ord::get_db] findMaster [lindex [dict get $before $name] 0]] [$inst getMaster]]} {
+      incr swapped
+      continue
+    }
     if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {DECAP*} [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -114,7 +126,38 @@ proc eco_touched_nets {before} {
       }
     }
   }
+  puts "eco: $swapped cells swapped in place with their wires kept"
   return $touched
+}
+
+# Whether two masters have the same size and the same signal pin shapes
+proc eco_same_pins {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set others {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend others [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $shapes] ne [lsort $others]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Rip up the touched nets, give every net new guides by a full global route,

@@ -41,7 +41,7 @@ eco_split_slow_nets 280 320
 
 # Repair setup by sizing and threshold swaps only, so that every net keeps
 # its extracted parasitics, then hold with scan_en free
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning -setup_margin 20
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning -setup_margin 30
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 

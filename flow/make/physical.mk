@@ -4,7 +4,7 @@ OPENROAD ?= openroad
 PHYS_THREADS ?= 4
 # Detailed routing runs on more threads
 PHYS_THREADS_route ?= 8
-PHYS_THREADS_eco ?= 8
+PHYS_THREADS_eco ?= 6
 PHYS_NETLIST_lzc_lane ?= build/lzc_lane/synth/synth.v
 PHYS_NETLIST_kinvara_lzc ?= build/kinvara_lzc/synth/synth.v
 PHYS_SDC_lzc_lane ?= flow/constraints/lzc_lane.func.sdc
