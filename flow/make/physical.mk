@@ -5,6 +5,7 @@ PHYS_THREADS ?= 4
 # Detailed routing runs on more threads
 PHYS_THREADS_route ?= 8
 PHYS_THREADS_eco ?= 6
+PHYS_THREADS_trim ?= 6
 PHYS_NETLIST_lzc_lane ?= build/lzc_lane/synth/synth.v
 PHYS_NETLIST_kinvara_lzc ?= build/kinvara_lzc/synth/synth.v
 PHYS_SDC_lzc_lane ?= flow/constraints/lzc_lane.func.sdc
@@ -56,8 +57,9 @@ $(eval $(call phys_stage,lzc_lane,grt,build/lzc_lane/cts.odb $(PHYS_SDC_lzc_lane
 $(eval $(call phys_stage,lzc_lane,route,build/lzc_lane/grt.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
 
 # Extract a routed level for its ECO, which mends the last slew, capacitance,
-# setup and hold misses on the real wires. The lane's final stage reads the ECO's
-# database. $(1) level
+# setup and hold misses on the real wires. A second stage (trim) takes hold
+# buffers out of paths that its rerouting left short, and the lane's final stage
+# reads that. $(1) level
 define eco_extract
 build/$(1)/route.spef: build/$(1)/route.odb flow/eco/extract.tcl
 	@echo "$(1) extract route"
@@ -68,7 +70,8 @@ endef
 
 $(eval $(call eco_extract,lzc_lane))
 $(eval $(call phys_stage,lzc_lane,eco,build/lzc_lane/route.odb build/lzc_lane/route.spef $(PHYS_SDC_lzc_lane),$(PHYS_LATE) flow/eco/eco.tcl))
-$(eval $(call phys_stage,lzc_lane,final,build/lzc_lane/eco.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
+$(eval $(call phys_stage,lzc_lane,trim,build/lzc_lane/eco.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE) flow/eco/eco.tcl flow/eco/trim.tcl))
+$(eval $(call phys_stage,lzc_lane,final,build/lzc_lane/trim.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
 
 # The final stage writes the netlist, the DEF and the parasitics beside the database
 build/lzc_lane/final.def build/lzc_lane/final.v $(foreach corner,SS TT FF,build/lzc_lane/final.$(corner).spef): build/lzc_lane/final.odb
