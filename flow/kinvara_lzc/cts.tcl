@@ -3,6 +3,7 @@
 source flow/kinvara_lzc/setup.tcl
 source flow/late/corners.tcl
 source flow/late/clock.tcl
+source flow/kinvara_lzc/clock_balance.tcl
 
 # Leave scan_en free, so that hold repair also sees the shift paths
 set ::scan_en_free 1
@@ -18,17 +19,48 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 detailed_placement
 
-# Build the register tree with the bank clock pins off it. The lanes stay on it,
-# balanced by the insertion delay that their timing views give.
-set detached [detach_macro_clocks lzc_lane]
-# Keep as many buffer levels behind the clock gates as on the free branches,
-# since the first top tree clocked registers from 335 to 930 ps
+# Build the register tree with every macro clock pin off it. The banks hang
+# on its leaves afterwards, and the lanes get buffer chains of their own from
+# the port, since the macro tree reached them late with 350 ps edges.
+set detached [detach_macro_clocks]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -apply_ndr none -dont_use_dummy_load
-attach_macro_clocks $detached
+  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+set banks {}
+set lanes {}
+foreach pair $detached {
+  if {[[[[lindex $pair 0] getInst] getMaster] getName] eq "lzc_lane"} {
+    lappend lanes $pair
+  } else {
+    lappend banks $pair
+  }
+}
+attach_macro_clocks $banks
+feed_blocks $lanes 130
+
+# Legalize before balancing, since the builder leaves buffers and clock gates
+# on macro edges and legalization moves them up to 45 um. Leaf buffers that
+# it put 100 um from their registers, beyond the banks, go back to them first.
+center_leaf_buffers 40
+detailed_placement
+set ::clock_tree_built 1
+read_constraints $::env(PHYS_SDC)
+estimate_parasitics -placement
+
+# Hang late branches of the free tree on earlier nets nearby, balance the
+# gated branches against the free registers, then delay the trees as a whole
+# until the lanes, whose registers sit a view's insertion behind their pins,
+# line up with them
+rebalance_late_branches 30 150 0.35 10
+align_gated_branches 15
+rehang_late_gates 15 150 0.35
+set insertion [block_insertion [string map {@ROLE@ slow} [lindex $block_views 1]]]
+lift_register_trees $lanes $insertion 30
+align_blocks $lanes $insertion 15
+detailed_placement
+estimate_parasitics -placement
+report_clock_groups $lanes $insertion
 
 # Read the constraints again, so that port budgets follow the tree
-set ::clock_tree_built 1
 read_constraints $::env(PHYS_SDC)
 estimate_parasitics -placement
 report_clock_latency

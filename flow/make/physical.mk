@@ -125,7 +125,7 @@ place: place-lane place-top
 
 # Top clock tree and routing
 TOP_MACROS := fakeram7_256x256 fakeram7_2048x39
-$(eval $(call phys_stage,kinvara_lzc,cts,build/kinvara_lzc/place.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
+$(eval $(call phys_stage,kinvara_lzc,cts,build/kinvara_lzc/place.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE) flow/kinvara_lzc/clock_balance.tcl))
 $(eval $(call phys_stage,kinvara_lzc,grt,build/kinvara_lzc/cts.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
 $(eval $(call phys_stage,kinvara_lzc,route,build/kinvara_lzc/grt.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
 $(eval $(call eco_extract,kinvara_lzc))

@@ -1,0 +1,456 @@
+# Top clock tree balancing
+
+# Move each clock buffer that drives registers or banks to the middle of its
+# loads when the builder left it far from them, as it does beside the banks
+proc center_leaf_buffers {distance} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    lassign [$inst getLocation] x0 y0
+    if {[ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]] > $distance} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "clock: $moved leaf buffers moved to their loads"
+}
+
+# Late clock arrival at a pin at the slowest corner of the session, in ps
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "no clock arrival at [sta::get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# Clock gate that a clock pin sits behind, through buffers; "free" for none
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return free
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [$inst findITerm A] eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Register clock pins by clock gate, as a dict of gate name (or free) and pins
+proc register_groups {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict lappend groups [clock_gate_of $iterm] [sta::find_pin [$inst getName]/CLK]
+  }
+  return $groups
+}
+
+proc mean_clock_arrival_of {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Mean of a block's min and max clock tree path at the slow corner, from its view
+proc block_insertion {lib_file} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
+    if {![regexp $pattern $text match value]} {
+      error "no ${kind}_clock_tree_path in $lib_file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Drive a pin from a net through buffers placed along an L-shaped route
+# from the net's port, at most spacing um apart
+proc buffer_chain {iterm net spacing prefix} {
+  set bterm [$net get1stBTerm]
+  set box [$bterm getBBox]
+  set x0 [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y0 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set box [$iterm getBBox]
+  set x1 [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y1 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $spacing)))}]
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  # The last buffer sits next to the pin, to keep its edge sharp
+  for {set index 0} {$index <= $count} {incr index} {
+    set distance [expr {1.0 + ($length - 3.0) * $index / $count}]
+    set rise [expr {min($distance, abs($y1 - $y0))}]
+    set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($distance - $rise)}]
+    set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $rise}]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [sta::find_net [[$iterm getNet] getName]] -load_pins $pin \
+      -location [list $x $y] -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+  }
+  return [expr {$count + 1}]
+}
+
+# Add one buffer right after the driver of a pin's net
+proc delay_pin {iterm prefix} {
+  set driver [[$iterm getNet] getFirstOutput]
+  lassign [$driver getAvgXY] found x y
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [sta::find_net [[$iterm getNet] getName]] -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $prefix -net_name ${prefix}_net
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# Delay each gated branch that runs early of the free registers by buffers
+# ahead of its clock gate
+proc align_gated_branches {tolerance} {
+  set groups [register_groups]
+  set free [mean_clock_arrival_of [dict get $groups free]]
+  dict for {gate pins} $groups {
+    if {$gate eq "free"} continue
+    set clock [[[ord::get_db_block] findInst $gate] findITerm CLK]
+    set added 0
+    while {$added < 8 && $free - [mean_clock_arrival_of $pins] > $tolerance} {
+      incr added
+      delay_pin $clock clkdelay_[regsub -all {[^A-Za-z0-9]+} [regsub {\.u_clock_gate\.u_cell$} $gate ""] _]_$added
+    }
+    # A late branch loses the delay buffers that the tree builder put ahead
+    # of its gate, one at a time
+    set removed 0
+    while {[mean_clock_arrival_of $pins] - $free > $tolerance} {
+      set driver [[[$clock getNet] getFirstOutput] getInst]
+      set loads 0
+      foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {![string match delaybuf_* [$driver getName]] || $loads != 1} break
+      if {[catch {remove_buffers [$driver getName]} message]} {
+        puts "clock: [$driver getName] stays, $message"
+        break
+      }
+      estimate_parasitics -placement
+      incr removed
+    }
+    puts [format "clock: %s %.1f ps against %.1f for the free registers, %d buffers added, %d removed" $gate [mean_clock_arrival_of $pins] $free $added $removed]
+  }
+}
+
+# Clock each hardened block from the port through its own chain of buffers
+proc feed_blocks {detached spacing} {
+  foreach pair $detached {
+    lassign $pair iterm net
+    $iterm connect $net
+  }
+  foreach pair $detached {
+    lassign $pair iterm net
+    set name [[$iterm getInst] getName]
+    set count [buffer_chain $iterm $net $spacing clkfeed_$name]
+    puts "clock: $name fed by $count buffers"
+  }
+}
+
+# Delay each block's clock pin until its arrival plus its insertion matches
+# the mean of the registers
+proc align_blocks {detached insertion tolerance} {
+  set pins {}
+  dict for {gate group} [register_groups] {
+    lappend pins {*}$group
+  }
+  # Late arrivals carry the 5% late derate, which the insertion of the
+  # view does not, so scale it alike
+  set target [expr {[mean_clock_arrival_of $pins] - 1.05 * $insertion}]
+  foreach pair $detached {
+    set iterm [lindex $pair 0]
+    set name [[$iterm getInst] getName]
+    set pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
+    set added 0
+    sta::worst_slack_cmd max
+    while {$added < 10 && $target - [clock_arrival $pin] > $tolerance} {
+      incr added
+      delay_pin $iterm clkfeed_${name}_delay_$added
+    }
+    puts [format "clock: %s pin at %.1f ps for %.1f, %d buffers added" $name [clock_arrival $pin] $target $added]
+  }
+}
+
+proc all_register_clock_pins {} {
+  set pins {}
+  dict for {gate group} [register_groups] {
+    lappend pins {*}$group
+  }
+  return $pins
+}
+
+# Delay the register trees as a whole, ahead of their roots, until the
+# latest block feed lines up with the registers within an allowance
+proc lift_register_trees {detached insertion allowance} {
+  set port_net [lindex $detached 0 1]
+  set roots {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkfeed_* [[$iterm getInst] getName]]} {
+      lappend roots $iterm
+    }
+  }
+  set pins [all_register_clock_pins]
+  set added 0
+  while {$added < 8} {
+    set mean [mean_clock_arrival_of $pins]
+    set latest 0.0
+    foreach pair $detached {
+      set iterm [lindex $pair 0]
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set latest [expr {max($latest, [clock_arrival $pin] + 1.05 * $insertion)}]
+    }
+    puts [format "clock: registers at %.1f ps, latest block at %.1f, %d buffers ahead of the roots" $mean $latest $added]
+    if {$latest - $mean <= $allowance} break
+    incr added
+    set loads {}
+    foreach iterm $roots {
+      lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    lassign [[lindex $roots 0] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [sta::find_net [[[lindex $roots 0] getNet] getName]] -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkroot_delay_$added -net_name clkroot_delay_${added}_net
+    estimate_parasitics -placement
+  }
+}
+
+# Late clock arrival by group: free registers, each clock gate, and each block
+# with the insertion of its view added
+proc report_clock_groups {detached insertion} {
+  sta::worst_slack_cmd max
+  set groups [register_groups]
+  foreach pair $detached {
+    set iterm [lindex $pair 0]
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    dict set blocks [[$iterm getInst] getName] [expr {[clock_arrival $pin] + 1.05 * $insertion}]
+  }
+  dict for {group pins} $groups {
+    set values {}
+    foreach pin $pins {
+      lappend values [clock_arrival $pin]
+    }
+    puts [format "clock group %-50s %5d pins %6.1f to %6.1f ps, mean %6.1f" $group [llength $pins] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  dict for {name value} $blocks {
+    puts [format "clock group %-50s with insertion %6.1f ps" $name $value]
+  }
+}
+
+# Register clock pins below a clock buffer, through buffers only
+proc registers_below {inst} {
+  set pins {}
+  set queue [list [[$inst findITerm Y] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend pins [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend queue [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# Clock buffers of the free tree with the mean excess of their registers over
+# a mean, as a dict of name and {excess count drives_registers}
+proc free_branches {mean} {
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [clock_gate_of [$inst findITerm A]] ne "free"} continue
+    set below [registers_below $inst]
+    if {[llength $below] == 0} continue
+    set direct 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        set direct 1
+      }
+    }
+    dict set branches [$inst getName] [list [expr {[mean_clock_arrival_of $below] - $mean}] [llength $below] $direct]
+  }
+  return $branches
+}
+
+# Hang the latest branches of the free tree on earlier nets nearby, one at a
+# time, and keep each move only if the branch comes closer to the mean
+proc rebalance_late_branches {tolerance radius rate limit} {
+  set block [ord::get_db_block]
+  set skipped {}
+  set moved 0
+  while {$moved < $limit} {
+    set mean [mean_clock_arrival_of [all_register_clock_pins]]
+    set branches [free_branches $mean]
+    # Pick the latest branch where the delay comes in, not one below it
+    set worst ""
+    set worst_excess $tolerance
+    dict for {name data} $branches {
+      lassign $data excess count direct
+      if {$excess < $worst_excess || $name in $skipped} continue
+      set parent [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
+      if {$parent eq "NULL"} continue
+      set parent_name [[$parent getInst] getName]
+      if {$parent_name ni $skipped && [dict exists $branches $parent_name] && [lindex [dict get $branches $parent_name] 0] > $excess - 15} continue
+      set worst $name
+      set worst_excess $excess
+    }
+    if {$worst eq ""} break
+    lappend skipped $worst
+    set inst [$block findInst $worst]
+    set input [$inst findITerm A]
+    set parent_name [[[[$input getNet] getFirstOutput] getInst] getName]
+    set input_pin [sta::find_pin $worst/A]
+    set desired [expr {[clock_arrival $input_pin] - $worst_excess}]
+    lassign [$input getAvgXY] found x y
+    # Neither a buffer below the branch nor one above it can take it
+    set excluded [buffers_below $inst]
+    set above $inst
+    while {1} {
+      set driver [[[$above findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set above [$driver getInst]
+      lappend excluded $above
+    }
+    set best ""
+    set best_error 1e9
+    dict for {name data} $branches {
+      if {[lindex $data 2] || $name eq $worst} continue
+      set driver [$block findInst $name]
+      if {$driver in $excluded} continue
+      lassign [[$driver findITerm Y] getAvgXY] found dx dy
+      set distance [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+      if {$distance > $radius} continue
+      set predicted [expr {[clock_arrival [sta::find_pin $name/Y]] + $rate * $distance}]
+      if {abs($predicted - $desired) < $best_error} {
+        set best $name
+        set best_error [expr {abs($predicted - $desired)}]
+      }
+    }
+    if {$best eq "" || $best_error > $worst_excess / 2} {
+      puts [format "clock: %s late by %.1f ps, no earlier net within %.0f um" $worst $worst_excess $radius]
+      continue
+    }
+    set old_net [sta::find_net [[$input getNet] getName]]
+    set new_net [sta::find_net [[[[$block findInst $best] findITerm Y] getNet] getName]]
+    disconnect_pin $old_net $input_pin
+    connect_pin $new_net $input_pin
+    estimate_parasitics -placement
+    set after [expr {[mean_clock_arrival_of [registers_below $inst]] - [mean_clock_arrival_of [all_register_clock_pins]]}]
+    if {abs($after) >= $worst_excess} {
+      disconnect_pin $new_net $input_pin
+      connect_pin $old_net $input_pin
+      estimate_parasitics -placement
+      puts [format "clock: %s late by %.1f ps, %.1f on %s, left on %s" $worst $worst_excess $after $best $parent_name]
+      continue
+    }
+    incr moved
+    puts [format "clock: %s late by %.1f ps, moved from %s to %s, now %.1f" $worst $worst_excess $parent_name $best $after]
+  }
+  return $moved
+}
+
+# Clock buffers below a clock buffer
+proc buffers_below {inst} {
+  set found {}
+  set queue [list [[$inst findITerm Y] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found [$iterm getInst]
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Hang each gated branch that runs late of the free registers on an earlier
+# net of the free tree nearby, and keep the move only if it comes closer
+proc rehang_late_gates {tolerance radius rate} {
+  set block [ord::get_db_block]
+  set groups [register_groups]
+  set free [mean_clock_arrival_of [dict get $groups free]]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [[$inst findITerm A] getNet] eq "NULL"} continue
+    if {[clock_gate_of [$inst findITerm A]] eq "free"} {
+      lappend drivers $inst
+    }
+  }
+  dict for {gate pins} $groups {
+    if {$gate eq "free"} continue
+    set excess [expr {[mean_clock_arrival_of $pins] - $free}]
+    if {$excess < $tolerance} continue
+    set clock [[$block findInst $gate] findITerm CLK]
+    set clock_pin [sta::find_pin $gate/CLK]
+    set desired [expr {[clock_arrival $clock_pin] - $excess}]
+    set current [[$clock getNet] getFirstOutput]
+    lassign [$clock getAvgXY] found x y
+    set best ""
+    set best_error 1e9
+    foreach driver $drivers {
+      if {$current ne "NULL" && $driver eq [$current getInst]} continue
+      lassign [[$driver findITerm Y] getAvgXY] found dx dy
+      set distance [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+      if {$distance > $radius} continue
+      set predicted [expr {[clock_arrival [sta::find_pin [$driver getName]/Y]] + $rate * $distance}]
+      if {abs($predicted - $desired) < $best_error} {
+        set best $driver
+        set best_error [expr {abs($predicted - $desired)}]
+      }
+    }
+    if {$best eq "" || $best_error > $excess / 2} {
+      puts [format "clock: %s late by %.1f ps, no earlier net within %.0f um" $gate $excess $radius]
+      continue
+    }
+    set old_net [sta::find_net [[$clock getNet] getName]]
+    set new_net [sta::find_net [[[$best findITerm Y] getNet] getName]]
+    disconnect_pin $old_net $clock_pin
+    connect_pin $new_net $clock_pin
+    estimate_parasitics -placement
+    set after [expr {[mean_clock_arrival_of $pins] - [mean_clock_arrival_of [dict get $groups free]]}]
+    if {abs($after) >= $excess} {
+      disconnect_pin $new_net $clock_pin
+      connect_pin $old_net $clock_pin
+      estimate_parasitics -placement
+      puts [format "clock: %s late by %.1f ps, %.1f on %s, left in place" $gate $excess $after [$best getName]]
+      continue
+    }
+    puts [format "clock: %s late by %.1f ps, moved to %s, now %.1f" $gate $excess [$best getName] $after]
+  }
+}
