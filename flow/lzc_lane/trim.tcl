@@ -9,12 +9,8 @@ set ::scan_en_free 1
 set ::clock_tree_built 1
 open_design_corners eco
 
-# Extract the ECO's wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/trim.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/trim.spef
+  read_spef -corner $corner $build_dir/eco.spef
 }
 report_slack trim_before
 set before [eco_snapshot]

@@ -56,21 +56,23 @@ $(eval $(call phys_stage,lzc_lane,cts,build/lzc_lane/place.odb $(PHYS_SDC_lzc_la
 $(eval $(call phys_stage,lzc_lane,grt,build/lzc_lane/cts.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
 $(eval $(call phys_stage,lzc_lane,route,build/lzc_lane/grt.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
 
-# Extract a routed level for its ECO, which mends the last slew, capacitance,
-# setup and hold misses on the real wires. A second stage (trim) takes hold
-# buffers out of paths that its rerouting left short, and the lane's final stage
-# reads that. $(1) level
+# Extract a routed stage in a session of its own, since extraction drops the
+# router's patches from the database. The ECO mends the last slew, setup and
+# hold misses on the routed lane's wires, the trim stage takes hold buffers out
+# of paths that the ECO's rerouting left short, and the lane's final stage reads
+# the trim. $(1) level, $(2) stage
 define eco_extract
-build/$(1)/route.spef: build/$(1)/route.odb flow/eco/extract.tcl
-	@echo "$(1) extract route"
-	@PHYS_OUT=build/$(1) PHYS_THREADS=$(PHYS_THREADS) PHYS_LEVEL=$(1) EXTRACT_STAGE=route PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(PHYS_THREADS) flow/eco/extract.tcl > build/$(1)/route.extract.log 2>&1 \
-	  || { tail -n 20 build/$(1)/route.extract.log; exit 1; }
+build/$(1)/$(2).spef: build/$(1)/$(2).odb flow/eco/extract.tcl
+	@echo "$(1) extract $(2)"
+	@PHYS_OUT=build/$(1) PHYS_THREADS=$(PHYS_THREADS) PHYS_LEVEL=$(1) EXTRACT_STAGE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(PHYS_THREADS) flow/eco/extract.tcl > build/$(1)/$(2).extract.log 2>&1 \
+	  || { tail -n 20 build/$(1)/$(2).extract.log; exit 1; }
 endef
 
-$(eval $(call eco_extract,lzc_lane))
+$(eval $(call eco_extract,lzc_lane,route))
+$(eval $(call eco_extract,lzc_lane,eco))
 $(eval $(call phys_stage,lzc_lane,eco,build/lzc_lane/route.odb build/lzc_lane/route.spef $(PHYS_SDC_lzc_lane),$(PHYS_LATE) flow/eco/eco.tcl))
-$(eval $(call phys_stage,lzc_lane,trim,build/lzc_lane/eco.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE) flow/eco/eco.tcl flow/eco/trim.tcl))
+$(eval $(call phys_stage,lzc_lane,trim,build/lzc_lane/eco.odb build/lzc_lane/eco.spef $(PHYS_SDC_lzc_lane),$(PHYS_LATE) flow/eco/eco.tcl flow/eco/trim.tcl))
 $(eval $(call phys_stage,lzc_lane,final,build/lzc_lane/trim.odb $(PHYS_SDC_lzc_lane),$(PHYS_LATE)))
 
 # The final stage writes the netlist, the DEF and the parasitics beside the database
@@ -128,7 +130,7 @@ TOP_MACROS := fakeram7_256x256 fakeram7_2048x39
 $(eval $(call phys_stage,kinvara_lzc,cts,build/kinvara_lzc/place.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE) flow/kinvara_lzc/clock_balance.tcl))
 $(eval $(call phys_stage,kinvara_lzc,grt,build/kinvara_lzc/cts.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
 $(eval $(call phys_stage,kinvara_lzc,route,build/kinvara_lzc/grt.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
-$(eval $(call eco_extract,kinvara_lzc))
+$(eval $(call eco_extract,kinvara_lzc,route))
 $(eval $(call phys_stage,kinvara_lzc,eco,build/kinvara_lzc/route.odb build/kinvara_lzc/route.spef $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE) flow/eco/eco.tcl))
 $(eval $(call phys_stage,kinvara_lzc,final,build/kinvara_lzc/route.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
 
