@@ -80,6 +80,15 @@ routed lane's figures are from extracted parasitics with its built tree, at SS a
      - 77,662
      - 52.1%
      - ``lane_names.rst``
+   * - eco-a6e43a1 lane
+     - 5712bb4 (frozen), route-155003c lane with the ECO and trim stages of a6e43a1
+     - lane
+     - routed, ECO, extracted (sign-off, SS)
+     - +0.019
+     - 0.0
+     - 77,718
+     - 52.1%
+     - ``lane_eco.rst``
    * - route-bb93246 top
      - 5712bb4, flow of bb93246, lanes of route-f88917e
      - top
@@ -129,6 +138,24 @@ Checks
      - bb93246
      - FAIL: lock, RTL comparison, equivalence, LVS, routing, bench, coverage and 12 more pass; slack, electrical,
        clocks, macros, IR drop and gate simulation fail (``top_routed.rst``)
+   * - ``signoff run`` in full, routed lane after the ECO and trim
+     - a6e43a1
+     - 24 checks pass, setup +0.019 ns and hold +0.010 ns, DRC, LVS, IR drop, gate simulation and mutants among
+       them; clocks open at one pin (65.2 ps against 60 at TT). The run ended FAIL only on the pending rows of slack,
+       electrical and record, under which nothing failed any more; they are removed. Its figures are in
+       ``signoff.csv``, written by ``signoff run --record`` (``lane_eco.rst``)
+   * - ``signoff run`` in full, routed top, run to its end
+     - bb93246
+     - OPEN: 21 checks pass, DRC (411 windows) and mutants among them; slack, electrical, clocks, macros, IR drop,
+       gate simulation, levels, goals and record open (``top_routed.rst``)
+   * - reserved M6 bands, lane after the ECO (``make check-bands``)
+     - a6e43a1
+     - free: none of 1,564 M6 signal shapes in a band
+   * - top IR drop at placement, 10.8 um mesh with three sources a bump (``make check-ir`` on a placed top)
+     - 2674dc1, lane of route-155003c
+     - the top's own share 1.43% VDD and 1.54% VSS, from 2.00% and 2.10% on the first routed top. A
+       variant with 2.0 um M8 and M9 straps and doubled M5 in the spine, like the grid of ab360d0, came to 7.52 mV
+       (1.07%) on VSS on the same placement; the committed grid itself is not yet measured
    * - flat timing of both routed levels (``make flat-timing``)
      - 88f63a1 on route-f88917e and route-bb93246
      - func: setup -88.8 ps on 306 endpoints at SS, hold -33.5 ps at SS and -59.2 ps at FF (328 endpoints), worst

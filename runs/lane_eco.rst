@@ -43,11 +43,54 @@ buffers out of an input path that still misses setup, from the register end, whi
      - as above, 181 cells resized (136 to another threshold), 106 swaps keep their wires
      - -0.020 (1 endpoint)
      - 199
-   * - trim (ab360d0)
+   * - trim (a6e43a1), sign-off
      - 2 hold buffers taken out of ``bk_drsp_data[202]`` (hold slack 93 ps before)
-     - see sign-off below
-     -
+     - +0.019
+     - 2
 
 The setup figures of the ECO rounds come from an OpenSTA session of the project with the SS corner alone, on the
 flow's own extraction. The second round's detailed routing ended with no violation after 10 passes (39 minutes at 6
 threads). ``make check-bands`` passes on the final database: none of 1,564 M6 signal shapes lies in a band.
+
+The trim's detailed routing ended with no violation. Its first version extracted in its own session, which dropped
+the router's patches from the database and left 2.4 million markers in the first pass; it now reads the ECO's
+parasitics from an extraction of its own (``make`` target ``build/lzc_lane/eco.spef``).
+
+Sign-off
+--------
+
+``signoff run signoff/lzc_lane.toml -j 6 --record`` judged the trimmed lane in full. Setup and hold are met at every
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - SS
+     - +0.019
+     - +0.029
+   * - TT
+     - +0.107
+     - +0.017
+   * - FF
+     - +0.152
+     - +0.010
+
+No pin is over its slew, capacitance or fanout limit at any corner, so the slack and electrical rows of the pending
+list are removed. The RTL comparison passes with the constant top bit of ``u_entropy.s4_state`` listed under
+``[[retimed]]``: synthesis ties that register to 1, which is the only value it is ever loaded with, and 38 of 33,749
+compare points rest on random runs.
+
+The run passed 24 checks, among them DRC, LVS, IR drop, the RTL comparison, gate simulation, bench, coverage and
+mutants. One register clock pin stays over the clock slew limit, as in the second pass, since the ECO leaves the
+tree alone:
+
+.. code-block:: text
+
+   OPEN  clocks       slew/func/TT: 65.237 ps (at most 60), table_write_data[27]$_DFFE_PP_/CLK; 1 of 10882 pins over
+   SIGNOFF FAIL lzc_lane (not signed off): 24 passed; failed: slack, electrical, record; open: clocks
+
+Slack, electrical and record failed only because their pending rows had nothing left under them, and the rows are
+removed. The run's figures (setup +0.0188 ns, hold +0.0100 ns, 50.995 mW) are in ``runs/signoff.csv``.

@@ -18,15 +18,15 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 |---|---|---|---|
 | throughput, sustained workload | at least 3.0 record bytes per cycle | 1.525 (missed) | `workload` bench run, e4edd38 |
 | bank latency, every lane and bank | at most 8 cycles, equal for all | 6 cycles for all 32 pairs | bank-latency bench, e4edd38 |
-| cells per lane | about 24,000 | 65,541 after synthesis, 77,662 routed (missed) | `runs/lane_names.rst`, 155003c |
+| cells per lane | about 24,000 | 65,541 after synthesis, 77,718 routed (missed) | `runs/lane_eco.rst`, a6e43a1 |
 | cells at the top | about 15,000 | 20,437 after synthesis (missed) | `runs/positions.rst`, 5712bb4 |
-| lane setup and hold, routed, both modes, SS, TT and FF | not negative | setup -0.045 ns on 19 endpoints (missed), hold +0.003 ns | lane sign-off, `runs/lane_names.rst`, 155003c |
+| lane setup and hold, routed, both modes, SS, TT and FF | not negative | setup +0.019 ns, hold +0.010 ns (met) | lane sign-off after the ECO, `runs/lane_eco.rst`, a6e43a1 |
 | lane outline | 52% after hold repair, at most 1.4:1 | 159.744 x 163.2 um (26,070 um2), 52.1%, 1.02:1 | `runs/lane_names.rst`, 155003c |
-| lane clock insertion delay | 300 ps at SS | 317 ps, 57 ps between registers | lane sign-off, 155003c |
-| lane M6 bands | free of lane wires | free in the first pass; 4 wire ends reach up to 88 nm into a band in the second (missed) | `make check-bands`, f88917e and 155003c |
-| lane DRC, LVS, router violations | none | 0, pass, 0 | lane sign-off, 155003c |
-| lane slew | Liberty's 320 ps; clock pins 60 ps at TT | 360 ps at 50 pins; 65 ps at 1 clock pin (missed) | lane sign-off, 155003c |
-| static IR drop, lane | 1% of 3% | 0.88% VDD, 0.82% VSS (met) | lane sign-off, `runs/lane_names.rst`, 155003c |
+| lane clock insertion delay | 300 ps at SS | 317 ps, 57 ps between registers | lane sign-off after the ECO, a6e43a1 |
+| lane M6 bands | free of lane wires | free: none of 1,564 M6 signal shapes in a band (met) | `make check-bands`, `runs/lane_eco.rst`, a6e43a1 |
+| lane DRC, LVS, router violations | none | 0, pass, 0 | lane sign-off after the ECO, a6e43a1 |
+| lane slew, capacitance, fanout | Liberty's limits (320 ps slew) | none over (met) | lane sign-off after the ECO, a6e43a1 |
+| static IR drop, lane | 1% of 3% | 0.88% VDD, 0.82% VSS (met) | lane sign-off after the ECO, a6e43a1 |
 | static IR drop, top with the first lane | 2% of 3% | 5.61% VDD, 5.18% VSS (missed) | top sign-off, `runs/top_routed.rst`, bb93246 |
 | top setup and hold, routed | not negative | setup -0.089 ns, hold -0.060 ns (missed) | top sign-off, bb93246 |
 | top DRC-free routing, LVS, RTL comparison | pass | router 0 violations, LVS pass, rtl pass | top sign-off, bb93246 |
@@ -57,7 +57,7 @@ only, rumur.
 | `make synth`, `make positions-table` | synthesis of both levels, and the lane at each `LANE_POSITIONS` |
 | `make place`, `make check-place` | floorplan, grid and placement of both levels, and their checks |
 | `make final` | both levels to GDS: clock trees, routing, extraction, the lane's views and the top's merged GDS |
-| `make eco-lane`, `make eco-top` | each level's ECO on its routed database: fanout, slew, setup and hold repair on the extracted wires, then routing of the changes (not in the chain to the final databases yet) |
+| `make eco-lane`, `make eco-top` | each level's ECO on its routed database: slew, setup and hold repair on the extracted wires, then routing of the changes; the lane's ECO and its trim stage are in the chain to its final database, the top's is not yet |
 | `make pictures` | the layout pictures of both levels under `runs/` |
 | `make signoff` | `signoff run` of the lane and then the top, and the project's own checks |
 | `make check-layout`, `make check-ir`, `make flat-timing`, `make clock-figures`, `make scan`, `make fourstate` | the project's own checks: M6 bands, outline, channels and SLVT; IR drop of both levels; flat timing across both levels; clock figures; scan shift; four-state reset |
@@ -67,19 +67,21 @@ only, rumur.
 ## Status
 
 The RTL is frozen at commit 5712bb4. The lane's second pass (commit 155003c) keeps register names in synthesis and
-gives each SRAM a dense M5 grid. Its full `signoff run` passes IR drop, DRC, LVS, routing, equivalence, gate
-simulation, bench, coverage and mutants. The top is routed with the lanes of the first pass. Open, each with its
-figure in `signoff/pending` and its cause in `runs/`:
+gives each SRAM a dense M5 grid. Its ECO and trim stages (commit a6e43a1, `runs/lane_eco.rst`) repair setup, slew and
+the M6 bands on the routed wires, and its full `signoff run` then passes every check but one: a single register
+clock pin at 65.2 ps of slew at TT against 60. The top is routed with the lanes of the first pass, and its full run
+(commit bb93246, `runs/top_routed.rst`) passes 21 checks, DRC and LVS among them. Open, each with its figure in
+`signoff/pending` and its cause in `runs/`:
 
 - The sustained workload gives 1.525 record bytes per cycle against 3.0. The specification's rules give only 2.10 at
   the chosen 8 positions in flight, so the target needs about 20 positions or a smaller lane.
 - A lane has 65,541 cells after synthesis and the top 20,364, against estimates of 24,000 and 15,000.
-- The lane misses setup by 45 ps on 19 bank response registers, the slew limit on 50 loads of high-fanout placement
-  buffers, and the clock slew limit on one pin. The ECO stage that repairs them on the extracted wires has not yet
-  finished a round.
-- The RTL comparison of the lane leaves 30 bits of `u_entropy.s5_lead` without a partner.
-- The top misses slew, setup (89 ps) and hold (60 ps), its port registers lie up to 93 ps from their mean clock
-  arrival, its IR drop is 5.6%, and it was built with the lane's early abstract. It must be built again on the
-  lane of the second pass, from the routed lane's views.
+- The lane's clock slew at one pin, as above.
+- The top must be built again on the lane of the ECO, from its routed views. Its flow now has a 10.8 um M8 and M9
+  mesh of 2.0 um straps fed at three crossings under each bump, doubled M5 in the spine, and a tree stage that feeds
+  the lanes by buffer chains of their own and balances the clock gates; on a placed top that tree put the top's
+  registers within 104 ps and the lanes' registers among them, but hold repair after it stopped at -57 ps.
+- The routed top of bb93246 misses slew, setup (89 ps) and hold (60 ps), its port registers lie up to 93 ps from
+  their mean clock arrival, its IR drop is 5.6%, and it was built with the lane's early abstract.
 - From one random start, gate simulation of the top's synthesized netlist shows a lane's reset released for one cycle
   at power-up.
