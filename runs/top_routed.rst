@@ -91,3 +91,21 @@ This is a power-up hazard of the reset distribution, and is open.
 Levels, goals and record. The lane's own run (that of the first pass) does not pass, the workload gives 1.525 record
 bytes per cycle against 3.0, and the run was not recorded in ``runs/signoff.csv``, since the top is to be built again
 on the lane of the second pass. The five surviving mutants are those of ``mutants.rst``.
+
+Rebuild on the lane after the ECO
+---------------------------------
+
+``make final-top`` was started on the views of the trimmed lane (commit a6e43a1) with the grid and tree stage of
+commit 115fe0b. At placement, setup was -0.003 ns with 23,420 cells. After the tree and its repair (SS and FF,
+``scan_en`` free for hold) the flow read setup -0.020 ns (TNS -0.738 ns) and hold +0.015 ns, with 5,160 hold buffers
+and 31,773 cells at 66.6%. The stage's own clock report at SS:
+
+.. code-block:: text
+
+   clock group free            2831 pins  527.9 to  657.9 ps, mean  610.8
+   clock group ...g_lane[2].u_dict_return.u_clock_gate.u_cell   512 pins  588.5 to  651.5 ps, mean  613.4
+   clock group u_lane0   with insertion  615.9 ps
+   clock group u_lane1   with insertion  596.0 ps
+
+The lanes' registers thus sit within 15 ps of the mean of the top's free registers. Global and detailed routing of
+this top had not finished when this record was written, so its sign-off is still to run.
