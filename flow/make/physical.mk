@@ -2,8 +2,10 @@
 
 OPENROAD ?= openroad
 PHYS_THREADS ?= 4
-# Detailed routing runs on more threads
+# Detailed routing runs on more threads. The lane routes on four, so that it
+# can route beside the top's runs of eight.
 PHYS_THREADS_route ?= 8
+PHYS_THREADS_lzc_lane_route ?= 4
 PHYS_THREADS_eco ?= 6
 PHYS_THREADS_trim ?= 6
 PHYS_NETLIST_lzc_lane ?= build/lzc_lane/synth/synth.v
@@ -30,13 +32,13 @@ define phys_stage
 build/$(1)/$(2).sha256: $(3) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(PHYS_LIBRARY) $(4) phys-inputs
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(filter-out phys-inputs,$$^); \
-	   echo "threads $(or $(PHYS_THREADS_$(2)),$(PHYS_THREADS)) platform $$(PLATFORM_DIR) openroad $$$$($(OPENROAD) -version)"; } > $$@.new
+	   echo "threads $(or $(PHYS_THREADS_$(1)_$(2)),$(PHYS_THREADS_$(2)),$(PHYS_THREADS)) platform $$(PLATFORM_DIR) openroad $$$$($(OPENROAD) -version)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
 
 build/$(1)/$(2).odb: build/$(1)/$(2).sha256
 	@echo "$(1) $(2)"
-	@$(if $(filter floorplan pdn global place,$(2)),$(PHYS_ENV_$(1))) $(if $(filter kinvara_lzc,$(1)),LANE_VIEWS=$(LANE_VIEW_DIR)) PHYS_OUT=build/$(1) PHYS_THREADS=$(or $(PHYS_THREADS_$(2)),$(PHYS_THREADS)) PHYS_NETLIST=$(PHYS_NETLIST_$(1)) PHYS_SDC=$(PHYS_SDC_$(1)) \
-	  PLATFORM_DIR=$$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -no_splash -threads $(or $(PHYS_THREADS_$(2)),$(PHYS_THREADS)) flow/$(1)/$(2).tcl \
+	@$(if $(filter floorplan pdn global place,$(2)),$(PHYS_ENV_$(1))) $(if $(filter kinvara_lzc,$(1)),LANE_VIEWS=$(LANE_VIEW_DIR)) PHYS_OUT=build/$(1) PHYS_THREADS=$(or $(PHYS_THREADS_$(1)_$(2)),$(PHYS_THREADS_$(2)),$(PHYS_THREADS)) PHYS_NETLIST=$(PHYS_NETLIST_$(1)) PHYS_SDC=$(PHYS_SDC_$(1)) \
+	  PLATFORM_DIR=$$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -no_splash -threads $(or $(PHYS_THREADS_$(1)_$(2)),$(PHYS_THREADS_$(2)),$(PHYS_THREADS)) flow/$(1)/$(2).tcl \
 	  > build/$(1)/$(2).log 2>&1 || { rm -f build/$(1)/$(2).odb; grep -a -v -e '^\[INFO ODB-0227\]' -e '^\[INFO PPL-0070\]' build/$(1)/$(2).log | tail -n 30; exit 1; }
 	@sed -n '/^stage $(2)$$$$/,$$$$p' build/$(1)/$(2).log | grep -E '^(utilization|cells|setup|hold|slvt)' | sed 's/^/  /' || true
 endef
