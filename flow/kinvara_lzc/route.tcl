@@ -19,9 +19,10 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Route on M2 to M7
+# Route on M2 to M7, and keep each pass's markers, since the passes decide
+# how long the run takes
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $build_dir/route.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build_dir/route.drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 
 check_supplies
 report_stage route
