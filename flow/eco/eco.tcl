@@ -164,14 +164,24 @@ proc eco_same_pins {old new} {
 # Rip up the touched nets, give every net new guides by a full global route,
 # and let the detailed router route what has no wires. Incremental global
 # routing on a database read from disk did not end in 45 minutes on the lane,
-# where the full global route takes a few.
-proc eco_route {before fillers drc_report {force 0}} {
+# where the full global route takes a few. With rip_all, every signal net is
+# routed again from its new guides.
+proc eco_route {before fillers drc_report {force 0} {rip_all 0}} {
   set touched [eco_touched_nets $before]
   puts "eco: [dict size $touched] nets touched"
   if {[dict size $touched] == 0 && !$force} {
     filler_placement $fillers
     global_connect
     return 0
+  }
+  if {$rip_all} {
+    set touched {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+    puts "eco: every signal net ripped up, [dict size $touched] nets"
   }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {

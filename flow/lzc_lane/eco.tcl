@@ -71,10 +71,12 @@ foreach obstruction [$block getObstructions] {
 }
 puts "eco: $widened M6 band keep-outs widened by 0.1 um"
 
-# Route the changes on M2 to M6
+# Route every net again on M2 to M6. Routing only the 766 touched nets of
+# the split, resized and hold cells around the kept wires stalled at 3,514
+# shorts and end-of-line markers on M2 and M3 for 50 passes.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
-eco_route $before [eco_fillers] $build_dir/eco.drc.rpt 1
+eco_route $before [eco_fillers] $build_dir/eco.drc.rpt 1 1
 
 check_supplies
 estimate_parasitics -global_routing
