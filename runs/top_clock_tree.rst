@@ -257,3 +257,48 @@ and keeps the one that brings the branch closest (``advance_late_gates``, commit
 cts-98aa99a with placement estimates, it moved that gate two buffers up, from 46.6 to 14.4 ps late, and lane 2's
 index return gate, which the move had slowed by sharing a net, one buffer up, to 2.2 ps. No tree has been built
 with it yet.
+
+Tree and global route with the moved gates and hold padding
+-----------------------------------------------------------
+
+The top was taken from its placement (the lane views of a6e43a1 and the top RTL of aea5b0c) through the tree and
+global route stages of commit 1a5c197, which add ``advance_late_gates`` (b703056) and the hold padding at endpoint
+pins (f2fa6e5). This was a trial in a build folder of its own, since the lane of the present RTL had not reached its
+final views.
+
+The tree stage moved lane 0's index return gate up its own clock path, from 51.9 to 19.7 ps late on placement
+estimates, and lane 2's from 30.6 to 7.5 ps. On global routes every branch mean lies within 26 ps of the free
+registers' mean, and the lanes within 3 ps of each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock group on global routes
+     - latency (ps)
+   * - free registers, 2,831 pins
+     - 524.2 to 631.9, mean 573.1
+   * - dictionary return branches, means
+     - 569.5 to 581.5
+   * - index return branches, means
+     - 574.8 to 599.2 (lane 0 at 574.8, was 616 at aea5b0c)
+   * - lanes with the view's insertion
+     - 578.5 to 581.4
+
+Stage results, the flow's own slack with SS and FF in one session:
+
+.. code-block:: text
+
+   stage cts                 setup_wns_ns  0.014   hold_wns_ns -0.095   hold_tns_ns -39.213
+   stage grt_before_repair   setup_wns_ns -0.025   hold_wns_ns -0.082   hold_tns_ns -26.944
+   [INFO RSZ-0046] Found 3747 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   hold: 1069 buffers at endpoint pins
+   stage grt                 setup_wns_ns -0.044   setup_tns_ns -0.999   hold_wns_ns -0.028   hold_tns_ns -0.218
+
+Global routing ended with no overflow and 771,505 um of wire, with 31,558 cells at 66.6% utilization. The hold
+repair gave up at once (RSZ-0064), since nearly every endpoint below the margin is a scan input whose driver has
+little setup slack on its other loads, and the padding at endpoint pins took 1,069 buffers. That is 1,073 hold
+buffers against 603 at aea5b0c, which left hold at -66 ps, and 5,160 for the top of bb93246. The padding works on
+placement estimates with a 10 ps margin, and 28 ps of hold is still missing on global routes. The ECO pads again on
+the extraction. Detailed routing of this trial was started to find where the router's passes stall.
