@@ -146,7 +146,7 @@ resources on M2 to M6 in use, 538,243 um of wire).
 Routing
 -------
 
-Detailed routing (``make route-lane``, run at 4 threads with ``PHYS_THREADS_route=4`` on make's command line)
+Detailed routing (``make route-lane`` at 4 threads, the lane's default from commit abe9329)
 ended with no violation after seven passes in 77 minutes:
 
 .. list-table::
@@ -187,6 +187,40 @@ ECO read on the extraction, before any repair:
    hold_tns_ns -0.001
    eco: 5 nets with slow loads split by 40 buffers
    eco: 766 nets touched
+
+Clock slew on the routed wires
+------------------------------
+
+``make clock-slew-lane CLOCK_SLEW_STAGE=route CLOCK_SLEW_SPEF=build/lzc_lane/route.spef CLOCK_SLEW_LIMIT_PS=60``
+read the routed stage on its extraction, one corner a session (commit 15c11e6):
+
+.. code-block:: text
+
+   clock slew route SS: 10691 pins, worst 42.0 ps at pack_bits[3]$_DFF_P_/CLK, 0 over 60 ps
+   clock slew route TT: 10691 pins, worst 40.1 ps at pack_bits[3]$_DFF_P_/CLK, 0 over 60 ps
+   clock slew route FF: 10691 pins, worst 40.3 ps at pack_bits[3]$_DFF_P_/CLK, 0 over 60 ps
+
+Routing added about 7 ps to the worst pin (35.1 ps at SS on estimated wires). With ``CLOCK_SLEW_LIMIT_PS=40`` the
+same run fails at every corner on the three ``pack_bits`` clock pins, so the routed mode is seen to fail on a bad
+limit. The extraction has one set of parasitics for the three corners.
+
+ECO
+---
+
+The first ECO run routed only the 766 nets of its split, resized, moved and hold cells around the kept wires of
+the other nets. The router stopped twice on a pin without an access point (DRT-1231), at the scan inputs of two flops
+in ``u_positions`` and ``u_output``, and each time the flow ripped up that instance's nets and started again. Why
+those pins lost their access points was not found. The third start ran all 64 passes and stalled from the fourth pass on:
+
+.. code-block:: text
+
+   passes 0 to 4    7514  3860  3748  3616  3565
+   passes 10 to 64  3526 ... 3514
+   1649 shorts (639 on M2, 608 on M3, 233 on M4), 1127 end-of-line keep-outs, 417 spacing, 321 others
+   most within x 80 to 160 um and y 20 to 80 um of the lane
+
+From commit 15c11e6 the lane's ECO rips up every signal net and routes the lane again from the new guides of its
+full global route, as the route stage does.
 
 The ECO's routing had not ended when this was written, so these remain unchecked:
 
