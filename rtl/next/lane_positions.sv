@@ -298,24 +298,99 @@ module lane_positions #(
   end
 
   // Find the oldest unresolved position, or the one after it when a literal is released
+  // Both positions and their fields are read from flops, and the release, which is decided late in the
+  // cycle, only chooses between them at the end.
+  set_t        at_pointer;
+  set_t        after_pointer;
   set_t        oldest_match;
-  set_t        following_match;
   set_t        oldest_next;
+  logic        release_at_pointer;
+  logic        release_follows;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      oldest_match[i]    = slot_busy[i] && !slot_dropped[i] && slot_ahead[i] == 11'd0
-                           && !(release_valid && index_t'(release_slot) == index_t'(i));
-      following_match[i] = slot_busy[i] && !slot_dropped[i] && slot_ahead[i] == 11'd1;
+      at_pointer[i]    = slot_busy[i] && !slot_dropped[i] && slot_ahead[i] == 11'd0;
+      after_pointer[i] = slot_busy[i] && !slot_dropped[i] && slot_ahead[i] == 11'd1;
     end
   end
 
-  assign oldest_next = (release_valid && release_literal) ? following_match : oldest_match;
+  assign release_at_pointer = release_valid && |(at_pointer & (set_t'(1) << index_t'(release_slot)));
+  assign release_follows    = release_valid && release_literal;
+  assign oldest_match       = release_at_pointer ? '0 : at_pointer;
+  assign oldest_next        = release_follows ? after_pointer : oldest_match;
 
-  // Take the index word of the oldest position straight from its response
-  logic oldest_response;
+  // Gather the fields of both positions, each with its index word if that arrives now
+  typedef struct packed {
+    logic        ready;
+    logic [8:0]  position;
+    logic [7:0]  value;
+    logic [4:0]  record_word;
+    logic [9:0]  record_length;
+    logic        record_cut;
+    logic        head_valid;
+    logic [8:0]  head;
+    logic        chain_valid;
+    logic [8:0]  chain;
+    logic        a_valid;
+    logic [14:0] a;
+    logic        b_valid;
+    logic [14:0] b;
+  } oldest_fields_t;
 
-  assign oldest_response = |(index_response_now & oldest_next);
+  function automatic oldest_fields_t fields_of(input slot_payload_t payload, input logic index_done,
+                                               input logic response, input logic check_equal,
+                                               input logic [14:0] word_a, input logic [14:0] word_b);
+    oldest_fields_t fields;
+    fields.ready         = index_done || response;
+    fields.position      = payload.position;
+    fields.value         = payload.value;
+    fields.record_word   = payload.record_word;
+    fields.record_length = payload.record_length;
+    fields.record_cut    = payload.record_cut;
+    fields.head_valid    = payload.head_valid;
+    fields.head          = payload.head;
+    fields.chain_valid   = payload.chain_valid;
+    fields.chain         = payload.chain;
+    fields.a_valid       = response ? check_equal : payload.a_valid;
+    fields.a             = response ? word_a : payload.a;
+    fields.b_valid       = response ? check_equal && word_b != word_a : payload.b_valid;
+    fields.b             = response ? word_b : payload.b;
+    fields_of = fields;
+  endfunction
+
+  slot_payload_t  at_payload;
+  slot_payload_t  after_payload;
+  logic           at_index_done;
+  logic           after_index_done;
+  oldest_fields_t at_fields;
+  oldest_fields_t after_fields;
+  oldest_fields_t oldest_fields;
+
+  always_comb begin
+    at_payload       = '0;
+    after_payload    = '0;
+    at_index_done    = 1'b0;
+    after_index_done = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      at_payload       = at_payload | ({$bits(slot_payload_t){at_pointer[i]}} & slot_payload[i]);
+      after_payload    = after_payload | ({$bits(slot_payload_t){after_pointer[i]}} & slot_payload[i]);
+      at_index_done    = at_index_done | (at_pointer[i] && slot_index[i] == INDEX_DONE);
+      after_index_done = after_index_done | (after_pointer[i] && slot_index[i] == INDEX_DONE);
+    end
+  end
+
+  assign at_fields     = fields_of(at_payload, at_index_done, |(index_response_now & at_pointer),
+                                   index_check_equal, index_a, index_b);
+  assign after_fields  = fields_of(after_payload, after_index_done, |(index_response_now & after_pointer),
+                                   index_check_equal, index_a, index_b);
+  assign oldest_fields = release_follows ? after_fields : at_fields;
+
+  // Register the oldest position
+  index_t at_number;
+  index_t after_number;
+
+  assign at_number    = number_of(at_pointer);
+  assign after_number = number_of(after_pointer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,24 +398,22 @@ module lane_positions #(
     end else begin
       oldest_valid <= |oldest_next;
     end
-    oldest_slot <= 5'(number_of(oldest_next));
-    for (int i = 0; i < N; i++) begin
-      if (oldest_next[i]) begin
-        oldest_ready         <= slot_index[i] == INDEX_DONE || oldest_response;
-        oldest_position      <= slot_payload[i].position;
-        oldest_byte          <= slot_payload[i].value;
-        oldest_record_word   <= slot_payload[i].record_word;
-        oldest_record_length <= slot_payload[i].record_length;
-        oldest_record_cut    <= slot_payload[i].record_cut;
-        oldest_head_valid    <= slot_payload[i].head_valid;
-        oldest_head          <= slot_payload[i].head;
-        oldest_chain_valid   <= slot_payload[i].chain_valid;
-        oldest_chain         <= slot_payload[i].chain;
-        oldest_a_valid       <= oldest_response ? index_check_equal : slot_payload[i].a_valid;
-        oldest_a             <= oldest_response ? index_a : slot_payload[i].a;
-        oldest_b_valid       <= oldest_response ? index_check_equal && index_b != index_a : slot_payload[i].b_valid;
-        oldest_b             <= oldest_response ? index_b : slot_payload[i].b;
-      end
+    oldest_slot <= 5'(release_follows ? after_number : (release_at_pointer ? index_t'(0) : at_number));
+    if (|oldest_next) begin
+      oldest_ready         <= oldest_fields.ready;
+      oldest_position      <= oldest_fields.position;
+      oldest_byte          <= oldest_fields.value;
+      oldest_record_word   <= oldest_fields.record_word;
+      oldest_record_length <= oldest_fields.record_length;
+      oldest_record_cut    <= oldest_fields.record_cut;
+      oldest_head_valid    <= oldest_fields.head_valid;
+      oldest_head          <= oldest_fields.head;
+      oldest_chain_valid   <= oldest_fields.chain_valid;
+      oldest_chain         <= oldest_fields.chain;
+      oldest_a_valid       <= oldest_fields.a_valid;
+      oldest_a             <= oldest_fields.a;
+      oldest_b_valid       <= oldest_fields.b_valid;
+      oldest_b             <= oldest_fields.b;
     end
   end
 
