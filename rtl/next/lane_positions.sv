@@ -169,18 +169,46 @@ module lane_positions #(
   endfunction
 
   // Keep the four lowest entries, each in its own set
+  // The members below each entry are counted up to four as thermometer codes (bit r set for more than r),
+  // joined over spans that double in every round, so that the count is a few gates deep instead of a chain of adds.
   typedef logic [3:0][L-1:0] line_rank_t;
+  typedef logic [3:0] count_t;
+  typedef count_t [L-1:0] line_counts_t;
+
+  function automatic count_t join_counts(input count_t a, input count_t b);
+    count_t c;
+    c[0] = a[0] | b[0];
+    c[1] = a[1] | b[1] | (a[0] & b[0]);
+    c[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
+    c[3] = a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]);
+    join_counts = c;
+  endfunction
+
+  function automatic line_counts_t count_up_to(input line_set_t members);
+    line_counts_t counts;
+    line_counts_t joined;
+    for (int e = 0; e < L; e++)
+      counts[e] = {3'b000, members[e]};
+    for (int span = 1; span < L; span = span * 2) begin
+      joined = counts;
+      for (int e = span; e < L; e++)
+        joined[e] = join_counts(counts[e], counts[e - span]);
+      counts = joined;
+    end
+    count_up_to = counts;
+  endfunction
 
   function automatic line_rank_t rank_lines(input line_set_t members);
-    line_rank_t ranked;
-    logic [3:0] below;
-    ranked = '0;
+    line_rank_t   ranked;
+    line_counts_t through;
+    count_t       below;
+    through = count_up_to(members);
     for (int e = 0; e < L; e++) begin
-      below = '0;
-      for (int f = 0; f < e; f++)
-        below = below + 4'(members[f]);
-      for (int r = 0; r < 4; r++)
-        ranked[r][e] = members[e] && below == 4'(r);
+      below = (e == 0) ? count_t'(0) : through[(e == 0) ? 0 : e - 1];
+      ranked[0][e] = members[e] && !below[0];
+      ranked[1][e] = members[e] && below[0] && !below[1];
+      ranked[2][e] = members[e] && below[1] && !below[2];
+      ranked[3][e] = members[e] && below[2] && !below[3];
     end
     rank_lines = ranked;
   endfunction
@@ -264,8 +292,7 @@ module lane_positions #(
   always_comb begin
     line_held = '0;
     for (int i = 0; i < N; i++)
-      if (oldest_index == index_t'(i))
-        line_held = slot_refs[i];
+      line_held = line_held | ({L{oldest_index == index_t'(i)}} & slot_refs[i]);
   end
 
   // Take the index response
@@ -274,7 +301,37 @@ module lane_positions #(
   logic [14:0] index_a;
   logic [14:0] index_b;
 
-  assign index_check_equal = irsp_data[38:30] == slot_payload[irsp_index].check;
+  // Follow every index request to its response, which comes exactly six cycles after its launch edge, so that
+  // the responding slot's check and start byte are registered a cycle ahead of the response
+  localparam int INDEX_LEAD = 6;
+
+  logic [4:0] request_slots [INDEX_LEAD];
+  logic [4:0] response_slot;
+  logic [8:0] response_check;
+  logic [4:0] response_start;
+
+  always_ff @(posedge clk) begin
+    request_slots[0] <= ireq_slot;
+    for (int k = 1; k < INDEX_LEAD; k++)
+      request_slots[k] <= request_slots[k-1];
+    response_slot <= request_slots[INDEX_LEAD-1];
+  end
+
+  always_ff @(posedge clk) begin
+    logic [8:0] check;
+    logic [4:0] start;
+    check = '0;
+    start = '0;
+    for (int i = 0; i < N; i++)
+      if (index_t'(request_slots[INDEX_LEAD-1]) == index_t'(i)) begin
+        check = check | slot_payload[i].check;
+        start = start | slot_payload[i].position[4:0];
+      end
+    response_check <= check;
+    response_start <= start;
+  end
+
+  assign index_check_equal = irsp_data[38:30] == response_check;
   assign index_a           = irsp_data[29:15];
   assign index_b           = irsp_data[14:0];
 
@@ -478,66 +535,109 @@ module lane_positions #(
   assign pending_onehot = (|prefetch_near) ? lowest(prefetch_near)
                         : (|prefetch_close) ? lowest(prefetch_close) : lowest(prefetch_waiting);
 
+  // Read the pending candidate of every position before the pick, so that the pick steers one narrow mux
+  typedef struct packed {
+    logic        own;
+    logic [14:0] source;
+    logic [4:0]  start;
+    logic [4:0]  record_word;
+    logic [9:0]  record_length;
+  } pending_t;
+
+  logic [1:0] slot_candidate [N];
+  pending_t   slot_pending [N];
+  pending_t   pending;
+
   always_comb begin
-    logic [3:0] pending_set;
-    pending_set = '0;
-    for (int i = 0; i < N; i++)
-      pending_set = pending_set | ({4{pending_onehot[i]}} & slot_prefetch[i]);
-    pending_candidate = 2'd3;
-    for (int k = 3; k >= 0; k--)
-      if (pending_set[k])
-        pending_candidate = 2'(k);
+    for (int i = 0; i < N; i++) begin
+      slot_candidate[i] = 2'd3;
+      for (int k = 3; k >= 0; k--)
+        if (slot_prefetch[i][k])
+          slot_candidate[i] = 2'(k);
+      case (slot_candidate[i])
+        2'd0:    slot_pending[i].source = {6'b0, slot_payload[i].head};
+        2'd1:    slot_pending[i].source = {6'b0, slot_payload[i].chain};
+        2'd2:    slot_pending[i].source = slot_payload[i].a;
+        default: slot_pending[i].source = slot_payload[i].b;
+      endcase
+      slot_pending[i].own           = !slot_candidate[i][1];
+      slot_pending[i].start         = slot_payload[i].position[4:0];
+      slot_pending[i].record_word   = slot_payload[i].record_word;
+      slot_pending[i].record_length = slot_payload[i].record_length;
+    end
+    pending           = '0;
+    pending_candidate = '0;
+    for (int i = 0; i < N; i++) begin
+      pending           = pending | ({$bits(pending_t){pending_onehot[i]}} & slot_pending[i]);
+      pending_candidate = pending_candidate | ({2{pending_onehot[i]}} & slot_candidate[i]);
+    end
   end
 
   // Take candidate A straight from its index word, unless a pending candidate near the oldest position waits
-  logic fresh_valid;
   logic use_fresh;
 
-  assign fresh_valid        = irsp_valid && irsp_granted && index_check_equal && slot_busy[irsp_index]
-                              && !slot_dropped[irsp_index];
-  assign use_fresh          = fresh_valid && (slot_ahead[irsp_index] < 11'd4 || !(|prefetch_near));
+  always_comb begin
+    use_fresh = 1'b0;
+    for (int i = 0; i < N; i++)
+      use_fresh = use_fresh | (index_response_now[i] && slot_busy[i] && !slot_dropped[i]
+                               && (slot_ahead[i] < 11'd4 || !(|prefetch_near)));
+    use_fresh = use_fresh && index_check_equal;
+  end
+
   assign prefetch_onehot    = use_fresh ? index_response_now : pending_onehot;
   assign prefetch_candidate = use_fresh ? 2'd2 : pending_candidate;
   assign prefetch_valid     = use_fresh || (|prefetch_waiting);
 
-  // Work out the first two lines of the picked candidate
-  slot_payload_t picked;
-  logic          pick_own;
-  logic [14:0]   pick_source;
-  logic [15:0]   pick_base;
-  logic [10:0]   pick_line;
-  logic [10:0]   pick_next_line;
-  logic [10:0]   pick_limit;
-  logic [5:0]    pick_words;
-  logic          pick_spill;
-  logic [4:0]    pick_low_word;
-  logic [4:0]    pick_high_word;
+  // Work out the first two lines of a candidate
+  // The low line is the candidate's own line less one when its byte lies below the position's byte in the word,
+  // and that line is then left out, so both lines are the line or the line after it, chosen by one short compare.
+  typedef struct packed {
+    logic        low_valid;
+    logic [10:0] low_tag;
+    logic        high_valid;
+    logic [10:0] high_tag;
+  } candidate_lines_t;
+
+  function automatic candidate_lines_t lines_of(input pending_t candidate);
+    candidate_lines_t lines;
+    logic             below;
+    logic [9:0]       line;
+    logic [9:0]       line_after;
+    logic [4:0]       word;
+    logic [4:0]       word_after;
+    below      = candidate.source[4:0] < candidate.start;
+    line       = candidate.source[14:5];
+    line_after = line + 10'd1;
+    word       = candidate.record_word + line[4:0];
+    word_after = candidate.record_word + line_after[4:0];
+    if (candidate.own) begin
+      lines.low_valid  = !below && {line, 5'b0} < {5'b0, candidate.record_length};
+      lines.low_tag    = {1'b1, 5'b0, word};
+      lines.high_valid = below ? {line, 5'b0} < {5'b0, candidate.record_length}
+                               : {line_after, 5'b0} < {5'b0, candidate.record_length};
+      lines.high_tag   = {1'b1, 5'b0, below ? word : word_after};
+    end else begin
+      lines.low_valid  = !below;
+      lines.low_tag    = {1'b0, line};
+      lines.high_valid = below || line != 10'h3FF;
+      lines.high_tag   = {1'b0, below ? line : line_after};
+    end
+    lines_of = lines;
+  endfunction
+
+  // Read the responding slot's start byte a cycle ahead for the fresh candidate A
+  pending_t         fresh;
+  candidate_lines_t fresh_lines;
+  candidate_lines_t pending_lines;
 
   always_comb begin
-    picked = '0;
-    for (int i = 0; i < N; i++)
-      picked = picked | ({$bits(slot_payload_t){prefetch_onehot[i]}} & slot_payload[i]);
+    fresh               = '0;
+    fresh.source        = index_a;
+    fresh.start         = response_start;
   end
 
-  assign pick_own = !prefetch_candidate[1];
-
-  always_comb begin
-    case (prefetch_candidate)
-      2'd0:    pick_source = {6'b0, picked.head};
-      2'd1:    pick_source = {6'b0, picked.chain};
-      2'd2:    pick_source = use_fresh ? index_a : picked.a;
-      default: pick_source = picked.b;
-    endcase
-  end
-
-  assign pick_base      = {1'b0, pick_source} - {11'b0, picked.position[4:0]};
-  assign pick_line      = pick_base[15:5];
-  assign pick_next_line = pick_line + 11'd1;
-  assign pick_words     = 6'(({1'b0, picked.record_length} + 11'd31) >> 5);
-  assign pick_limit     = pick_own ? {5'b0, pick_words} : 11'd1024;
-  assign pick_spill     = ({1'b0, picked.position[4:0]} + {1'b0, pick_base[4:0]}) >= 6'd32;
-  assign pick_low_word  = picked.record_word + pick_line[4:0];
-  assign pick_high_word = picked.record_word + pick_next_line[4:0];
+  assign fresh_lines   = lines_of(fresh);
+  assign pending_lines = lines_of(pending);
 
   // Gather the four lines of this cycle, the demand's ahead of the prefetch's
   logic        demand_live;
@@ -547,16 +647,16 @@ module lane_positions #(
   always_comb begin
     demand_live = 1'b0;
     for (int i = 0; i < N; i++)
-      if (demand_index == index_t'(i))
-        demand_live = slot_busy[i] && !slot_dropped[i] && !squash_now[i];
+      demand_live = demand_live | (demand_index == index_t'(i) && slot_busy[i] && !slot_dropped[i]
+                                   && !squash_now[i]);
     op_valid[0] = demand_valid && demand_live && demand_need0;
     op_valid[1] = demand_valid && demand_live && demand_need1;
-    op_valid[2] = prefetch_valid && !pick_line[10] && pick_line < pick_limit && !pick_spill;
-    op_valid[3] = prefetch_valid && !pick_next_line[10] && pick_next_line < pick_limit;
+    op_valid[2] = use_fresh ? fresh_lines.low_valid : (|prefetch_waiting) && pending_lines.low_valid;
+    op_valid[3] = use_fresh ? fresh_lines.high_valid : (|prefetch_waiting) && pending_lines.high_valid;
     op_tag[0]   = demand_tag0;
     op_tag[1]   = demand_tag1;
-    op_tag[2]   = pick_own ? {1'b1, 5'b0, pick_low_word} : {1'b0, pick_line[9:0]};
-    op_tag[3]   = pick_own ? {1'b1, 5'b0, pick_high_word} : {1'b0, pick_next_line[9:0]};
+    op_tag[2]   = use_fresh ? fresh_lines.low_tag : pending_lines.low_tag;
+    op_tag[3]   = use_fresh ? fresh_lines.high_tag : pending_lines.high_tag;
   end
 
   // Look up every line
@@ -591,45 +691,67 @@ module lane_positions #(
   logic       drop_oldest;
   logic       op_may_take;
 
-  always_comb begin
-    owned_by_oldest = '0;
-    for (int i = 0; i < N; i++)
-      if (oldest_index == index_t'(i))
-        owned_by_oldest = slot_refs[i];
-  end
+  assign owned_by_oldest = line_held;
 
   // Rank the empty entries and the cached ones not hit in this cycle
   // The missing lines take the entries of this order one after another, so each allocation is the rank given
   // by the number of missing lines ahead of it, and the four are found side by side. An empty entry is never hit.
-  line_rank_t  free_rank;
-  line_rank_t  cached_rank;
-  logic [2:0]  free_count;
-  logic [1:0]  missing_before [4];
+  line_rank_t   free_rank;
+  line_rank_t   cached_rank;
+  line_counts_t free_through;
+  count_t       free_count;
+  line_set_t    combined_rank [4];
 
-  assign free_rank   = rank_lines(entry_free);
-  assign cached_rank = rank_lines(entry_cached & ~hit_any);
+  assign free_rank    = rank_lines(entry_free);
+  assign cached_rank  = rank_lines(entry_cached & ~hit_any);
+  assign free_through = count_up_to(entry_free);
+  assign free_count   = free_through[L-1];
 
+  // Join the two orders, the empty entries' count coming from flops
   always_comb begin
-    free_count = '0;
-    for (int e = 0; e < L; e++)
-      if (entry_free[e] && free_count != 3'd4)
-        free_count = free_count + 3'd1;
+    for (int r = 0; r < 4; r++) begin
+      combined_rank[r] = '0;
+      if (free_count[r])
+        combined_rank[r] = free_rank[r];
+      else
+        for (int j = 0; j <= r; j++)
+          if ((j == 0 || free_count[(j == 0) ? 0 : j - 1]) && !free_count[j])
+            combined_rank[r] = cached_rank[r - j];
+    end
   end
+
+  // Give each missing line the rank of the number of missing lines ahead of it
+  logic [3:0] ahead_one;
+  logic [3:0] ahead_two;
+  logic [3:0] ahead_three;
 
   always_comb begin
     for (int k = 0; k < 4; k++)
       op_missing[k] = op_valid[k] && !(|op_hit[k]) && !op_repeat[k];
     for (int k = 0; k < 4; k++) begin
-      missing_before[k] = '0;
-      for (int j = 0; j < k; j++)
-        missing_before[k] = missing_before[k] + 2'(op_missing[j]);
-      allocate_onehot[k] = '0;
-      if (op_missing[k]) begin
-        if ({1'b0, missing_before[k]} < free_count)
-          allocate_onehot[k] = free_rank[missing_before[k]];
-        else
-          allocate_onehot[k] = cached_rank[2'(missing_before[k] - free_count[1:0])];
-      end
+      ahead_one[k]   = 1'b0;
+      ahead_two[k]   = 1'b0;
+      ahead_three[k] = 1'b0;
+    end
+    ahead_one[1]   = op_missing[0];
+    ahead_one[2]   = op_missing[0] ^ op_missing[1];
+    ahead_two[2]   = op_missing[0] & op_missing[1];
+    ahead_one[3]   = (op_missing[0] ^ op_missing[1] ^ op_missing[2])
+                     && !(op_missing[0] & op_missing[1] & op_missing[2]);
+    ahead_two[3]   = (op_missing[0] & op_missing[1] & !op_missing[2]) | (op_missing[0] & !op_missing[1] & op_missing[2])
+                     | (!op_missing[0] & op_missing[1] & op_missing[2]);
+    ahead_three[3] = op_missing[0] & op_missing[1] & op_missing[2];
+    for (int k = 0; k < 4; k++) begin
+      if (ahead_three[k])
+        allocate_onehot[k] = combined_rank[3];
+      else if (ahead_two[k])
+        allocate_onehot[k] = combined_rank[2];
+      else if (ahead_one[k])
+        allocate_onehot[k] = combined_rank[1];
+      else
+        allocate_onehot[k] = combined_rank[0];
+      if (!op_missing[k])
+        allocate_onehot[k] = '0;
       op_failed[k] = op_missing[k] && !(|allocate_onehot[k]);
     end
   end
@@ -680,10 +802,9 @@ module lane_positions #(
 
   always_comb begin
     for (int e = 0; e < L; e++) begin
-      new_tag[e] = op_tag[takeover_op];
-      for (int k = 3; k >= 0; k--)
-        if (allocate_onehot[k][e])
-          new_tag[e] = op_tag[k];
+      new_tag[e] = {11{takeover_onehot[e]}} & op_tag[takeover_op];
+      for (int k = 0; k < 4; k++)
+        new_tag[e] = new_tag[e] | ({11{allocate_onehot[k][e]}} & op_tag[k]);
     end
   end
 
@@ -713,21 +834,29 @@ module lane_positions #(
 
   // Send a new line's request in the cycle of its allocation when no waiting line goes
   logic        dict_direct;
+  logic [3:0]  op_owned;
+  logic [3:0]  direct_op;
   line_set_t   direct_onehot;
   logic [10:0] direct_tag;
 
   always_comb begin
-    direct_onehot = '0;
-    direct_tag    = op_tag[0];
-    for (int k = 3; k >= 0; k--)
-      if (|allocate_onehot[k] && !op_tag[k][10] && op_tag[k][1:0] == own) begin
-        direct_onehot = allocate_onehot[k];
-        direct_tag    = op_tag[k];
-      end
-    if (|takeover_onehot && !op_tag[takeover_op][10] && op_tag[takeover_op][1:0] == own) begin
+    for (int k = 0; k < 4; k++)
+      op_owned[k] = !op_tag[k][10] && op_tag[k][1:0] == own;
+    direct_op = '0;
+    if (|takeover_onehot && op_owned[takeover_op]) begin
       direct_onehot = takeover_onehot;
-      direct_tag    = op_tag[takeover_op];
+    end else begin
+      for (int k = 3; k >= 0; k--)
+        if (op_missing[k] && !op_failed[k] && op_owned[k])
+          direct_op = 4'(1) << k;
+      direct_onehot = '0;
+      for (int k = 0; k < 4; k++)
+        direct_onehot = direct_onehot | ({L{direct_op[k]}} & allocate_onehot[k]);
     end
+    direct_tag = op_tag[takeover_op];
+    for (int k = 0; k < 4; k++)
+      if (direct_op[k])
+        direct_tag = op_tag[k];
   end
 
   assign dict_direct = !(|dict_onehot) && (|direct_onehot);
@@ -737,9 +866,14 @@ module lane_positions #(
   line_index_t direct_index;
   logic [1:0]  direct_generation;
 
-  assign waiting_index     = line_number_of(dict_onehot);
-  assign direct_index      = line_number_of(direct_onehot);
-  assign direct_generation = entry_generation[direct_index] + 2'd1;
+  always_comb begin
+    direct_generation = '0;
+    for (int e = 0; e < L; e++)
+      direct_generation = direct_generation | ({2{direct_onehot[e]}} & (entry_generation[e] + 2'd1));
+  end
+
+  assign waiting_index = line_number_of(dict_onehot);
+  assign direct_index  = line_number_of(direct_onehot);
 
   assign dreq_valid      = (|dict_onehot) || dict_direct;
   assign dreq_entry      = 5'(dict_direct ? direct_index : waiting_index);
@@ -1060,6 +1194,8 @@ module lane_positions #(
         else $error("squashed position %0d issued", issue_seq);
       assert (!(ireq_valid && ireq_bucket[1:0] != own))
         else $error("index request for bucket %0d launched outside the owned cycle of bank %0d", ireq_bucket, own);
+      assert (!(irsp_valid && irsp_slot != response_slot))
+        else $error("index response for slot %0d where slot %0d was expected", irsp_slot, response_slot);
       assert (!(irsp_valid && !irsp_granted))
         else $error("index response for slot %0d with valid low", irsp_slot);
       for (int k = 0; k < N; k++)
