@@ -299,14 +299,7 @@ module lane_hash (
   logic [8:0]   head_write_bucket;
   logic [15:0]  head_write_entry;
   logic [15:0]  chain_write_entry;
-  logic         head_bypass;
-  logic         head_word_known;
-  logic         head_word_seen;
 
-  assign head_bypass     = !head_first_of_record && head_write && head_write_bucket == own_bucket;
-  assign head_word_known = !head_first_of_record && head_word_written[own_bucket[8:2]];
-  assign head_word_seen  = head_word_known
-                           || (!head_first_of_record && head_write && head_write_bucket[8:2] == own_bucket[8:2]);
 
   // Register the read for the cycle of its data
   logic        read_valid;
@@ -315,9 +308,13 @@ module lane_hash (
   logic [8:0]  read_position;
   logic [8:0]  read_bucket;
   logic [4:0]  read_check;
+  logic        read_first;
   logic        read_word_known;
   logic        read_word_seen;
   logic        read_bypass;
+  logic        last_write;
+  logic        last_write_fresh;
+  logic [8:0]  last_write_bucket;
   logic [13:0] read_bypass_head;
   logic [15:0] read_bypass_chain;
 
@@ -335,12 +332,21 @@ module lane_hash (
     read_position     <= head_position_now;
     read_bucket       <= own_bucket;
     read_check        <= own_check;
-    read_word_known   <= head_word_known;
-    read_word_seen    <= head_word_seen;
-    read_bypass       <= head_bypass;
+    read_first        <= head_first_of_record;
+    last_write        <= head_write;
+    last_write_fresh  <= head_write && !head_word_written[head_write_bucket[8:2]];
+    last_write_bucket <= head_write_bucket;
     read_bypass_head  <= head_write_entry[13:0];
     read_bypass_chain <= chain_write_entry;
   end
+
+  // Tell in the cycle of the data whether the word was written and whether the entry comes from the bypass
+  // Both are worked out from the registered bucket and the write of the cycle before, which keeps the hash off
+  // the lookup of the written words. The words' flags now include that write, so a word that it marked first
+  // is not yet known to the read.
+  assign read_word_seen  = !read_first && head_word_written[read_bucket[8:2]];
+  assign read_word_known = read_word_seen && !(last_write_fresh && last_write_bucket[8:2] == read_bucket[8:2]);
+  assign read_bypass     = !read_first && last_write && last_write_bucket == read_bucket;
 
   // Take the head and the chain from the words read
   logic [63:0] head_rdata;

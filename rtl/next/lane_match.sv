@@ -26,6 +26,8 @@ module lane_match #(
   output logic [9:0]                       result_length,
   output logic                             count_valid,
   output logic [9:0]                       count_length,
+  output logic [10:0]                      count_base,
+  output logic [5:0]                       count_found,
 
   output logic                             demand_valid,
   output logic                             demand_urgent,
@@ -261,8 +263,6 @@ module lane_match #(
 
   // Look up the lines of both jobs
   logic [10:0] ahead1_line;
-  logic [10:0] ahead2_line;
-  logic [10:0] ahead3_line;
   logic [10:0] next1_line;
   logic [10:0] next2_line;
   logic [10:0] ahead1_tag;
@@ -279,14 +279,26 @@ module lane_match #(
   entry_set_t  next2_hits;
 
   assign ahead1_line = current_line + 11'd1;
-  assign ahead2_line = current_line + 11'd2;
-  assign ahead3_line = current_line + 11'd3;
   assign next1_line  = next_line + 11'd1;
   assign next2_line  = next_line + 11'd2;
 
-  assign ahead1_tag = line_tag_of(current_own, current_word, ahead1_line[9:0]);
-  assign ahead2_tag = line_tag_of(current_own, current_word, ahead2_line[9:0]);
-  assign ahead3_tag = line_tag_of(current_own, current_word, ahead3_line[9:0]);
+  // Tag the current job's next three lines when its line is loaded, so that the demand starts from flops
+  logic [3:1] ahead_in_range;
+
+  always_ff @(posedge clk) begin
+    if (issue_next) begin
+      ahead1_tag     <= line_tag_of(next_own, next_word, 10'(next_line[9:0] + 10'd2));
+      ahead2_tag     <= line_tag_of(next_own, next_word, 10'(next_line[9:0] + 10'd3));
+      ahead3_tag     <= line_tag_of(next_own, next_word, 10'(next_line[9:0] + 10'd4));
+      ahead_in_range <= {line_in_range(next_line + 11'd4, next_limit), line_in_range(next_line + 11'd3, next_limit),
+                         line_in_range(next_line + 11'd2, next_limit)};
+    end else if (issue_current) begin
+      ahead1_tag     <= ahead2_tag;
+      ahead2_tag     <= ahead3_tag;
+      ahead3_tag     <= line_tag_of(current_own, current_word, 10'(current_line[9:0] + 10'd4));
+      ahead_in_range <= {line_in_range(current_line + 11'd4, current_limit), ahead_in_range[3:2]};
+    end
+  end
 
   assign ahead1_hits = tag_hits(ahead1_tag, line_tag, line_present);
   assign ahead2_hits = tag_hits(ahead2_tag, line_tag, line_present);
@@ -444,7 +456,7 @@ module lane_match #(
   logic ahead_needed;
   logic start_high_needed;
 
-  assign ahead_needed      = line_in_range(ahead2_line, current_limit) && current_further;
+  assign ahead_needed      = ahead_in_range[2] && current_further;
   assign start_high_needed = line_in_range(next2_line, next_limit) && ($signed(next_left) > 11'sd32);
 
   always_ff @(posedge clk) begin
@@ -557,20 +569,22 @@ module lane_match #(
   endfunction
 
   // Count the matching bytes in the compare cycle
-  // The base holds the bytes of the earlier steps minus the start, so that a single short add remains.
-  logic [5:0] first_fail;
-  logic [9:0] length_sum;
-  logic [9:0] count_base;
+  // The base holds the bytes of the earlier steps minus the start, signed, so that a single short add remains
+  // and lane_select can compare the bytes of this step alone against differences of its own flops.
+  logic [5:0]  first_fail;
+  logic [9:0]  length_sum;
 
   assign first_fail = first_set(byte_fail);
-  assign length_sum = count_base + {4'b0, first_fail};
+  assign length_sum = 10'(count_base + {5'b0, first_fail});
 
   always_ff @(posedge clk) begin
     if (issue_next)
-      count_base <= -{5'b0, next_start};
+      count_base <= -{6'b0, next_start};
     else if (step_continue)
-      count_base <= count_base + 10'd32;
+      count_base <= count_base + 11'd32;
   end
+
+  assign count_found = first_fail;
 
   // Hand the count over in the compare cycle, so that the choice is made without a result register
   assign result_valid  = compare_active & step_stop;
@@ -600,9 +614,9 @@ module lane_match #(
 
   assign held_lines    = line_present & line_held;
   assign current_live  = compare_active | current_pending;
-  assign needed_ahead1 = !high_loaded && line_in_range(ahead1_line, current_limit) && current_more;
-  assign needed_ahead2 = line_in_range(ahead2_line, current_limit) && current_further;
-  assign needed_ahead3 = line_in_range(ahead3_line, current_limit) && ($signed(current_left) > 11'sd64);
+  assign needed_ahead1 = !high_loaded && ahead_in_range[1] && current_more;
+  assign needed_ahead2 = ahead_in_range[2] && current_further;
+  assign needed_ahead3 = ahead_in_range[3] && ($signed(current_left) > 11'sd64);
   assign needed_next0  = next_valid && next_low_needed;
   assign needed_next1  = next_valid && next_high_needed;
 

@@ -46,6 +46,8 @@ module lane_select #(
   input  logic [9:0]   result_length,
   input  logic         count_valid,
   input  logic [9:0]   count_length,
+  input  logic [10:0]  count_base,
+  input  logic [5:0]   count_found,
 
   output logic         sym_valid,
   input  logic         sym_ready,
@@ -130,36 +132,87 @@ module lane_select #(
   assign job_record_word   = start_now ? oldest_record_word : record_word;
   assign job_record_length = start_now ? oldest_record_length : record_length;
 
+  // Compare the count with a threshold through the bytes found in this step alone
+  // The count is the signed base plus at most 32 bytes of this step, so each compare is made against the
+  // threshold less the base, taken from flops while the step compares.
+  function automatic logic found_above(input logic [11:0] gap, input logic [5:0] found);
+    if (gap[11])
+      found_above = 1'b1;
+    else if (gap > 12'd31)
+      found_above = 1'b0;
+    else
+      found_above = found > gap[5:0];
+  endfunction
+
+  function automatic logic found_equal(input logic [11:0] gap, input logic [5:0] found);
+    found_equal = !gap[11] && gap <= 12'd32 && found == gap[5:0];
+  endfunction
+
+  // Add the bytes of this step to a sum taken from flops, the carry choosing the upper bits
+  function automatic logic [10:0] add_found(input logic [10:0] base, input logic [5:0] found);
+    logic [6:0] low;
+    low       = {1'b0, base[5:0]} + {1'b0, found};
+    add_found = {low[6] ? base[10:6] + 5'd1 : base[10:6], low[5:0]};
+  endfunction
+
+  logic [11:0] base_wide;
+  logic [11:0] best_gap;
+  logic [11:0] minimum_gap;
+  logic [11:0] bound_gap;
+  logic [11:0] end_gap;
+  logic [10:0] count_seq;
+  logic        result_long;
+
+  assign base_wide   = {count_base[10], count_base};
+  assign best_gap    = {2'b0, best_length} - base_wide;
+  assign minimum_gap = 12'(MINIMUM_MATCH - 10'd1) - base_wide;
+  assign bound_gap   = {1'b0, bound_distance} - base_wide;
+  assign end_gap     = {2'b0, record_length} - {3'b0, position} - base_wide;
+  assign count_seq   = add_found(resolve_seq + count_base, count_found);
+  assign result_long = found_above(minimum_gap, count_found);
+
   // Keep the longest candidate, then the nearest
   logic better;
 
-  assign better = result_length > best_length
-                  || (result_length == best_length && offset[result_tag] < best_offset);
+  assign better = found_above(best_gap, count_found)
+                  || (found_equal(best_gap, count_found) && offset[result_tag] < best_offset);
 
   // Emit literals, matches and record ends
   logic        output_free;
   logic        literal_now;
   logic        decide_now;
   logic        take_match;
-  logic [9:0]  advance;
-  logic [9:0]  next_position;
   logic        record_done;
 
   // Decide in the cycle of the last result, or later from the kept best when the output is busy
   logic        last_result;
+  logic        result_taken;
   logic [9:0]  final_length;
   logic [15:0] final_offset;
 
   assign last_result   = state == STATE_MATCH && result_valid && results_due == 3'd1;
-  assign final_length  = (last_result && better) ? result_length : best_length;
-  assign final_offset  = (last_result && better) ? offset[result_tag] : best_offset;
+  assign result_taken  = last_result && better;
+  assign final_length  = result_taken ? result_length : best_length;
+  assign final_offset  = result_taken ? offset[result_tag] : best_offset;
   assign output_free   = !sym_valid || sym_ready;
   assign literal_now   = state == STATE_WAIT && oldest_valid && oldest_ready && found == 4'd0 && output_free;
   assign decide_now    = (state == STATE_DECIDE || last_result) && output_free;
-  assign take_match    = decide_now && final_length >= MINIMUM_MATCH;
-  assign advance       = take_match ? final_length : 10'd1;
-  assign next_position = (literal_now ? {1'b0, oldest_position} : {1'b0, position}) + advance;
-  assign record_done   = next_position == (literal_now ? oldest_record_length : record_length);
+  assign take_match    = decide_now && (result_taken ? result_long : best_length >= MINIMUM_MATCH);
+
+  // Step the pointer by the match taken, by the best kept or by one byte
+  // Each sum is formed from flops beside the compare, and only the step's bytes are added late.
+  logic        step_result;
+  logic        step_best;
+  logic [10:0] resolve_next;
+
+  assign step_result  = take_match && result_taken;
+  assign step_best    = take_match && !result_taken;
+  assign resolve_next = step_result ? count_seq
+                      : step_best ? resolve_seq + {1'b0, best_length} : resolve_seq + 11'd1;
+  assign record_done  = literal_now ? {1'b0, oldest_position} + 10'd1 == oldest_record_length
+                      : step_result ? found_equal(end_gap, count_found)
+                      : step_best ? {1'b0, position} + best_length == record_length
+                      : {1'b0, position} + 10'd1 == record_length;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,32 +256,30 @@ module lane_select #(
 
       if (literal_now || decide_now) begin
         sym_valid     <= 1'b1;
-        resolve_seq   <= resolve_seq + {1'b0, advance};
+        resolve_seq   <= resolve_next;
         state         <= record_done ? STATE_END : STATE_WAIT;
       end
     end
   end
 
   // Raise the bound from every count of four bytes or more, and bring it back to the pointer at a release
-  logic [10:0] count_seq;
-  logic        bound_raise;
+  logic bound_raise;
 
-  assign count_seq   = resolve_seq + {1'b0, count_length};
-  assign bound_raise = state == STATE_MATCH && count_valid && count_length >= MINIMUM_MATCH
-                       && 11'(bound_seq - count_seq) >= 11'd1024;
+  assign bound_raise = state == STATE_MATCH && count_valid && result_long && found_above(bound_gap, count_found);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       bound_seq <= '0;
     else if (literal_now || decide_now)
-      bound_seq <= resolve_seq + {1'b0, advance};
+      bound_seq <= resolve_next;
     else if (bound_raise)
       bound_seq <= count_seq;
   end
 
   // Keep the bound's distance from the pointer, and tell the pointer's step, so that the units downstream
   // measure their positions without subtracting the pointer
-  assign resolve_step = (literal_now || decide_now) ? advance : 10'd0;
+  assign resolve_step = step_result ? 10'(add_found(count_base, count_found))
+                      : step_best ? best_length : (literal_now || decide_now) ? 10'd1 : 10'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

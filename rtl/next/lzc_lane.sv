@@ -311,6 +311,8 @@ module lzc_lane #(
   logic [9:0]         result_length;
   logic               count_valid;
   logic [9:0]         count_length;
+  logic [10:0]        count_base;
+  logic [5:0]         count_found;
   logic               sym_valid;
   logic               sym_ready;
   logic [1:0]         sym_kind;
@@ -511,6 +513,8 @@ module lzc_lane #(
     .result_length     (result_length),
     .count_valid       (count_valid),
     .count_length      (count_length),
+    .count_base        (count_base),
+    .count_found       (count_found),
     .demand_valid      (demand_valid),
     .demand_urgent     (demand_urgent),
     .demand_slot       (demand_slot),
@@ -571,6 +575,8 @@ module lzc_lane #(
     .result_length        (result_length),
     .count_valid          (count_valid),
     .count_length         (count_length),
+    .count_base           (count_base),
+    .count_found          (count_found),
     .sym_valid            (sym_valid),
     .sym_ready            (sym_ready),
     .sym_kind             (sym_kind),
