@@ -265,12 +265,63 @@ module lane_hash (
   assign window_stage4 = position[1] ? window_stage3[16 +: 48]   : window_stage3[0 +: 48];
   assign window_bytes  = position[0] ? window_stage4[8 +: 40]    : window_stage4[0 +: 40];
 
+  // Multiply by the hash factor through a carry-save tree and a prefix adder
+  // The product is the same as the multiply operator's, which synthesis builds as an array of ripple adders
+  // that took most of the cycle.
+  localparam logic [31:0] HASH_FACTOR = 32'h9E3779B1;
+
+  function automatic logic [31:0] mix(input logic [31:0] word);
+    logic [31:0] rows [20];
+    logic [31:0] reduced [20];
+    logic [31:0] generated;
+    logic [31:0] propagated;
+    int          count;
+    int          kept;
+
+    // Shift the word to every set bit of the factor
+    count = 0;
+    for (int k = 0; k < 32; k++)
+      if (HASH_FACTOR[k]) begin
+        rows[count] = word << k;
+        count = count + 1;
+      end
+
+    // Reduce three rows to two until two are left
+    for (int round = 0; round < 8; round++)
+      if (count > 2) begin
+        kept = 0;
+        for (int g = 0; g < 7; g++)
+          if (3 * g + 2 < count) begin
+            reduced[kept]     = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+            reduced[kept + 1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2])
+                                 | (rows[3*g+1] & rows[3*g+2])) << 1;
+            kept = kept + 2;
+          end
+        for (int r = 0; r < 20; r++)
+          if (r >= 3 * (count / 3) && r < count) begin
+            reduced[kept] = rows[r];
+            kept = kept + 1;
+          end
+        rows  = reduced;
+        count = kept;
+      end
+
+    // Add the last two rows with carries found over doubling spans
+    generated  = rows[0] & rows[1];
+    propagated = rows[0] ^ rows[1];
+    for (int span = 1; span < 32; span = span * 2) begin
+      generated  = generated | (propagated & (generated << span));
+      propagated = propagated & (propagated << span);
+    end
+    mix = rows[0] ^ rows[1] ^ (generated << 1);
+  endfunction
+
   // Hash both positions
   logic [31:0] first_mixed;
   logic [31:0] second_mixed;
 
-  assign first_mixed  = 32'(window_bytes[31:0] * 32'h9E3779B1);
-  assign second_mixed = 32'(window_bytes[39:8] * 32'h9E3779B1);
+  assign first_mixed  = mix(window_bytes[31:0]);
+  assign second_mixed = mix(window_bytes[39:8]);
 
   // Choose the even position of the pair, which alone reads and writes the heads
   logic        head_go;
