@@ -28,6 +28,7 @@ module lane_match #(
   output logic [9:0]                       count_length,
   output logic [10:0]                      count_base,
   output logic [5:0]                       count_found,
+  output logic [31:0]                      count_fails,
 
   output logic                             demand_valid,
   output logic                             demand_urgent,
@@ -585,6 +586,7 @@ module lane_match #(
   end
 
   assign count_found = first_fail;
+  assign count_fails = byte_fail;
 
   // Hand the count over in the compare cycle, so that the choice is made without a result register
   assign result_valid  = compare_active & step_stop;

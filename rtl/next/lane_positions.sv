@@ -347,11 +347,27 @@ module lane_positions #(
   logic [10:0] slot_ahead [N];
   logic [10:0] issue_ahead;
 
-  assign issue_ahead = issue_seq - resolve_seq - {1'b0, resolve_step};
+  // Subtract the late step with borrows found over doubling spans
+  function automatic logic [10:0] less_step(input logic [10:0] distance, input logic [9:0] step);
+    logic [10:0] inverted;
+    logic [10:0] generated;
+    logic [10:0] propagated;
+    inverted   = ~{1'b0, step};
+    generated  = distance & inverted;
+    propagated = distance ^ inverted;
+    generated[0] = generated[0] | propagated[0];
+    for (int span = 1; span < 11; span = span * 2) begin
+      generated  = generated | (propagated & (generated << span));
+      propagated = propagated & (propagated << span);
+    end
+    less_step = distance ^ inverted ^ {generated[9:0], 1'b1};
+  endfunction
+
+  assign issue_ahead = less_step(issue_seq - resolve_seq, resolve_step);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++)
-      slot_ahead[i] <= issue_slot_onehot[i] ? issue_ahead : slot_ahead[i] - {1'b0, resolve_step};
+      slot_ahead[i] <= issue_slot_onehot[i] ? issue_ahead : less_step(slot_ahead[i], resolve_step);
   end
 
   // Find the oldest unresolved position, or the one after it when a literal is released

@@ -48,6 +48,7 @@ module lane_select #(
   input  logic [9:0]   count_length,
   input  logic [10:0]  count_base,
   input  logic [5:0]   count_found,
+  input  logic [31:0]  count_fails,
 
   output logic         sym_valid,
   input  logic         sym_ready,
@@ -132,27 +133,38 @@ module lane_select #(
   assign job_record_word   = start_now ? oldest_record_word : record_word;
   assign job_record_length = start_now ? oldest_record_length : record_length;
 
-  // Compare the count with a threshold through the bytes found in this step alone
-  // The count is the signed base plus at most 32 bytes of this step, so each compare is made against the
-  // threshold less the base, taken from flops while the step compares.
-  function automatic logic found_above(input logic [11:0] gap, input logic [5:0] found);
-    if (gap[11])
-      found_above = 1'b1;
-    else if (gap > 12'd31)
-      found_above = 1'b0;
-    else
-      found_above = found > gap[5:0];
+  // Compare the count with a threshold through the failing bytes of this step alone
+  // The count is the signed base plus the bytes before the first failing byte of this step, so each compare
+  // masks the failing bytes below the threshold less the base. The masks come from flops while the step compares.
+  function automatic logic [31:0] bytes_below(input logic [11:0] gap);
+    logic [31:0] mask;
+    for (int j = 0; j < 32; j++)
+      mask[j] = gap[11] ? 1'b0 : 12'(j) < gap;
+    bytes_below = mask;
   endfunction
 
-  function automatic logic found_equal(input logic [11:0] gap, input logic [5:0] found);
-    found_equal = !gap[11] && gap <= 12'd32 && found == gap[5:0];
+  function automatic logic found_above(input logic [11:0] gap, input logic [31:0] fails);
+    found_above = gap[11] || (gap <= 12'd31 && !(|(fails & bytes_below(gap + 12'd1))));
   endfunction
 
-  // Add the bytes of this step to a sum taken from flops, the carry choosing the upper bits
+  function automatic logic found_equal(input logic [11:0] gap, input logic [31:0] fails);
+    found_equal = !gap[11] && gap <= 12'd32 && !(|(fails & bytes_below(gap)))
+                  && (gap == 12'd32 || fails[gap[4:0]]);
+  endfunction
+
+  // Add the bytes of this step to a sum taken from flops, with carries found over doubling spans
   function automatic logic [10:0] add_found(input logic [10:0] base, input logic [5:0] found);
-    logic [6:0] low;
-    low       = {1'b0, base[5:0]} + {1'b0, found};
-    add_found = {low[6] ? base[10:6] + 5'd1 : base[10:6], low[5:0]};
+    logic [10:0] addend;
+    logic [10:0] generated;
+    logic [10:0] propagated;
+    addend     = {5'b0, found};
+    generated  = base & addend;
+    propagated = base ^ addend;
+    for (int span = 1; span < 11; span = span * 2) begin
+      generated  = generated | (propagated & (generated << span));
+      propagated = propagated & (propagated << span);
+    end
+    add_found = base ^ addend ^ (generated << 1);
   endfunction
 
   logic [11:0] base_wide;
@@ -169,13 +181,13 @@ module lane_select #(
   assign bound_gap   = {1'b0, bound_distance} - base_wide;
   assign end_gap     = {2'b0, record_length} - {3'b0, position} - base_wide;
   assign count_seq   = add_found(resolve_seq + count_base, count_found);
-  assign result_long = found_above(minimum_gap, count_found);
+  assign result_long = found_above(minimum_gap, count_fails);
 
   // Keep the longest candidate, then the nearest
   logic better;
 
-  assign better = found_above(best_gap, count_found)
-                  || (found_equal(best_gap, count_found) && offset[result_tag] < best_offset);
+  assign better = found_above(best_gap, count_fails)
+                  || (found_equal(best_gap, count_fails) && offset[result_tag] < best_offset);
 
   // Emit literals, matches and record ends
   logic        output_free;
@@ -210,7 +222,7 @@ module lane_select #(
   assign resolve_next = step_result ? count_seq
                       : step_best ? resolve_seq + {1'b0, best_length} : resolve_seq + 11'd1;
   assign record_done  = literal_now ? {1'b0, oldest_position} + 10'd1 == oldest_record_length
-                      : step_result ? found_equal(end_gap, count_found)
+                      : step_result ? found_equal(end_gap, count_fails)
                       : step_best ? {1'b0, position} + best_length == record_length
                       : {1'b0, position} + 10'd1 == record_length;
 
@@ -265,7 +277,7 @@ module lane_select #(
   // Raise the bound from every count of four bytes or more, and bring it back to the pointer at a release
   logic bound_raise;
 
-  assign bound_raise = state == STATE_MATCH && count_valid && result_long && found_above(bound_gap, count_found);
+  assign bound_raise = state == STATE_MATCH && count_valid && result_long && found_above(bound_gap, count_fails);
 
   always_ff @(posedge clk) begin
     if (!rst_n)

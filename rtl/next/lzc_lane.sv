@@ -313,6 +313,7 @@ module lzc_lane #(
   logic [9:0]         count_length;
   logic [10:0]        count_base;
   logic [5:0]         count_found;
+  logic [31:0]        count_fails;
   logic               sym_valid;
   logic               sym_ready;
   logic [1:0]         sym_kind;
@@ -515,6 +516,7 @@ module lzc_lane #(
     .count_length      (count_length),
     .count_base        (count_base),
     .count_found       (count_found),
+    .count_fails       (count_fails),
     .demand_valid      (demand_valid),
     .demand_urgent     (demand_urgent),
     .demand_slot       (demand_slot),
@@ -577,6 +579,7 @@ module lzc_lane #(
     .count_length         (count_length),
     .count_base           (count_base),
     .count_found          (count_found),
+    .count_fails          (count_fails),
     .sym_valid            (sym_valid),
     .sym_ready            (sym_ready),
     .sym_kind             (sym_kind),
