@@ -250,20 +250,37 @@ module lane_hash (
     word1 <= hist_rdata;
   end
 
-  // Pick the five bytes at the position
-  logic [287:0] window_stage0;
-  logic [159:0] window_stage1;
-  logic [95:0]  window_stage2;
-  logic [63:0]  window_stage3;
-  logic [47:0]  window_stage4;
+  // Pick the five bytes at the position of the next cycle and register them
+  // The bytes are picked from the words and the position that the flops take at this edge, so that the hash
+  // of the next cycle starts from flops.
+  function automatic logic [39:0] window_of(input logic [255:0] low, input logic [255:0] high,
+                                            input logic [4:0] start);
+    logic [287:0] stage0;
+    logic [159:0] stage1;
+    logic [95:0]  stage2;
+    logic [63:0]  stage3;
+    logic [47:0]  stage4;
+    stage0    = {high[31:0], low};
+    stage1    = start[4] ? stage0[128 +: 160] : stage0[0 +: 160];
+    stage2    = start[3] ? stage1[64 +: 96]   : stage1[0 +: 96];
+    stage3    = start[2] ? stage2[32 +: 64]   : stage2[0 +: 64];
+    stage4    = start[1] ? stage3[16 +: 48]   : stage3[0 +: 48];
+    window_of = start[0] ? stage4[8 +: 40]    : stage4[0 +: 40];
+  endfunction
+
+  logic [255:0] word0_next;
+  logic [255:0] word1_next;
+  logic [8:0]   position_next;
   logic [39:0]  window_bytes;
 
-  assign window_stage0 = {word1[31:0], word0};
-  assign window_stage1 = position[4] ? window_stage0[128 +: 160] : window_stage0[0 +: 160];
-  assign window_stage2 = position[3] ? window_stage1[64 +: 96]   : window_stage1[0 +: 96];
-  assign window_stage3 = position[2] ? window_stage2[32 +: 64]   : window_stage2[0 +: 64];
-  assign window_stage4 = position[1] ? window_stage3[16 +: 48]   : window_stage3[0 +: 48];
-  assign window_bytes  = position[0] ? window_stage4[8 +: 40]    : window_stage4[0 +: 40];
+  assign word0_next    = word0_load ? (word0_from_memory ? hist_rdata : word1) : word0;
+  assign word1_next    = word1_load ? hist_rdata : word1;
+  assign position_next = take_any ? (take_two ? position + 9'd2 : position + 9'd1)
+                       : (rec_valid && rec_ready) ? 9'd0 : position;
+
+  always_ff @(posedge clk) begin
+    window_bytes <= window_of(word0_next, word1_next, position_next[4:0]);
+  end
 
   // Multiply by the hash factor through a carry-save tree and a prefix adder
   // The product is the same as the multiply operator's, which synthesis builds as an array of ripple adders
