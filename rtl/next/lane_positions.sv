@@ -236,6 +236,7 @@ module lane_positions #(
 
   // nets used ahead of their logic
   set_t               issue_slot_onehot;
+  set_t               oldest_onehot;
   line_set_t          new_entry;
   line_set_t          dict_onehot;
   line_set_t          own_onehot;
@@ -292,7 +293,7 @@ module lane_positions #(
   always_comb begin
     line_held = '0;
     for (int i = 0; i < N; i++)
-      line_held = line_held | ({L{oldest_index == index_t'(i)}} & slot_refs[i]);
+      line_held = line_held | ({L{oldest_onehot[i]}} & slot_refs[i]);
   end
 
   // Take the index response
@@ -458,7 +459,7 @@ module lane_positions #(
                                    index_check_equal, index_a, index_b);
   assign oldest_fields = release_follows ? after_fields : at_fields;
 
-  // Register the oldest position
+  // Register the oldest position, its slot also as a one-hot set that is slot 0 when no position is oldest
   index_t at_number;
   index_t after_number;
 
@@ -471,7 +472,8 @@ module lane_positions #(
     end else begin
       oldest_valid <= |oldest_next;
     end
-    oldest_slot <= 5'(release_follows ? after_number : (release_at_pointer ? index_t'(0) : at_number));
+    oldest_slot   <= 5'(release_follows ? after_number : (release_at_pointer ? index_t'(0) : at_number));
+    oldest_onehot <= (|oldest_next) ? oldest_next : set_t'(1);
     if (|oldest_next) begin
       oldest_ready         <= oldest_fields.ready;
       oldest_position      <= oldest_fields.position;
@@ -991,7 +993,7 @@ module lane_positions #(
             if (prefetch_refs[e] && prefetch_onehot[i])
               slot_refs[i][e] <= 1'b1;
           end
-          if (drop_oldest && oldest_index == index_t'(i))
+          if (drop_oldest && oldest_onehot[i])
             slot_refs[i] <= '0;
         end
 
@@ -1210,6 +1212,8 @@ module lane_positions #(
         else $error("squashed position %0d issued", issue_seq);
       assert (!(ireq_valid && ireq_bucket[1:0] != own))
         else $error("index request for bucket %0d launched outside the owned cycle of bank %0d", ireq_bucket, own);
+      assert (oldest_onehot == set_t'(1) << oldest_index)
+        else $error("oldest slot %0d and its one-hot set %0h differ", oldest_slot, oldest_onehot);
       assert (!(irsp_valid && irsp_slot != response_slot))
         else $error("index response for slot %0d where slot %0d was expected", irsp_slot, response_slot);
       assert (!(irsp_valid && !irsp_granted))
