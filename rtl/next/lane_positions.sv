@@ -583,12 +583,41 @@ module lane_positions #(
       slot_pending[i].record_word   = slot_payload[i].record_word;
       slot_pending[i].record_length = slot_payload[i].record_length;
     end
-    pending           = '0;
     pending_candidate = '0;
-    for (int i = 0; i < N; i++) begin
-      pending           = pending | ({$bits(pending_t){pending_onehot[i]}} & slot_pending[i]);
+    for (int i = 0; i < N; i++)
       pending_candidate = pending_candidate | ({2{pending_onehot[i]}} & slot_candidate[i]);
+  end
+
+  // Carry the pending candidates through a tree that keeps the nearer class, then the lower slot, at each node
+  // The tree makes the same choice as the pick above, which still steers the updates of the slots, and it
+  // saves the pick's one-hot fan-out on the way to the allocation.
+  localparam int TREE_LEAVES = 1 << INDEX_BITS;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] class_rank;
+    pending_t   candidate;
+  } contender_t;
+
+  contender_t contenders [2 * TREE_LEAVES];
+
+  always_comb begin
+    for (int leaf = 0; leaf < TREE_LEAVES; leaf++) begin
+      contenders[TREE_LEAVES + leaf] = '0;
+      if (leaf < N) begin
+        contenders[TREE_LEAVES + leaf].valid      = prefetch_waiting[leaf];
+        contenders[TREE_LEAVES + leaf].class_rank = {prefetch_near[leaf], prefetch_close[leaf] && !prefetch_near[leaf]};
+        contenders[TREE_LEAVES + leaf].candidate  = slot_pending[leaf];
+      end
     end
+    contenders[0] = '0;
+    for (int node = TREE_LEAVES - 1; node >= 1; node--)
+      if (contenders[2*node].valid
+          && (!contenders[2*node+1].valid || contenders[2*node].class_rank >= contenders[2*node+1].class_rank))
+        contenders[node] = contenders[2*node];
+      else
+        contenders[node] = contenders[2*node+1];
+    pending = contenders[1].candidate;
   end
 
   // Take candidate A straight from its index word, unless a pending candidate near the oldest position waits
@@ -1212,6 +1241,8 @@ module lane_positions #(
         else $error("squashed position %0d issued", issue_seq);
       assert (!(ireq_valid && ireq_bucket[1:0] != own))
         else $error("index request for bucket %0d launched outside the owned cycle of bank %0d", ireq_bucket, own);
+      assert (!(|prefetch_waiting && pending != slot_pending[number_of(pending_onehot)]))
+        else $error("the tree picked another pending candidate than slot %0d", number_of(pending_onehot));
       assert (oldest_onehot == set_t'(1) << oldest_index)
         else $error("oldest slot %0d and its one-hot set %0h differ", oldest_slot, oldest_onehot);
       assert (!(irsp_valid && irsp_slot != response_slot))
