@@ -1114,6 +1114,8 @@ module lane_positions #(
   end
 
   // Update the line entries
+  // An entry not allocated in this cycle is referenced in it only through a hit, so the hits alone keep it from
+  // going free and the allocation reaches only the entries that it takes.
   // A dictionary line is kept only while positions are in flight. The dictionary can be reloaded only
   // while the engine is empty, and the status that follows the reload need not change dict_usable.
   logic no_slot_busy;
@@ -1130,11 +1132,11 @@ module lane_positions #(
       for (int e = 0; e < L; e++) begin
         case (entry_state[e])
           LINE_WAIT: begin
-            if (!entry_referenced[e] && !reference_set[e])
+            if (!entry_referenced[e] && !hit_any[e])
               entry_state[e] <= LINE_FREE;
           end
           LINE_VALID: begin
-            if (!entry_referenced[e] && !reference_set[e] && (entry_tag[e][10] || !dict_usable || no_slot_busy))
+            if (!entry_referenced[e] && !hit_any[e] && (entry_tag[e][10] || !dict_usable || no_slot_busy))
               entry_state[e] <= LINE_FREE;
           end
           default: begin
@@ -1243,6 +1245,9 @@ module lane_positions #(
         else $error("index request for bucket %0d launched outside the owned cycle of bank %0d", ireq_bucket, own);
       assert (!(|prefetch_waiting && pending != slot_pending[number_of(pending_onehot)]))
         else $error("the tree picked another pending candidate than slot %0d", number_of(pending_onehot));
+      assert (!(|((reference_set ^ hit_any) & ~new_entry)))
+        else $error("entries %0h referenced in this cycle other than through a hit or an allocation",
+                    (reference_set ^ hit_any) & ~new_entry);
       assert (oldest_onehot == set_t'(1) << oldest_index)
         else $error("oldest slot %0d and its one-hot set %0h differ", oldest_slot, oldest_onehot);
       assert (!(irsp_valid && irsp_slot != response_slot))
