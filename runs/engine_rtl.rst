@@ -6,7 +6,8 @@ holds ``LANE_POSITIONS`` = 24 index-stage positions and a line buffer of ``LANE_
 The workload run of the testbench (``make bench-next``) gives 3.192 record bytes per cycle at a0ad057 (3.191 at
 610c52c), against 3.0 required and 1.525 for the frozen RTL of 7ae987c, and every run passes. The lane synthesizes
 16.0% over the cells that the frozen outline holds (see Cells) and misses setup at SS by 837 ps on its synthesized
-netlist at a0ad057 (see Setup timing at SS). The frozen RTL in ``rtl/`` therefore stays the design that the flow,
+netlist at a0ad057 (see Setup timing at SS). The second timing attempt brought the miss to 297 ps at 0d580d3 with the
+same cycles, at 18.9% over the outline (see Second timing attempt). The frozen RTL in ``rtl/`` therefore stays the design that the flow,
 sign-off and CI build, and ``rtl/next`` holds the engine's five changed files under their own module names, so that
 the engine can be built and tested beside it.
 
@@ -705,17 +706,243 @@ left out of the pick too it gave 3.175 (11,904 cycles), and lane 2 had a record 
 bound. The pick is sensitive to which positions count as near in the cycle of a release, so the distances had to
 stay exact (1cd171f).
 
+Second timing attempt
+---------------------
+
+The second attempt kept the cycles of a0ad057 exactly and shortened the logic of each path instead. Every commit of
+it gives 11,840 cycles (3.192 record bytes per cycle) on the workload and passes all 12 runs of ``make bench-next``
+with the frames bit-exact and every lane inside its bound. Lane 2 lies 3.12% above the model against the bound of
+3.5%, so a change that costs even 0.4% of throughput fails the bound, and the ideas that moved work to another cycle
+were measured but not kept (see What failed in the second attempt). The lane was synthesized and timed as in Setup
+timing at SS, on a copy of the RTL in the build folder for each commit and through the make target for the last.
+
+Paths before the second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst paths of the RTL of main line commit 5ae2b7c (the RTL of a0ad057, -836.6 ps, TNS -735.8 ns) fall into
+five groups that do not share their logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - worst path
+     - slack (ps)
+   * - pick, line arithmetic, allocation and direct launch
+     - ``irsp_slot`` to ``bk_dreq_addr``
+     - -836.6
+   * - decision into the oldest position's fields
+     - history SRAM to ``oldest_a``
+     - -825.6
+   * - demand of ``lane_match`` into the allocation
+     - ``u_match.ahead2_line`` to ``bk_dreq_addr``
+     - -774.6
+   * - hash of ``lane_hash``
+     - ``u_hash.first_entry`` to ``u_hash.read_word_seen``
+     - -717.8
+   * - decision into the distances and the state
+     - history SRAM to ``slot_ahead``
+     - -501.7
+
+Four causes were found in them. The oldest position's fields were loaded through a chain of 24 priority muxes, one
+for each slot, that took 680 ps after the release. The line arithmetic of the picked candidate was a 16-bit
+subtraction followed by an increment, a compare and an add, about 570 ps. The hash's multiply by a constant became an
+array of ripple adders, whose last adder alone was a chain of 20 carry cells (580 ps), and the adds, subtractions and
+compares of the decision and of the allocation's ranks were chains of carry cells as well. Finally, the lookup of the
+written head words waited for the hash of the same cycle.
+
+What changed in the second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - cells
+     - cell area (um2)
+   * - 5ae2b7c
+     - the RTL of a0ad057
+     - -836.6
+     - -735.8
+     - 74,307
+     - 9,925.7
+   * - 6df6c44
+     - oldest fields read for the positions at and after the pointer, the release choosing at the end
+     - -826.7
+     - -755.3
+     - 73,383
+     - 9,967.6
+   * - 0382413
+     - narrow pick mux, both lines of a candidate from one 5-bit compare, fresh candidate A's check and start byte
+       registered a cycle ahead, allocation ranks by thermometer counts
+     - -438.3
+     - -325.3
+     - 73,166
+     - 9,996.0
+   * - 15afa03
+     - decision from the step's bytes against differences of flops, the current job's next tags registered, the
+       written head words looked up in the cycle of the data
+     - -394.2
+     - -300.9
+     - 73,309
+     - 10,015.9
+   * - a7a5576
+     - hash multiply as a carry-save tree and a prefix adder
+     - -338.3
+     - -203.7
+     - 73,106
+     - 9,979.4
+   * - 96d6310
+     - thresholds compared by masking the step's failing bytes, step and distances summed with prefix carries
+     - -300.5
+     - -201.9
+     - 73,728
+     - 10,055.1
+   * - 87c1161
+     - the five bytes of the hash registered from the words and position of the next cycle
+     - -326.1
+     - -230.1
+     - 74,039
+     - 10,088.1
+   * - 29461dd
+     - the oldest slot also kept as a one-hot set
+     - -346.8
+     - -219.6
+     - 74,705
+     - 10,148.3
+   * - a44e8a4
+     - pending candidates carried through a tree that keeps the nearer class, then the lower slot
+     - -311.4
+     - -215.7
+     - 75,576
+     - 10,179.4
+   * - 0d580d3
+     - an entry not allocated in the cycle goes free unless a line hits it
+     - -297.2
+     - -223.2
+     - 75,249
+     - 10,174.0
+
+The make target on 0d580d3 gives the same figures as the copy, -297.2 ps and TNS -223.2 ns, with 75,249 cells of
+10,174.0 um2. Hold WNS stays at -16 ps and the shift mode keeps 5,844 ps of setup slack.
+
+The worst path of a run moves by up to about 50 ps with changes elsewhere in the lane, because ABC maps the whole
+lane at once and recovers area wherever it sees slack. The pick's path into ``entry_state`` measured -295.2 ps at
+96d6310 and -318.7 ps at 87c1161, which changed only ``lane_hash``, so the figure of a single commit is read against
+the paths of its group rather than against the worst path alone. ABC is also given no arrival time for the SRAM
+outputs, which come 240 ps after the edge, so it takes the paths from the history SRAM as shorter than STA does.
+
+The lane grows from 74,307 cells of 9,925.7 um2 to 75,249 cells of 10,174.0 um2 (942 cells and 248.3 um2 more, 2.5%
+of the area), so it lies 18.9% over the outline's 8,558 um2 of synthesized cells instead of 16.0%. It has 13,405
+flops, 154 more than before. Of these, 44 follow the index requests and hold the responding slot's check and start
+byte, 40 hold the hash's bytes, 36 the current job's next tags, 24 the oldest slot's one-hot set and 10 the hash's
+last write and the wider count base.
+
+The changes that need a word beyond the table:
+
+* ``lane_positions`` follows each index request's slot through six registers, since the bank answers exactly six
+  cycles after the launch edge, and registers the responding slot's check and start byte a cycle ahead. An assertion
+  compares the registered slot with ``irsp_slot`` at every response.
+* Both lines of a candidate are its own line and the line after it, or the line alone when the candidate's byte lies
+  below the position's byte in the word, because the low line is then left out. One 5-bit compare chooses between
+  them, so no subtraction is left after the pick.
+* ``lane_select`` takes the signed count base and the failing bytes of the step from ``lane_match`` (new ports
+  ``count_base``, ``count_found`` and ``count_fails``). A compare of the count with the best length, the minimum
+  match, the bound or the record's end masks the failing bytes below the threshold less the base, which comes from
+  flops while the step compares. The sums that take the count are formed from flops, and only the step's bytes are
+  added late.
+* ``lane_hash`` registers the five bytes at the position of the next cycle, picked from the words and position that
+  its flops take at the edge, and tells whether a head word was written from the registered bucket and the write of
+  the cycle before.
+* The tree of a44e8a4 makes the same choice as the pick, which still steers the updates of the slots, and an
+  assertion checks that they agree.
+
+Paths after the second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 0d580d3 the worst path of each group is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - worst path
+     - slack (ps)
+   * - pick, line arithmetic, allocation and direct launch
+     - ``slot_prefetch`` to ``slot_refs``, ``bk_dreq_addr`` (-295.2 ps) and ``entry_state`` (-292.8 ps)
+     - -297.2
+   * - decision into the distances
+     - ``resolve_seq`` to ``slot_ahead``
+     - -245.8
+   * - decision into the state
+     - history SRAM to ``u_select.state``
+     - -148.0
+   * - hash of ``lane_hash``
+     - the hash's registered bytes (``u_hash.second_entry`` in the netlist) to ``u_hash.head_write_bucket``
+     - -102.0
+   * - decision into the oldest position's fields
+     - history SRAM to ``oldest_record_length``
+     - -59.7
+
+The pick's path into ``slot_refs`` is still 44 cells deep and arrives at 1,422 ps. It takes about 470 ps to the
+tree's winner, 250 ps more to the candidate's tags, 180 ps for the tag compares, 270 ps for the allocation and 250 ps
+for the update of the references.
+
+Other checks in the second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench`` gives 1.525 record bytes per cycle in 24,785 cycles with the frozen RTL, as before, and
+``make bank-latency`` gives 6 cycles for every lane and bank. On 0d580d3, whose new registers have no reset, the runs
+of ``make reset-start`` on the bench of ``make bench-next`` (its plusargs added by a wrapper in the build folder)
+passed all 12 runs from seed1, seed2, seed3 and ones (48 runs) and the two short reset runs from seeds 4 to 32
+(58 runs). The line arithmetic, the hash multiply and the prefix sums were each compared with the operators that they
+replace on 100,000 to 300,000 random inputs in a small bench in the build folder, with no difference.
+
+Four new assertions were seen to fail on changed copies of ``lane_positions`` in the build folder, each on the
+workload run. The copies followed the index requests for five cycles instead of six, let a node of the tree keep the
+higher slot on a tie of classes, kept slot 1 as the one-hot set when no position was oldest, and left the hits of the
+fourth line out of ``hit_any``:
+
+.. code-block:: text
+
+   index response for slot 0 where slot 1 was expected
+   the tree picked another pending candidate than slot 0
+   oldest slot 0 and its one-hot set 2 differ
+   entries 8 referenced in this cycle other than through a hit or an allocation
+
+What failed in the second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Launching every new line a cycle after its allocation, with no direct launch, gave 3.105 record bytes per cycle
+  (12,171 cycles), and lane 0 had a record in 11,238 cycles against its bound of 11,069. Keeping the direct launch
+  for the demand's two lines alone left lane 0 at 11,144 cycles against 11,059. Both fail the lane bound.
+* Ranking the cached entries from flops and failing a missing line whose entry is hit in the same cycle, instead of
+  ranking only the cached entries not hit, gave 3.177 (11,896 cycles), and lane 2 had a record in 11,584 cycles
+  against its bound of 11,579.
+* Working out the lines of every position's pending candidate before the tree, so that the tree carries the tags,
+  measured -229.0 ps on the RTL of 87c1161, against -326.1 ps without it. It took 78,507 cells of 10,520.9 um2, 4,468
+  cells and 4.3% of the area more, so it was dropped. The tree of a44e8a4 carries the candidates' fields instead and
+  costs 871 cells.
+* Writing each slot's pending candidates and references as one set of terms, with the allocation entering last,
+  changed nothing beyond the run-to-run spread (-304.6 ps) and was not kept.
+
+The pick made a cycle ahead and checked in the cycle of its use was not built. Its check must fall back whenever the
+pick of the present cycle differs, which happens at every release, issue and index response that changes the
+classes, and 9da8a7f and the launch a cycle later both lost more than the lane bound allows.
+
 Open
 ----
 
-* The lane is 16.1% over the outline's budget of synthesized cells at 610c52c, and 16.0% at a0ad057. Taking the record
-  fields out of the position payloads is the next candidate and has not been tried. Fewer positions cannot close the
-  gap, because 20 already fall below 3.0.
-* The lane of a0ad057 misses setup at SS by 837 ps on its flat netlist (TNS -736 ns), against 1,666 ps at 610c52c
-  (see Setup timing at SS). The pick of a pending candidate, its line arithmetic, the tag compares, the allocation
-  and the direct launch of the line request still take 2.0 ns in one cycle. Meeting the period of 1,176 ps needs one
-  of them in another cycle. Candidates that were not tried are the lines of each candidate worked out at issue and
-  at the index response (about 1,150 more flops), a launch of a new line a cycle after its allocation, and a pick
-  made a cycle ahead that is checked in the cycle of its use. Registering the pick of a pending candidate (9da8a7f)
-  cost 2.9% of throughput and was reverted.
+* The lane is 16.1% over the outline's budget of synthesized cells at 610c52c, 16.0% at a0ad057 and 18.9% at
+  0d580d3, after the second timing attempt. Taking the record fields out of the position payloads is the next
+  candidate and has not been tried. Fewer positions cannot close the gap, because 20 already fall below 3.0.
+* The lane of 0d580d3 misses setup at SS by 297 ps on its flat netlist (TNS -223 ns), against 837 ps at a0ad057
+  (see Second timing attempt). Its worst paths are still the pick of a pending candidate through the allocation
+  (-297 ps), the decision into the distances (-246 ps) and into the state (-148 ps), and the hash (-102 ps). The
+  pick, the tag compares, the allocation and the updates that follow it take 1.4 ns in one cycle. The ways to move a
+  part of them to another cycle that were measured cost more throughput than lane 2's bound allows, and the pick
+  made a cycle ahead was not built.
 * Mutants and gate simulation were not run on this RTL.
