@@ -590,34 +590,42 @@ module lane_positions #(
 
   // Carry the pending candidates through a tree that keeps the nearer class, then the lower slot, at each node
   // The tree makes the same choice as the pick above, which still steers the updates of the slots, and it
-  // saves the pick's one-hot fan-out on the way to the allocation.
+  // saves the pick's one-hot fan-out on the way to the allocation. Each node's choice is found from the
+  // classes present below it, so that the choices of all levels are ready together and only the muxes chain.
   localparam int TREE_LEAVES = 1 << INDEX_BITS;
 
-  typedef struct packed {
-    logic       valid;
-    logic [1:0] class_rank;
-    pending_t   candidate;
-  } contender_t;
-
-  contender_t contenders [2 * TREE_LEAVES];
+  logic [2*TREE_LEAVES-1:0] near_below;
+  logic [2*TREE_LEAVES-1:0] close_below;
+  logic [2*TREE_LEAVES-1:0] waiting_below;
+  logic [2*TREE_LEAVES-1:0] take_lower;
+  pending_t                 contenders [2 * TREE_LEAVES];
 
   always_comb begin
+    near_below    = '0;
+    close_below   = '0;
+    waiting_below = '0;
+    take_lower    = '0;
     for (int leaf = 0; leaf < TREE_LEAVES; leaf++) begin
       contenders[TREE_LEAVES + leaf] = '0;
       if (leaf < N) begin
-        contenders[TREE_LEAVES + leaf].valid      = prefetch_waiting[leaf];
-        contenders[TREE_LEAVES + leaf].class_rank = {prefetch_near[leaf], prefetch_close[leaf] && !prefetch_near[leaf]};
-        contenders[TREE_LEAVES + leaf].candidate  = slot_pending[leaf];
+        near_below[TREE_LEAVES + leaf]    = prefetch_near[leaf];
+        close_below[TREE_LEAVES + leaf]   = prefetch_close[leaf];
+        waiting_below[TREE_LEAVES + leaf] = prefetch_waiting[leaf];
+        contenders[TREE_LEAVES + leaf]    = slot_pending[leaf];
       end
     end
+    for (int node = TREE_LEAVES - 1; node >= 1; node--) begin
+      near_below[node]    = near_below[2*node] | near_below[2*node+1];
+      close_below[node]   = close_below[2*node] | close_below[2*node+1];
+      waiting_below[node] = waiting_below[2*node] | waiting_below[2*node+1];
+    end
+    for (int node = 1; node < TREE_LEAVES; node++)
+      take_lower[node] = near_below[node] ? near_below[2*node]
+                       : close_below[node] ? close_below[2*node] : waiting_below[2*node];
     contenders[0] = '0;
     for (int node = TREE_LEAVES - 1; node >= 1; node--)
-      if (contenders[2*node].valid
-          && (!contenders[2*node+1].valid || contenders[2*node].class_rank >= contenders[2*node+1].class_rank))
-        contenders[node] = contenders[2*node];
-      else
-        contenders[node] = contenders[2*node+1];
-    pending = contenders[1].candidate;
+      contenders[node] = take_lower[node] ? contenders[2*node] : contenders[2*node+1];
+    pending = contenders[1];
   end
 
   // Take candidate A straight from its index word, unless a pending candidate near the oldest position waits
