@@ -556,6 +556,7 @@ module lane_positions #(
   // Read the pending candidate of every position before the pick, so that the pick steers one narrow mux
   typedef struct packed {
     logic        own;
+    logic        below;
     logic [14:0] source;
     logic [4:0]  start;
     logic [4:0]  record_word;
@@ -582,6 +583,7 @@ module lane_positions #(
       slot_pending[i].start         = slot_payload[i].position[4:0];
       slot_pending[i].record_word   = slot_payload[i].record_word;
       slot_pending[i].record_length = slot_payload[i].record_length;
+      slot_pending[i].below         = slot_pending[i].source[4:0] < slot_pending[i].start;
     end
     pending_candidate = '0;
     for (int i = 0; i < N; i++)
@@ -645,7 +647,8 @@ module lane_positions #(
 
   // Work out the first two lines of a candidate
   // The low line is the candidate's own line less one when its byte lies below the position's byte in the word,
-  // and that line is then left out, so both lines are the line or the line after it, chosen by one short compare.
+  // and that line is then left out, so both lines are the line or the line after it, chosen by one short compare
+  // that is made for every position before the pick.
   typedef struct packed {
     logic        low_valid;
     logic [10:0] low_tag;
@@ -660,7 +663,7 @@ module lane_positions #(
     logic [9:0]       line_after;
     logic [4:0]       word;
     logic [4:0]       word_after;
-    below      = candidate.source[4:0] < candidate.start;
+    below      = candidate.below;
     line       = candidate.source[14:5];
     line_after = line + 10'd1;
     word       = candidate.record_word + line[4:0];
@@ -689,6 +692,7 @@ module lane_positions #(
     fresh               = '0;
     fresh.source        = index_a;
     fresh.start         = response_start;
+    fresh.below         = index_a[4:0] < response_start;
   end
 
   assign fresh_lines   = lines_of(fresh);
