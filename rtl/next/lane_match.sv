@@ -37,9 +37,12 @@ module lane_match #(
   output logic [10:0]                      demand_tag1,
   output logic                             demand_need0,
   output logic                             demand_need1,
-  output logic                             step_valid,
-  output logic [10:0]                      step_tag0,
-  output logic [10:0]                      step_tag1,
+  output logic                             step_continues,
+  output logic                             continue_waits,
+  output logic [10:0]                      continue_tag,
+  output logic                             next_waits,
+  output logic [10:0]                      next_tag0,
+  output logic [10:0]                      next_tag1,
 
   input  logic [LANE_LINES-1:0][10:0]      line_tag,
   input  logic [LANE_LINES-1:0]            line_present,
@@ -596,9 +599,13 @@ module lane_match #(
   assign result_length = length_sum;
 
   // Name the lines of the step that waits, for the launch order of the line requests
-  assign step_valid = (continue_wanted && !high_loaded) || (!continue_wanted && next_valid && !next_can_issue);
-  assign step_tag0  = continue_wanted ? ahead1_tag : next0_tag;
-  assign step_tag1  = continue_wanted ? ahead1_tag : next1_tag;
+  // Both steps are named from flops, and the compare of this cycle only tells which one waits.
+  assign step_continues = continue_wanted;
+  assign continue_waits = !high_loaded;
+  assign continue_tag   = ahead1_tag;
+  assign next_waits     = next_valid && !next_can_issue;
+  assign next_tag0      = next0_tag;
+  assign next_tag1      = next1_tag;
 
   // Demand missing lines for the oldest position
   logic        covered_ahead1;

@@ -86,9 +86,12 @@ module lane_positions #(
   input  logic [10:0]                      demand_tag1,
   input  logic                             demand_need0,
   input  logic                             demand_need1,
-  input  logic                             step_valid,
-  input  logic [10:0]                      step_tag0,
-  input  logic [10:0]                      step_tag1,
+  input  logic                             step_continues,
+  input  logic                             continue_waits,
+  input  logic [10:0]                      continue_tag,
+  input  logic                             next_waits,
+  input  logic [10:0]                      next_tag0,
+  input  logic [10:0]                      next_tag1,
   output logic [LANE_LINES-1:0][10:0]      line_tag,
   output logic [LANE_LINES-1:0]            line_present,
   output logic [LANE_LINES-1:0]            line_ready,
@@ -869,27 +872,39 @@ module lane_positions #(
 
   // Send a dictionary line request, only to the bank owned at its launch edge
   // A line of the step that lane_match waits for goes first, then the oldest position's other lines, then the
-  // others in the order of their allocation.
-  line_set_t dict_owned;
-  line_set_t dict_step;
-  line_set_t dict_first;
-  line_set_t entry_before [L];
+  // others in the order of their allocation. The request is worked out from flops for either step that may wait,
+  // and the compare of this cycle only chooses between the two at the end.
+  line_set_t   dict_owned;
+  line_set_t   dict_first;
+  line_set_t   dict_others;
+  line_set_t   continue_step;
+  line_set_t   next_step;
+  line_set_t   continue_onehot;
+  line_set_t   next_onehot;
+  line_set_t   entry_before [L];
+  line_index_t continue_index;
+  line_index_t next_index;
 
   always_comb begin
     for (int e = 0; e < L; e++) begin
-      dict_owned[e] = !entry_tag[e][10] && entry_referenced[e] && entry_state[e] == LINE_WAIT
-                      && entry_tag[e][1:0] == own;
-      dict_step[e]  = dict_owned[e] && step_valid && (entry_tag[e] == step_tag0 || entry_tag[e] == step_tag1);
+      dict_owned[e]    = !entry_tag[e][10] && entry_referenced[e] && entry_state[e] == LINE_WAIT
+                         && entry_tag[e][1:0] == own;
+      continue_step[e] = dict_owned[e] && continue_waits && entry_tag[e] == continue_tag;
+      next_step[e]     = dict_owned[e] && next_waits && (entry_tag[e] == next_tag0 || entry_tag[e] == next_tag1);
     end
     for (int e = 0; e < L; e++)
       dict_first[e] = dict_owned[e] && !(|(entry_before[e] & dict_owned));
-    if (|dict_step)
-      dict_onehot = lowest_line(dict_step);
-    else if (|(dict_owned & owned_by_oldest))
-      dict_onehot = lowest_line(dict_owned & owned_by_oldest);
+    if (|(dict_owned & owned_by_oldest))
+      dict_others = lowest_line(dict_owned & owned_by_oldest);
     else
-      dict_onehot = dict_first;
+      dict_others = dict_first;
+    continue_onehot = (|continue_step) ? lowest_line(continue_step) : dict_others;
+    next_onehot     = (|next_step) ? lowest_line(next_step) : dict_others;
   end
+
+  assign continue_index = line_number_of(continue_onehot);
+  assign next_index     = line_number_of(next_onehot);
+  assign dict_onehot    = step_continues ? continue_onehot : next_onehot;
 
   // Send a new line's request in the cycle of its allocation when no waiting line goes
   logic        dict_direct;
@@ -931,13 +946,15 @@ module lane_positions #(
       direct_generation = direct_generation | ({2{direct_onehot[e]}} & (entry_generation[e] + 2'd1));
   end
 
-  assign waiting_index = line_number_of(dict_onehot);
+  assign waiting_index = step_continues ? continue_index : next_index;
   assign direct_index  = line_number_of(direct_onehot);
 
   assign dreq_valid      = (|dict_onehot) || dict_direct;
   assign dreq_entry      = 5'(dict_direct ? direct_index : waiting_index);
-  assign dreq_line       = dict_direct ? direct_tag[9:0] : entry_tag[waiting_index][9:0];
-  assign dreq_generation = dict_direct ? direct_generation : entry_generation[waiting_index];
+  assign dreq_line       = dict_direct ? direct_tag[9:0]
+                         : step_continues ? entry_tag[continue_index][9:0] : entry_tag[next_index][9:0];
+  assign dreq_generation = dict_direct ? direct_generation
+                         : step_continues ? entry_generation[continue_index] : entry_generation[next_index];
 
   // Keep the allocation order, entries of one cycle in the order of their lines
   line_set_t earlier_new [L];

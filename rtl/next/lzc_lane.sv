@@ -289,9 +289,12 @@ module lzc_lane #(
   logic [10:0]        demand_tag1;
   logic               demand_need0;
   logic               demand_need1;
-  logic               step_valid;
-  logic [10:0]        step_tag0;
-  logic [10:0]        step_tag1;
+  logic               step_continues;
+  logic               continue_waits;
+  logic [10:0]        continue_tag;
+  logic               next_waits;
+  logic [10:0]        next_tag0;
+  logic [10:0]        next_tag1;
   logic [L-1:0][10:0]  line_tag;
   logic [L-1:0]        line_present;
   logic [L-1:0]        line_ready;
@@ -479,9 +482,12 @@ module lzc_lane #(
     .demand_tag1          (demand_tag1),
     .demand_need0         (demand_need0),
     .demand_need1         (demand_need1),
-    .step_valid           (step_valid),
-    .step_tag0            (step_tag0),
-    .step_tag1            (step_tag1),
+    .step_continues       (step_continues),
+    .continue_waits       (continue_waits),
+    .continue_tag         (continue_tag),
+    .next_waits           (next_waits),
+    .next_tag0            (next_tag0),
+    .next_tag1            (next_tag1),
     .line_tag             (line_tag),
     .line_present         (line_present),
     .line_ready           (line_ready),
@@ -524,9 +530,12 @@ module lzc_lane #(
     .demand_tag1       (demand_tag1),
     .demand_need0      (demand_need0),
     .demand_need1      (demand_need1),
-    .step_valid        (step_valid),
-    .step_tag0         (step_tag0),
-    .step_tag1         (step_tag1),
+    .step_continues    (step_continues),
+    .continue_waits    (continue_waits),
+    .continue_tag      (continue_tag),
+    .next_waits        (next_waits),
+    .next_tag0         (next_tag0),
+    .next_tag1         (next_tag1),
     .line_tag          (line_tag),
     .line_present      (line_present),
     .line_ready        (line_ready),
