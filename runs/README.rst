@@ -233,7 +233,7 @@ Checks
      - 4f5f8e3 (branch commit 610c52c, landed as ``rtl/next`` at 8733623)
      - 3.191 in ``make bench-next`` at 24 positions and 12 line entries, all 12 runs passing, against 3.289 in the
        model at the same rules; 74,276 cells flat, 16.1% over the outline's budget; setup -1,666 ps at SS on the
-       synthesized netlist, -837 ps at a0ad057 with 74,307 cells and 3.192, -297 ps at 0d580d3 with 75,249 cells
+       synthesized netlist, -837 ps at a0ad057 with 74,307 cells and 3.192, -221 ps at ccd7156 with 75,126 cells
        and the same 3.192
    * - ``signoff run`` in full, routed lane
      - f88917e

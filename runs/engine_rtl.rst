@@ -6,8 +6,8 @@ holds ``LANE_POSITIONS`` = 24 index-stage positions and a line buffer of ``LANE_
 The workload run of the testbench (``make bench-next``) gives 3.192 record bytes per cycle at a0ad057 (3.191 at
 610c52c), against 3.0 required and 1.525 for the frozen RTL of 7ae987c, and every run passes. The lane synthesizes
 16.0% over the cells that the frozen outline holds (see Cells) and misses setup at SS by 837 ps on its synthesized
-netlist at a0ad057 (see Setup timing at SS). The second timing attempt brought the miss to 297 ps at 0d580d3 with the
-same cycles, at 18.9% over the outline (see Second timing attempt). The frozen RTL in ``rtl/`` therefore stays the design that the flow,
+netlist at a0ad057 (see Setup timing at SS). The second timing attempt brought the miss to 221 ps at ccd7156 with the
+same cycles, at 18.5% over the outline (see Second timing attempt). The frozen RTL in ``rtl/`` therefore stays the design that the flow,
 sign-off and CI build, and ``rtl/next`` holds the engine's five changed files under their own module names, so that
 the engine can be built and tested beside it.
 
@@ -825,18 +825,37 @@ What changed in the second attempt
      - -223.2
      - 75,249
      - 10,174.0
+   * - 19ae67a
+     - each node of the tree chooses from the classes present below it
+     - -249.9
+     - -121.7
+     - 75,031
+     - 10,181.7
+   * - c1639c4
+     - the compare of a candidate's byte with its position's byte made for every position before the pick
+     - -244.6
+     - -77.4
+     - 75,540
+     - 10,229.5
+   * - ccd7156
+     - the waiting line's request worked out for either step that may wait, the compare choosing at the end
+     - -220.5
+     - -156.4
+     - 75,126
+     - 10,139.7
 
-The make target on 0d580d3 gives the same figures as the copy, -297.2 ps and TNS -223.2 ns, with 75,249 cells of
-10,174.0 um2. Hold WNS stays at -16 ps and the shift mode keeps 5,844 ps of setup slack.
+The make target on ccd7156 gives the same figures as the copy, -220.5 ps and TNS -156.4 ns, with 75,126 cells of
+10,139.7 um2, and so did it on 0d580d3 (-297.2 ps). Hold WNS stays at -16 ps and the shift mode keeps 5,845 ps of
+setup slack.
 
-The worst path of a run moves by up to about 50 ps with changes elsewhere in the lane, because ABC maps the whole
+The worst path of a run moves by 50 to 100 ps with changes elsewhere in the lane, because ABC maps the whole
 lane at once and recovers area wherever it sees slack. The pick's path into ``entry_state`` measured -295.2 ps at
 96d6310 and -318.7 ps at 87c1161, which changed only ``lane_hash``, so the figure of a single commit is read against
 the paths of its group rather than against the worst path alone. ABC is also given no arrival time for the SRAM
 outputs, which come 240 ps after the edge, so it takes the paths from the history SRAM as shorter than STA does.
 
-The lane grows from 74,307 cells of 9,925.7 um2 to 75,249 cells of 10,174.0 um2 (942 cells and 248.3 um2 more, 2.5%
-of the area), so it lies 18.9% over the outline's 8,558 um2 of synthesized cells instead of 16.0%. It has 13,405
+The lane grows from 74,307 cells of 9,925.7 um2 to 75,126 cells of 10,139.7 um2 (819 cells and 214.0 um2 more, 2.2%
+of the area), so it lies 18.5% over the outline's 8,558 um2 of synthesized cells instead of 16.0%. It has 13,405
 flops, 154 more than before. Of these, 44 follow the index requests and hold the responding slot's check and start
 byte, 40 hold the hash's bytes, 36 the current job's next tags, 24 the oldest slot's one-hot set and 10 the hash's
 last write and the wider count base.
@@ -858,12 +877,16 @@ The changes that need a word beyond the table:
   its flops take at the edge, and tells whether a head word was written from the registered bucket and the write of
   the cycle before.
 * The tree of a44e8a4 makes the same choice as the pick, which still steers the updates of the slots, and an
-  assertion checks that they agree.
+  assertion checks that they agree. Since 19ae67a each node takes the nearer class present below it from OR trees
+  over the positions' classes, so the choices of all levels are ready together and only the muxes chain.
+* ``lane_match`` hands over both steps that may wait (ports ``step_continues``, ``continue_waits``, ``continue_tag``,
+  ``next_waits``, ``next_tag0`` and ``next_tag1`` in place of ``step_valid``, ``step_tag0`` and ``step_tag1``).
+  ``lane_positions`` works out the waiting line's request for each, and the compare of the cycle only chooses.
 
 Paths after the second attempt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On 0d580d3 the worst path of each group is:
+On ccd7156 the worst path of each group is:
 
 .. list-table::
    :header-rows: 1
@@ -872,30 +895,32 @@ On 0d580d3 the worst path of each group is:
      - worst path
      - slack (ps)
    * - pick, line arithmetic, allocation and direct launch
-     - ``slot_prefetch`` to ``slot_refs``, ``bk_dreq_addr`` (-295.2 ps) and ``entry_state`` (-292.8 ps)
-     - -297.2
+     - ``slot_busy`` to ``bk_dreq_addr``, ``entry_state`` (-217.3 ps) and ``slot_refs`` (-206.3 ps)
+     - -220.5
    * - decision into the distances
-     - ``resolve_seq`` to ``slot_ahead``
-     - -245.8
+     - history SRAM to ``slot_ahead``
+     - -179.4
    * - decision into the state
      - history SRAM to ``u_select.state``
-     - -148.0
+     - -163.1
    * - hash of ``lane_hash``
-     - the hash's registered bytes (``u_hash.second_entry`` in the netlist) to ``u_hash.head_write_bucket``
-     - -102.0
+     - ``u_hash.first_entry`` to the head and chain SRAM addresses
+     - -106.0
    * - decision into the oldest position's fields
-     - history SRAM to ``oldest_record_length``
-     - -59.7
+     - history SRAM to ``oldest_head``
+     - -56.2
 
-The pick's path into ``slot_refs`` is still 44 cells deep and arrives at 1,422 ps. It takes about 470 ps to the
-tree's winner, 250 ps more to the candidate's tags, 180 ps for the tag compares, 270 ps for the allocation and 250 ps
-for the update of the references.
+The pick's path into ``bk_dreq_addr`` is still 41 cells deep and arrives at 1,345 ps. On 0d580d3 it was 44 cells
+and took about 470 ps to the tree's winner, 250 ps more to the candidate's tags, 180 ps for the tag compares, 270 ps
+for the allocation and 250 ps for the update of the references. The history SRAM's paths lose 240 ps to the SRAM
+itself before the compare of ``lane_match`` starts.
 
 Other checks in the second attempt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make bench`` gives 1.525 record bytes per cycle in 24,785 cycles with the frozen RTL, as before, and
-``make bank-latency`` gives 6 cycles for every lane and bank. On 0d580d3, whose new registers have no reset, the runs
+``make bank-latency`` gives 6 cycles for every lane and bank. On 0d580d3 and again on ccd7156, whose new registers
+have no reset, the runs
 of ``make reset-start`` on the bench of ``make bench-next`` (its plusargs added by a wrapper in the build folder)
 passed all 12 runs from seed1, seed2, seed3 and ones (48 runs) and the two short reset runs from seeds 4 to 32
 (58 runs). The line arithmetic, the hash multiply and the prefix sums were each compared with the operators that they
@@ -936,13 +961,13 @@ classes, and 9da8a7f and the launch a cycle later both lost more than the lane b
 Open
 ----
 
-* The lane is 16.1% over the outline's budget of synthesized cells at 610c52c, 16.0% at a0ad057 and 18.9% at
-  0d580d3, after the second timing attempt. Taking the record fields out of the position payloads is the next
+* The lane is 16.1% over the outline's budget of synthesized cells at 610c52c, 16.0% at a0ad057 and 18.5% at
+  ccd7156, after the second timing attempt. Taking the record fields out of the position payloads is the next
   candidate and has not been tried. Fewer positions cannot close the gap, because 20 already fall below 3.0.
-* The lane of 0d580d3 misses setup at SS by 297 ps on its flat netlist (TNS -223 ns), against 837 ps at a0ad057
+* The lane of ccd7156 misses setup at SS by 221 ps on its flat netlist (TNS -156 ns), against 837 ps at a0ad057
   (see Second timing attempt). Its worst paths are still the pick of a pending candidate through the allocation
-  (-297 ps), the decision into the distances (-246 ps) and into the state (-148 ps), and the hash (-102 ps). The
-  pick, the tag compares, the allocation and the updates that follow it take 1.4 ns in one cycle. The ways to move a
-  part of them to another cycle that were measured cost more throughput than lane 2's bound allows, and the pick
+  (-221 ps), the decision into the distances (-179 ps) and into the state (-163 ps), and the hash (-106 ps). The
+  pick, the tag compares, the allocation and the updates that follow it take 1.35 ns in one cycle. The ways to move
+  a part of them to another cycle that were measured cost more throughput than lane 2's bound allows, and the pick
   made a cycle ahead was not built.
 * Mutants and gate simulation were not run on this RTL.
