@@ -250,27 +250,95 @@ module lane_hash (
     word1 <= hist_rdata;
   end
 
-  // Pick the five bytes at the position
-  logic [287:0] window_stage0;
-  logic [159:0] window_stage1;
-  logic [95:0]  window_stage2;
-  logic [63:0]  window_stage3;
-  logic [47:0]  window_stage4;
+  // Pick the five bytes at the position of the next cycle and register them
+  // The bytes are picked from the words and the position that the flops take at this edge, so that the hash
+  // of the next cycle starts from flops.
+  function automatic logic [39:0] window_of(input logic [255:0] low, input logic [255:0] high,
+                                            input logic [4:0] start);
+    logic [287:0] stage0;
+    logic [159:0] stage1;
+    logic [95:0]  stage2;
+    logic [63:0]  stage3;
+    logic [47:0]  stage4;
+    stage0    = {high[31:0], low};
+    stage1    = start[4] ? stage0[128 +: 160] : stage0[0 +: 160];
+    stage2    = start[3] ? stage1[64 +: 96]   : stage1[0 +: 96];
+    stage3    = start[2] ? stage2[32 +: 64]   : stage2[0 +: 64];
+    stage4    = start[1] ? stage3[16 +: 48]   : stage3[0 +: 48];
+    window_of = start[0] ? stage4[8 +: 40]    : stage4[0 +: 40];
+  endfunction
+
+  logic [255:0] word0_next;
+  logic [255:0] word1_next;
+  logic [8:0]   position_next;
   logic [39:0]  window_bytes;
 
-  assign window_stage0 = {word1[31:0], word0};
-  assign window_stage1 = position[4] ? window_stage0[128 +: 160] : window_stage0[0 +: 160];
-  assign window_stage2 = position[3] ? window_stage1[64 +: 96]   : window_stage1[0 +: 96];
-  assign window_stage3 = position[2] ? window_stage2[32 +: 64]   : window_stage2[0 +: 64];
-  assign window_stage4 = position[1] ? window_stage3[16 +: 48]   : window_stage3[0 +: 48];
-  assign window_bytes  = position[0] ? window_stage4[8 +: 40]    : window_stage4[0 +: 40];
+  assign word0_next    = word0_load ? (word0_from_memory ? hist_rdata : word1) : word0;
+  assign word1_next    = word1_load ? hist_rdata : word1;
+  assign position_next = take_any ? (take_two ? position + 9'd2 : position + 9'd1)
+                       : (rec_valid && rec_ready) ? 9'd0 : position;
+
+  always_ff @(posedge clk) begin
+    window_bytes <= window_of(word0_next, word1_next, position_next[4:0]);
+  end
+
+  // Multiply by the hash factor through a carry-save tree and a prefix adder
+  // The product is the same as the multiply operator's, which synthesis builds as an array of ripple adders
+  // that took most of the cycle.
+  localparam logic [31:0] HASH_FACTOR = 32'h9E3779B1;
+
+  function automatic logic [31:0] mix(input logic [31:0] word);
+    logic [31:0] rows [20];
+    logic [31:0] reduced [20];
+    logic [31:0] generated;
+    logic [31:0] propagated;
+    int          count;
+    int          kept;
+
+    // Shift the word to every set bit of the factor
+    count = 0;
+    for (int k = 0; k < 32; k++)
+      if (HASH_FACTOR[k]) begin
+        rows[count] = word << k;
+        count = count + 1;
+      end
+
+    // Reduce three rows to two until two are left
+    for (int round = 0; round < 8; round++)
+      if (count > 2) begin
+        kept = 0;
+        for (int g = 0; g < 7; g++)
+          if (3 * g + 2 < count) begin
+            reduced[kept]     = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+            reduced[kept + 1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2])
+                                 | (rows[3*g+1] & rows[3*g+2])) << 1;
+            kept = kept + 2;
+          end
+        for (int r = 0; r < 20; r++)
+          if (r >= 3 * (count / 3) && r < count) begin
+            reduced[kept] = rows[r];
+            kept = kept + 1;
+          end
+        rows  = reduced;
+        count = kept;
+      end
+
+    // Add the last two rows with carries found over doubling spans
+    generated  = rows[0] & rows[1];
+    propagated = rows[0] ^ rows[1];
+    for (int span = 1; span < 32; span = span * 2) begin
+      generated  = generated | (propagated & (generated << span));
+      propagated = propagated & (propagated << span);
+    end
+    mix = rows[0] ^ rows[1] ^ (generated << 1);
+  endfunction
 
   // Hash both positions
   logic [31:0] first_mixed;
   logic [31:0] second_mixed;
 
-  assign first_mixed  = 32'(window_bytes[31:0] * 32'h9E3779B1);
-  assign second_mixed = 32'(window_bytes[39:8] * 32'h9E3779B1);
+  assign first_mixed  = mix(window_bytes[31:0]);
+  assign second_mixed = mix(window_bytes[39:8]);
 
   // Choose the even position of the pair, which alone reads and writes the heads
   logic        head_go;
@@ -299,14 +367,7 @@ module lane_hash (
   logic [8:0]   head_write_bucket;
   logic [15:0]  head_write_entry;
   logic [15:0]  chain_write_entry;
-  logic         head_bypass;
-  logic         head_word_known;
-  logic         head_word_seen;
 
-  assign head_bypass     = !head_first_of_record && head_write && head_write_bucket == own_bucket;
-  assign head_word_known = !head_first_of_record && head_word_written[own_bucket[8:2]];
-  assign head_word_seen  = head_word_known
-                           || (!head_first_of_record && head_write && head_write_bucket[8:2] == own_bucket[8:2]);
 
   // Register the read for the cycle of its data
   logic        read_valid;
@@ -315,9 +376,13 @@ module lane_hash (
   logic [8:0]  read_position;
   logic [8:0]  read_bucket;
   logic [4:0]  read_check;
+  logic        read_first;
   logic        read_word_known;
   logic        read_word_seen;
   logic        read_bypass;
+  logic        last_write;
+  logic        last_write_fresh;
+  logic [8:0]  last_write_bucket;
   logic [13:0] read_bypass_head;
   logic [15:0] read_bypass_chain;
 
@@ -335,12 +400,21 @@ module lane_hash (
     read_position     <= head_position_now;
     read_bucket       <= own_bucket;
     read_check        <= own_check;
-    read_word_known   <= head_word_known;
-    read_word_seen    <= head_word_seen;
-    read_bypass       <= head_bypass;
+    read_first        <= head_first_of_record;
+    last_write        <= head_write;
+    last_write_fresh  <= head_write && !head_word_written[head_write_bucket[8:2]];
+    last_write_bucket <= head_write_bucket;
     read_bypass_head  <= head_write_entry[13:0];
     read_bypass_chain <= chain_write_entry;
   end
+
+  // Tell in the cycle of the data whether the word was written and whether the entry comes from the bypass
+  // Both are worked out from the registered bucket and the write of the cycle before, which keeps the hash off
+  // the lookup of the written words. The words' flags now include that write, so a word that it marked first
+  // is not yet known to the read.
+  assign read_word_seen  = !read_first && head_word_written[read_bucket[8:2]];
+  assign read_word_known = read_word_seen && !(last_write_fresh && last_write_bucket[8:2] == read_bucket[8:2]);
+  assign read_bypass     = !read_first && last_write && last_write_bucket == read_bucket;
 
   // Take the head and the chain from the words read
   logic [63:0] head_rdata;

@@ -86,9 +86,12 @@ module lane_positions #(
   input  logic [10:0]                      demand_tag1,
   input  logic                             demand_need0,
   input  logic                             demand_need1,
-  input  logic                             step_valid,
-  input  logic [10:0]                      step_tag0,
-  input  logic [10:0]                      step_tag1,
+  input  logic                             step_continues,
+  input  logic                             continue_waits,
+  input  logic [10:0]                      continue_tag,
+  input  logic                             next_waits,
+  input  logic [10:0]                      next_tag0,
+  input  logic [10:0]                      next_tag1,
   output logic [LANE_LINES-1:0][10:0]      line_tag,
   output logic [LANE_LINES-1:0]            line_present,
   output logic [LANE_LINES-1:0]            line_ready,
@@ -169,18 +172,46 @@ module lane_positions #(
   endfunction
 
   // Keep the four lowest entries, each in its own set
+  // The members below each entry are counted up to four as thermometer codes (bit r set for more than r),
+  // joined over spans that double in every round, so that the count is a few gates deep instead of a chain of adds.
   typedef logic [3:0][L-1:0] line_rank_t;
+  typedef logic [3:0] count_t;
+  typedef count_t [L-1:0] line_counts_t;
+
+  function automatic count_t join_counts(input count_t a, input count_t b);
+    count_t c;
+    c[0] = a[0] | b[0];
+    c[1] = a[1] | b[1] | (a[0] & b[0]);
+    c[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
+    c[3] = a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]);
+    join_counts = c;
+  endfunction
+
+  function automatic line_counts_t count_up_to(input line_set_t members);
+    line_counts_t counts;
+    line_counts_t joined;
+    for (int e = 0; e < L; e++)
+      counts[e] = {3'b000, members[e]};
+    for (int span = 1; span < L; span = span * 2) begin
+      joined = counts;
+      for (int e = span; e < L; e++)
+        joined[e] = join_counts(counts[e], counts[e - span]);
+      counts = joined;
+    end
+    count_up_to = counts;
+  endfunction
 
   function automatic line_rank_t rank_lines(input line_set_t members);
-    line_rank_t ranked;
-    logic [3:0] below;
-    ranked = '0;
+    line_rank_t   ranked;
+    line_counts_t through;
+    count_t       below;
+    through = count_up_to(members);
     for (int e = 0; e < L; e++) begin
-      below = '0;
-      for (int f = 0; f < e; f++)
-        below = below + 4'(members[f]);
-      for (int r = 0; r < 4; r++)
-        ranked[r][e] = members[e] && below == 4'(r);
+      below = (e == 0) ? count_t'(0) : through[(e == 0) ? 0 : e - 1];
+      ranked[0][e] = members[e] && !below[0];
+      ranked[1][e] = members[e] && below[0] && !below[1];
+      ranked[2][e] = members[e] && below[1] && !below[2];
+      ranked[3][e] = members[e] && below[2] && !below[3];
     end
     rank_lines = ranked;
   endfunction
@@ -208,6 +239,7 @@ module lane_positions #(
 
   // nets used ahead of their logic
   set_t               issue_slot_onehot;
+  set_t               oldest_onehot;
   line_set_t          new_entry;
   line_set_t          dict_onehot;
   line_set_t          own_onehot;
@@ -264,8 +296,7 @@ module lane_positions #(
   always_comb begin
     line_held = '0;
     for (int i = 0; i < N; i++)
-      if (oldest_index == index_t'(i))
-        line_held = slot_refs[i];
+      line_held = line_held | ({L{oldest_onehot[i]}} & slot_refs[i]);
   end
 
   // Take the index response
@@ -274,7 +305,37 @@ module lane_positions #(
   logic [14:0] index_a;
   logic [14:0] index_b;
 
-  assign index_check_equal = irsp_data[38:30] == slot_payload[irsp_index].check;
+  // Follow every index request to its response, which comes exactly six cycles after its launch edge, so that
+  // the responding slot's check and start byte are registered a cycle ahead of the response
+  localparam int INDEX_LEAD = 6;
+
+  logic [4:0] request_slots [INDEX_LEAD];
+  logic [4:0] response_slot;
+  logic [8:0] response_check;
+  logic [4:0] response_start;
+
+  always_ff @(posedge clk) begin
+    request_slots[0] <= ireq_slot;
+    for (int k = 1; k < INDEX_LEAD; k++)
+      request_slots[k] <= request_slots[k-1];
+    response_slot <= request_slots[INDEX_LEAD-1];
+  end
+
+  always_ff @(posedge clk) begin
+    logic [8:0] check;
+    logic [4:0] start;
+    check = '0;
+    start = '0;
+    for (int i = 0; i < N; i++)
+      if (index_t'(request_slots[INDEX_LEAD-1]) == index_t'(i)) begin
+        check = check | slot_payload[i].check;
+        start = start | slot_payload[i].position[4:0];
+      end
+    response_check <= check;
+    response_start <= start;
+  end
+
+  assign index_check_equal = irsp_data[38:30] == response_check;
   assign index_a           = irsp_data[29:15];
   assign index_b           = irsp_data[14:0];
 
@@ -290,32 +351,123 @@ module lane_positions #(
   logic [10:0] slot_ahead [N];
   logic [10:0] issue_ahead;
 
-  assign issue_ahead = issue_seq - resolve_seq - {1'b0, resolve_step};
+  // Subtract the late step with borrows found over doubling spans
+  function automatic logic [10:0] less_step(input logic [10:0] distance, input logic [9:0] step);
+    logic [10:0] inverted;
+    logic [10:0] generated;
+    logic [10:0] propagated;
+    inverted   = ~{1'b0, step};
+    generated  = distance & inverted;
+    propagated = distance ^ inverted;
+    generated[0] = generated[0] | propagated[0];
+    for (int span = 1; span < 11; span = span * 2) begin
+      generated  = generated | (propagated & (generated << span));
+      propagated = propagated & (propagated << span);
+    end
+    less_step = distance ^ inverted ^ {generated[9:0], 1'b1};
+  endfunction
+
+  assign issue_ahead = less_step(issue_seq - resolve_seq, resolve_step);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++)
-      slot_ahead[i] <= issue_slot_onehot[i] ? issue_ahead : slot_ahead[i] - {1'b0, resolve_step};
+      slot_ahead[i] <= issue_slot_onehot[i] ? issue_ahead : less_step(slot_ahead[i], resolve_step);
   end
 
   // Find the oldest unresolved position, or the one after it when a literal is released
+  // Both positions and their fields are read from flops, and the release, which is decided late in the
+  // cycle, only chooses between them at the end.
+  set_t        at_pointer;
+  set_t        after_pointer;
   set_t        oldest_match;
-  set_t        following_match;
   set_t        oldest_next;
+  logic        release_at_pointer;
+  logic        release_follows;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      oldest_match[i]    = slot_busy[i] && !slot_dropped[i] && slot_ahead[i] == 11'd0
-                           && !(release_valid && index_t'(release_slot) == index_t'(i));
-      following_match[i] = slot_busy[i] && !slot_dropped[i] && slot_ahead[i] == 11'd1;
+      at_pointer[i]    = slot_busy[i] && !slot_dropped[i] && slot_ahead[i] == 11'd0;
+      after_pointer[i] = slot_busy[i] && !slot_dropped[i] && slot_ahead[i] == 11'd1;
     end
   end
 
-  assign oldest_next = (release_valid && release_literal) ? following_match : oldest_match;
+  assign release_at_pointer = release_valid && |(at_pointer & (set_t'(1) << index_t'(release_slot)));
+  assign release_follows    = release_valid && release_literal;
+  assign oldest_match       = release_at_pointer ? '0 : at_pointer;
+  assign oldest_next        = release_follows ? after_pointer : oldest_match;
 
-  // Take the index word of the oldest position straight from its response
-  logic oldest_response;
+  // Gather the fields of both positions, each with its index word if that arrives now
+  typedef struct packed {
+    logic        ready;
+    logic [8:0]  position;
+    logic [7:0]  value;
+    logic [4:0]  record_word;
+    logic [9:0]  record_length;
+    logic        record_cut;
+    logic        head_valid;
+    logic [8:0]  head;
+    logic        chain_valid;
+    logic [8:0]  chain;
+    logic        a_valid;
+    logic [14:0] a;
+    logic        b_valid;
+    logic [14:0] b;
+  } oldest_fields_t;
 
-  assign oldest_response = |(index_response_now & oldest_next);
+  function automatic oldest_fields_t fields_of(input slot_payload_t payload, input logic index_done,
+                                               input logic response, input logic check_equal,
+                                               input logic [14:0] word_a, input logic [14:0] word_b);
+    oldest_fields_t fields;
+    fields.ready         = index_done || response;
+    fields.position      = payload.position;
+    fields.value         = payload.value;
+    fields.record_word   = payload.record_word;
+    fields.record_length = payload.record_length;
+    fields.record_cut    = payload.record_cut;
+    fields.head_valid    = payload.head_valid;
+    fields.head          = payload.head;
+    fields.chain_valid   = payload.chain_valid;
+    fields.chain         = payload.chain;
+    fields.a_valid       = response ? check_equal : payload.a_valid;
+    fields.a             = response ? word_a : payload.a;
+    fields.b_valid       = response ? check_equal && word_b != word_a : payload.b_valid;
+    fields.b             = response ? word_b : payload.b;
+    fields_of = fields;
+  endfunction
+
+  slot_payload_t  at_payload;
+  slot_payload_t  after_payload;
+  logic           at_index_done;
+  logic           after_index_done;
+  oldest_fields_t at_fields;
+  oldest_fields_t after_fields;
+  oldest_fields_t oldest_fields;
+
+  always_comb begin
+    at_payload       = '0;
+    after_payload    = '0;
+    at_index_done    = 1'b0;
+    after_index_done = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      at_payload       = at_payload | ({$bits(slot_payload_t){at_pointer[i]}} & slot_payload[i]);
+      after_payload    = after_payload | ({$bits(slot_payload_t){after_pointer[i]}} & slot_payload[i]);
+      at_index_done    = at_index_done | (at_pointer[i] && slot_index[i] == INDEX_DONE);
+      after_index_done = after_index_done | (after_pointer[i] && slot_index[i] == INDEX_DONE);
+    end
+  end
+
+  assign at_fields     = fields_of(at_payload, at_index_done, |(index_response_now & at_pointer),
+                                   index_check_equal, index_a, index_b);
+  assign after_fields  = fields_of(after_payload, after_index_done, |(index_response_now & after_pointer),
+                                   index_check_equal, index_a, index_b);
+  assign oldest_fields = release_follows ? after_fields : at_fields;
+
+  // Register the oldest position, its slot also as a one-hot set that is slot 0 when no position is oldest
+  index_t at_number;
+  index_t after_number;
+
+  assign at_number    = number_of(at_pointer);
+  assign after_number = number_of(after_pointer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,24 +475,23 @@ module lane_positions #(
     end else begin
       oldest_valid <= |oldest_next;
     end
-    oldest_slot <= 5'(number_of(oldest_next));
-    for (int i = 0; i < N; i++) begin
-      if (oldest_next[i]) begin
-        oldest_ready         <= slot_index[i] == INDEX_DONE || oldest_response;
-        oldest_position      <= slot_payload[i].position;
-        oldest_byte          <= slot_payload[i].value;
-        oldest_record_word   <= slot_payload[i].record_word;
-        oldest_record_length <= slot_payload[i].record_length;
-        oldest_record_cut    <= slot_payload[i].record_cut;
-        oldest_head_valid    <= slot_payload[i].head_valid;
-        oldest_head          <= slot_payload[i].head;
-        oldest_chain_valid   <= slot_payload[i].chain_valid;
-        oldest_chain         <= slot_payload[i].chain;
-        oldest_a_valid       <= oldest_response ? index_check_equal : slot_payload[i].a_valid;
-        oldest_a             <= oldest_response ? index_a : slot_payload[i].a;
-        oldest_b_valid       <= oldest_response ? index_check_equal && index_b != index_a : slot_payload[i].b_valid;
-        oldest_b             <= oldest_response ? index_b : slot_payload[i].b;
-      end
+    oldest_slot   <= 5'(release_follows ? after_number : (release_at_pointer ? index_t'(0) : at_number));
+    oldest_onehot <= (|oldest_next) ? oldest_next : set_t'(1);
+    if (|oldest_next) begin
+      oldest_ready         <= oldest_fields.ready;
+      oldest_position      <= oldest_fields.position;
+      oldest_byte          <= oldest_fields.value;
+      oldest_record_word   <= oldest_fields.record_word;
+      oldest_record_length <= oldest_fields.record_length;
+      oldest_record_cut    <= oldest_fields.record_cut;
+      oldest_head_valid    <= oldest_fields.head_valid;
+      oldest_head          <= oldest_fields.head;
+      oldest_chain_valid   <= oldest_fields.chain_valid;
+      oldest_chain         <= oldest_fields.chain;
+      oldest_a_valid       <= oldest_fields.a_valid;
+      oldest_a             <= oldest_fields.a;
+      oldest_b_valid       <= oldest_fields.b_valid;
+      oldest_b             <= oldest_fields.b;
     end
   end
 
@@ -405,66 +556,150 @@ module lane_positions #(
   assign pending_onehot = (|prefetch_near) ? lowest(prefetch_near)
                         : (|prefetch_close) ? lowest(prefetch_close) : lowest(prefetch_waiting);
 
+  // Read the pending candidate of every position before the pick, so that the pick steers one narrow mux
+  typedef struct packed {
+    logic        own;
+    logic        below;
+    logic [14:0] source;
+    logic [4:0]  start;
+    logic [4:0]  record_word;
+    logic [9:0]  record_length;
+  } pending_t;
+
+  logic [1:0] slot_candidate [N];
+  pending_t   slot_pending [N];
+  pending_t   pending;
+
   always_comb begin
-    logic [3:0] pending_set;
-    pending_set = '0;
+    for (int i = 0; i < N; i++) begin
+      slot_candidate[i] = 2'd3;
+      for (int k = 3; k >= 0; k--)
+        if (slot_prefetch[i][k])
+          slot_candidate[i] = 2'(k);
+      case (slot_candidate[i])
+        2'd0:    slot_pending[i].source = {6'b0, slot_payload[i].head};
+        2'd1:    slot_pending[i].source = {6'b0, slot_payload[i].chain};
+        2'd2:    slot_pending[i].source = slot_payload[i].a;
+        default: slot_pending[i].source = slot_payload[i].b;
+      endcase
+      slot_pending[i].own           = !slot_candidate[i][1];
+      slot_pending[i].start         = slot_payload[i].position[4:0];
+      slot_pending[i].record_word   = slot_payload[i].record_word;
+      slot_pending[i].record_length = slot_payload[i].record_length;
+      slot_pending[i].below         = slot_pending[i].source[4:0] < slot_pending[i].start;
+    end
+    pending_candidate = '0;
     for (int i = 0; i < N; i++)
-      pending_set = pending_set | ({4{pending_onehot[i]}} & slot_prefetch[i]);
-    pending_candidate = 2'd3;
-    for (int k = 3; k >= 0; k--)
-      if (pending_set[k])
-        pending_candidate = 2'(k);
+      pending_candidate = pending_candidate | ({2{pending_onehot[i]}} & slot_candidate[i]);
+  end
+
+  // Carry the pending candidates through a tree that keeps the nearer class, then the lower slot, at each node
+  // The tree makes the same choice as the pick above, which still steers the updates of the slots, and it
+  // saves the pick's one-hot fan-out on the way to the allocation. Each node's choice is found from the
+  // classes present below it, so that the choices of all levels are ready together and only the muxes chain.
+  localparam int TREE_LEAVES = 1 << INDEX_BITS;
+
+  logic [2*TREE_LEAVES-1:0] near_below;
+  logic [2*TREE_LEAVES-1:0] close_below;
+  logic [2*TREE_LEAVES-1:0] waiting_below;
+  logic [2*TREE_LEAVES-1:0] take_lower;
+  pending_t                 contenders [2 * TREE_LEAVES];
+
+  always_comb begin
+    near_below    = '0;
+    close_below   = '0;
+    waiting_below = '0;
+    take_lower    = '0;
+    for (int leaf = 0; leaf < TREE_LEAVES; leaf++) begin
+      contenders[TREE_LEAVES + leaf] = '0;
+      if (leaf < N) begin
+        near_below[TREE_LEAVES + leaf]    = prefetch_near[leaf];
+        close_below[TREE_LEAVES + leaf]   = prefetch_close[leaf];
+        waiting_below[TREE_LEAVES + leaf] = prefetch_waiting[leaf];
+        contenders[TREE_LEAVES + leaf]    = slot_pending[leaf];
+      end
+    end
+    for (int node = TREE_LEAVES - 1; node >= 1; node--) begin
+      near_below[node]    = near_below[2*node] | near_below[2*node+1];
+      close_below[node]   = close_below[2*node] | close_below[2*node+1];
+      waiting_below[node] = waiting_below[2*node] | waiting_below[2*node+1];
+    end
+    for (int node = 1; node < TREE_LEAVES; node++)
+      take_lower[node] = near_below[node] ? near_below[2*node]
+                       : close_below[node] ? close_below[2*node] : waiting_below[2*node];
+    contenders[0] = '0;
+    for (int node = TREE_LEAVES - 1; node >= 1; node--)
+      contenders[node] = take_lower[node] ? contenders[2*node] : contenders[2*node+1];
+    pending = contenders[1];
   end
 
   // Take candidate A straight from its index word, unless a pending candidate near the oldest position waits
-  logic fresh_valid;
   logic use_fresh;
 
-  assign fresh_valid        = irsp_valid && irsp_granted && index_check_equal && slot_busy[irsp_index]
-                              && !slot_dropped[irsp_index];
-  assign use_fresh          = fresh_valid && (slot_ahead[irsp_index] < 11'd4 || !(|prefetch_near));
+  always_comb begin
+    use_fresh = 1'b0;
+    for (int i = 0; i < N; i++)
+      use_fresh = use_fresh | (index_response_now[i] && slot_busy[i] && !slot_dropped[i]
+                               && (slot_ahead[i] < 11'd4 || !(|prefetch_near)));
+    use_fresh = use_fresh && index_check_equal;
+  end
+
   assign prefetch_onehot    = use_fresh ? index_response_now : pending_onehot;
   assign prefetch_candidate = use_fresh ? 2'd2 : pending_candidate;
   assign prefetch_valid     = use_fresh || (|prefetch_waiting);
 
-  // Work out the first two lines of the picked candidate
-  slot_payload_t picked;
-  logic          pick_own;
-  logic [14:0]   pick_source;
-  logic [15:0]   pick_base;
-  logic [10:0]   pick_line;
-  logic [10:0]   pick_next_line;
-  logic [10:0]   pick_limit;
-  logic [5:0]    pick_words;
-  logic          pick_spill;
-  logic [4:0]    pick_low_word;
-  logic [4:0]    pick_high_word;
+  // Work out the first two lines of a candidate
+  // The low line is the candidate's own line less one when its byte lies below the position's byte in the word,
+  // and that line is then left out, so both lines are the line or the line after it, chosen by one short compare
+  // that is made for every position before the pick.
+  typedef struct packed {
+    logic        low_valid;
+    logic [10:0] low_tag;
+    logic        high_valid;
+    logic [10:0] high_tag;
+  } candidate_lines_t;
+
+  function automatic candidate_lines_t lines_of(input pending_t candidate);
+    candidate_lines_t lines;
+    logic             below;
+    logic [9:0]       line;
+    logic [9:0]       line_after;
+    logic [4:0]       word;
+    logic [4:0]       word_after;
+    below      = candidate.below;
+    line       = candidate.source[14:5];
+    line_after = line + 10'd1;
+    word       = candidate.record_word + line[4:0];
+    word_after = candidate.record_word + line_after[4:0];
+    if (candidate.own) begin
+      lines.low_valid  = !below && {line, 5'b0} < {5'b0, candidate.record_length};
+      lines.low_tag    = {1'b1, 5'b0, word};
+      lines.high_valid = below ? {line, 5'b0} < {5'b0, candidate.record_length}
+                               : {line_after, 5'b0} < {5'b0, candidate.record_length};
+      lines.high_tag   = {1'b1, 5'b0, below ? word : word_after};
+    end else begin
+      lines.low_valid  = !below;
+      lines.low_tag    = {1'b0, line};
+      lines.high_valid = below || line != 10'h3FF;
+      lines.high_tag   = {1'b0, below ? line : line_after};
+    end
+    lines_of = lines;
+  endfunction
+
+  // Read the responding slot's start byte a cycle ahead for the fresh candidate A
+  pending_t         fresh;
+  candidate_lines_t fresh_lines;
+  candidate_lines_t pending_lines;
 
   always_comb begin
-    picked = '0;
-    for (int i = 0; i < N; i++)
-      picked = picked | ({$bits(slot_payload_t){prefetch_onehot[i]}} & slot_payload[i]);
+    fresh               = '0;
+    fresh.source        = index_a;
+    fresh.start         = response_start;
+    fresh.below         = index_a[4:0] < response_start;
   end
 
-  assign pick_own = !prefetch_candidate[1];
-
-  always_comb begin
-    case (prefetch_candidate)
-      2'd0:    pick_source = {6'b0, picked.head};
-      2'd1:    pick_source = {6'b0, picked.chain};
-      2'd2:    pick_source = use_fresh ? index_a : picked.a;
-      default: pick_source = picked.b;
-    endcase
-  end
-
-  assign pick_base      = {1'b0, pick_source} - {11'b0, picked.position[4:0]};
-  assign pick_line      = pick_base[15:5];
-  assign pick_next_line = pick_line + 11'd1;
-  assign pick_words     = 6'(({1'b0, picked.record_length} + 11'd31) >> 5);
-  assign pick_limit     = pick_own ? {5'b0, pick_words} : 11'd1024;
-  assign pick_spill     = ({1'b0, picked.position[4:0]} + {1'b0, pick_base[4:0]}) >= 6'd32;
-  assign pick_low_word  = picked.record_word + pick_line[4:0];
-  assign pick_high_word = picked.record_word + pick_next_line[4:0];
+  assign fresh_lines   = lines_of(fresh);
+  assign pending_lines = lines_of(pending);
 
   // Gather the four lines of this cycle, the demand's ahead of the prefetch's
   logic        demand_live;
@@ -474,16 +709,16 @@ module lane_positions #(
   always_comb begin
     demand_live = 1'b0;
     for (int i = 0; i < N; i++)
-      if (demand_index == index_t'(i))
-        demand_live = slot_busy[i] && !slot_dropped[i] && !squash_now[i];
+      demand_live = demand_live | (demand_index == index_t'(i) && slot_busy[i] && !slot_dropped[i]
+                                   && !squash_now[i]);
     op_valid[0] = demand_valid && demand_live && demand_need0;
     op_valid[1] = demand_valid && demand_live && demand_need1;
-    op_valid[2] = prefetch_valid && !pick_line[10] && pick_line < pick_limit && !pick_spill;
-    op_valid[3] = prefetch_valid && !pick_next_line[10] && pick_next_line < pick_limit;
+    op_valid[2] = use_fresh ? fresh_lines.low_valid : (|prefetch_waiting) && pending_lines.low_valid;
+    op_valid[3] = use_fresh ? fresh_lines.high_valid : (|prefetch_waiting) && pending_lines.high_valid;
     op_tag[0]   = demand_tag0;
     op_tag[1]   = demand_tag1;
-    op_tag[2]   = pick_own ? {1'b1, 5'b0, pick_low_word} : {1'b0, pick_line[9:0]};
-    op_tag[3]   = pick_own ? {1'b1, 5'b0, pick_high_word} : {1'b0, pick_next_line[9:0]};
+    op_tag[2]   = use_fresh ? fresh_lines.low_tag : pending_lines.low_tag;
+    op_tag[3]   = use_fresh ? fresh_lines.high_tag : pending_lines.high_tag;
   end
 
   // Look up every line
@@ -518,45 +753,67 @@ module lane_positions #(
   logic       drop_oldest;
   logic       op_may_take;
 
-  always_comb begin
-    owned_by_oldest = '0;
-    for (int i = 0; i < N; i++)
-      if (oldest_index == index_t'(i))
-        owned_by_oldest = slot_refs[i];
-  end
+  assign owned_by_oldest = line_held;
 
   // Rank the empty entries and the cached ones not hit in this cycle
   // The missing lines take the entries of this order one after another, so each allocation is the rank given
   // by the number of missing lines ahead of it, and the four are found side by side. An empty entry is never hit.
-  line_rank_t  free_rank;
-  line_rank_t  cached_rank;
-  logic [2:0]  free_count;
-  logic [1:0]  missing_before [4];
+  line_rank_t   free_rank;
+  line_rank_t   cached_rank;
+  line_counts_t free_through;
+  count_t       free_count;
+  line_set_t    combined_rank [4];
 
-  assign free_rank   = rank_lines(entry_free);
-  assign cached_rank = rank_lines(entry_cached & ~hit_any);
+  assign free_rank    = rank_lines(entry_free);
+  assign cached_rank  = rank_lines(entry_cached & ~hit_any);
+  assign free_through = count_up_to(entry_free);
+  assign free_count   = free_through[L-1];
 
+  // Join the two orders, the empty entries' count coming from flops
   always_comb begin
-    free_count = '0;
-    for (int e = 0; e < L; e++)
-      if (entry_free[e] && free_count != 3'd4)
-        free_count = free_count + 3'd1;
+    for (int r = 0; r < 4; r++) begin
+      combined_rank[r] = '0;
+      if (free_count[r])
+        combined_rank[r] = free_rank[r];
+      else
+        for (int j = 0; j <= r; j++)
+          if ((j == 0 || free_count[(j == 0) ? 0 : j - 1]) && !free_count[j])
+            combined_rank[r] = cached_rank[r - j];
+    end
   end
+
+  // Give each missing line the rank of the number of missing lines ahead of it
+  logic [3:0] ahead_one;
+  logic [3:0] ahead_two;
+  logic [3:0] ahead_three;
 
   always_comb begin
     for (int k = 0; k < 4; k++)
       op_missing[k] = op_valid[k] && !(|op_hit[k]) && !op_repeat[k];
     for (int k = 0; k < 4; k++) begin
-      missing_before[k] = '0;
-      for (int j = 0; j < k; j++)
-        missing_before[k] = missing_before[k] + 2'(op_missing[j]);
-      allocate_onehot[k] = '0;
-      if (op_missing[k]) begin
-        if ({1'b0, missing_before[k]} < free_count)
-          allocate_onehot[k] = free_rank[missing_before[k]];
-        else
-          allocate_onehot[k] = cached_rank[2'(missing_before[k] - free_count[1:0])];
-      end
+      ahead_one[k]   = 1'b0;
+      ahead_two[k]   = 1'b0;
+      ahead_three[k] = 1'b0;
+    end
+    ahead_one[1]   = op_missing[0];
+    ahead_one[2]   = op_missing[0] ^ op_missing[1];
+    ahead_two[2]   = op_missing[0] & op_missing[1];
+    ahead_one[3]   = (op_missing[0] ^ op_missing[1] ^ op_missing[2])
+                     && !(op_missing[0] & op_missing[1] & op_missing[2]);
+    ahead_two[3]   = (op_missing[0] & op_missing[1] & !op_missing[2]) | (op_missing[0] & !op_missing[1] & op_missing[2])
+                     | (!op_missing[0] & op_missing[1] & op_missing[2]);
+    ahead_three[3] = op_missing[0] & op_missing[1] & op_missing[2];
+    for (int k = 0; k < 4; k++) begin
+      if (ahead_three[k])
+        allocate_onehot[k] = combined_rank[3];
+      else if (ahead_two[k])
+        allocate_onehot[k] = combined_rank[2];
+      else if (ahead_one[k])
+        allocate_onehot[k] = combined_rank[1];
+      else
+        allocate_onehot[k] = combined_rank[0];
+      if (!op_missing[k])
+        allocate_onehot[k] = '0;
       op_failed[k] = op_missing[k] && !(|allocate_onehot[k]);
     end
   end
@@ -607,54 +864,73 @@ module lane_positions #(
 
   always_comb begin
     for (int e = 0; e < L; e++) begin
-      new_tag[e] = op_tag[takeover_op];
-      for (int k = 3; k >= 0; k--)
-        if (allocate_onehot[k][e])
-          new_tag[e] = op_tag[k];
+      new_tag[e] = {11{takeover_onehot[e]}} & op_tag[takeover_op];
+      for (int k = 0; k < 4; k++)
+        new_tag[e] = new_tag[e] | ({11{allocate_onehot[k][e]}} & op_tag[k]);
     end
   end
 
   // Send a dictionary line request, only to the bank owned at its launch edge
   // A line of the step that lane_match waits for goes first, then the oldest position's other lines, then the
-  // others in the order of their allocation.
-  line_set_t dict_owned;
-  line_set_t dict_step;
-  line_set_t dict_first;
-  line_set_t entry_before [L];
+  // others in the order of their allocation. The request is worked out from flops for either step that may wait,
+  // and the compare of this cycle only chooses between the two at the end.
+  line_set_t   dict_owned;
+  line_set_t   dict_first;
+  line_set_t   dict_others;
+  line_set_t   continue_step;
+  line_set_t   next_step;
+  line_set_t   continue_onehot;
+  line_set_t   next_onehot;
+  line_set_t   entry_before [L];
+  line_index_t continue_index;
+  line_index_t next_index;
 
   always_comb begin
     for (int e = 0; e < L; e++) begin
-      dict_owned[e] = !entry_tag[e][10] && entry_referenced[e] && entry_state[e] == LINE_WAIT
-                      && entry_tag[e][1:0] == own;
-      dict_step[e]  = dict_owned[e] && step_valid && (entry_tag[e] == step_tag0 || entry_tag[e] == step_tag1);
+      dict_owned[e]    = !entry_tag[e][10] && entry_referenced[e] && entry_state[e] == LINE_WAIT
+                         && entry_tag[e][1:0] == own;
+      continue_step[e] = dict_owned[e] && continue_waits && entry_tag[e] == continue_tag;
+      next_step[e]     = dict_owned[e] && next_waits && (entry_tag[e] == next_tag0 || entry_tag[e] == next_tag1);
     end
     for (int e = 0; e < L; e++)
       dict_first[e] = dict_owned[e] && !(|(entry_before[e] & dict_owned));
-    if (|dict_step)
-      dict_onehot = lowest_line(dict_step);
-    else if (|(dict_owned & owned_by_oldest))
-      dict_onehot = lowest_line(dict_owned & owned_by_oldest);
+    if (|(dict_owned & owned_by_oldest))
+      dict_others = lowest_line(dict_owned & owned_by_oldest);
     else
-      dict_onehot = dict_first;
+      dict_others = dict_first;
+    continue_onehot = (|continue_step) ? lowest_line(continue_step) : dict_others;
+    next_onehot     = (|next_step) ? lowest_line(next_step) : dict_others;
   end
+
+  assign continue_index = line_number_of(continue_onehot);
+  assign next_index     = line_number_of(next_onehot);
+  assign dict_onehot    = step_continues ? continue_onehot : next_onehot;
 
   // Send a new line's request in the cycle of its allocation when no waiting line goes
   logic        dict_direct;
+  logic [3:0]  op_owned;
+  logic [3:0]  direct_op;
   line_set_t   direct_onehot;
   logic [10:0] direct_tag;
 
   always_comb begin
-    direct_onehot = '0;
-    direct_tag    = op_tag[0];
-    for (int k = 3; k >= 0; k--)
-      if (|allocate_onehot[k] && !op_tag[k][10] && op_tag[k][1:0] == own) begin
-        direct_onehot = allocate_onehot[k];
-        direct_tag    = op_tag[k];
-      end
-    if (|takeover_onehot && !op_tag[takeover_op][10] && op_tag[takeover_op][1:0] == own) begin
+    for (int k = 0; k < 4; k++)
+      op_owned[k] = !op_tag[k][10] && op_tag[k][1:0] == own;
+    direct_op = '0;
+    if (|takeover_onehot && op_owned[takeover_op]) begin
       direct_onehot = takeover_onehot;
-      direct_tag    = op_tag[takeover_op];
+    end else begin
+      for (int k = 3; k >= 0; k--)
+        if (op_missing[k] && !op_failed[k] && op_owned[k])
+          direct_op = 4'(1) << k;
+      direct_onehot = '0;
+      for (int k = 0; k < 4; k++)
+        direct_onehot = direct_onehot | ({L{direct_op[k]}} & allocate_onehot[k]);
     end
+    direct_tag = op_tag[takeover_op];
+    for (int k = 0; k < 4; k++)
+      if (direct_op[k])
+        direct_tag = op_tag[k];
   end
 
   assign dict_direct = !(|dict_onehot) && (|direct_onehot);
@@ -664,14 +940,21 @@ module lane_positions #(
   line_index_t direct_index;
   logic [1:0]  direct_generation;
 
-  assign waiting_index     = line_number_of(dict_onehot);
-  assign direct_index      = line_number_of(direct_onehot);
-  assign direct_generation = entry_generation[direct_index] + 2'd1;
+  always_comb begin
+    direct_generation = '0;
+    for (int e = 0; e < L; e++)
+      direct_generation = direct_generation | ({2{direct_onehot[e]}} & (entry_generation[e] + 2'd1));
+  end
+
+  assign waiting_index = step_continues ? continue_index : next_index;
+  assign direct_index  = line_number_of(direct_onehot);
 
   assign dreq_valid      = (|dict_onehot) || dict_direct;
   assign dreq_entry      = 5'(dict_direct ? direct_index : waiting_index);
-  assign dreq_line       = dict_direct ? direct_tag[9:0] : entry_tag[waiting_index][9:0];
-  assign dreq_generation = dict_direct ? direct_generation : entry_generation[waiting_index];
+  assign dreq_line       = dict_direct ? direct_tag[9:0]
+                         : step_continues ? entry_tag[continue_index][9:0] : entry_tag[next_index][9:0];
+  assign dreq_generation = dict_direct ? direct_generation
+                         : step_continues ? entry_generation[continue_index] : entry_generation[next_index];
 
   // Keep the allocation order, entries of one cycle in the order of their lines
   line_set_t earlier_new [L];
@@ -768,7 +1051,7 @@ module lane_positions #(
             if (prefetch_refs[e] && prefetch_onehot[i])
               slot_refs[i][e] <= 1'b1;
           end
-          if (drop_oldest && oldest_index == index_t'(i))
+          if (drop_oldest && oldest_onehot[i])
             slot_refs[i] <= '0;
         end
 
@@ -860,6 +1143,8 @@ module lane_positions #(
   end
 
   // Update the line entries
+  // An entry not allocated in this cycle is referenced in it only through a hit, so the hits alone keep it from
+  // going free and the allocation reaches only the entries that it takes.
   // A dictionary line is kept only while positions are in flight. The dictionary can be reloaded only
   // while the engine is empty, and the status that follows the reload need not change dict_usable.
   logic no_slot_busy;
@@ -876,11 +1161,11 @@ module lane_positions #(
       for (int e = 0; e < L; e++) begin
         case (entry_state[e])
           LINE_WAIT: begin
-            if (!entry_referenced[e] && !reference_set[e])
+            if (!entry_referenced[e] && !hit_any[e])
               entry_state[e] <= LINE_FREE;
           end
           LINE_VALID: begin
-            if (!entry_referenced[e] && !reference_set[e] && (entry_tag[e][10] || !dict_usable || no_slot_busy))
+            if (!entry_referenced[e] && !hit_any[e] && (entry_tag[e][10] || !dict_usable || no_slot_busy))
               entry_state[e] <= LINE_FREE;
           end
           default: begin
@@ -987,6 +1272,15 @@ module lane_positions #(
         else $error("squashed position %0d issued", issue_seq);
       assert (!(ireq_valid && ireq_bucket[1:0] != own))
         else $error("index request for bucket %0d launched outside the owned cycle of bank %0d", ireq_bucket, own);
+      assert (!(|prefetch_waiting && pending != slot_pending[number_of(pending_onehot)]))
+        else $error("the tree picked another pending candidate than slot %0d", number_of(pending_onehot));
+      assert (!(|((reference_set ^ hit_any) & ~new_entry)))
+        else $error("entries %0h referenced in this cycle other than through a hit or an allocation",
+                    (reference_set ^ hit_any) & ~new_entry);
+      assert (oldest_onehot == set_t'(1) << oldest_index)
+        else $error("oldest slot %0d and its one-hot set %0h differ", oldest_slot, oldest_onehot);
+      assert (!(irsp_valid && irsp_slot != response_slot))
+        else $error("index response for slot %0d where slot %0d was expected", irsp_slot, response_slot);
       assert (!(irsp_valid && !irsp_granted))
         else $error("index response for slot %0d with valid low", irsp_slot);
       for (int k = 0; k < N; k++)

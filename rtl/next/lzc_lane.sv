@@ -289,9 +289,12 @@ module lzc_lane #(
   logic [10:0]        demand_tag1;
   logic               demand_need0;
   logic               demand_need1;
-  logic               step_valid;
-  logic [10:0]        step_tag0;
-  logic [10:0]        step_tag1;
+  logic               step_continues;
+  logic               continue_waits;
+  logic [10:0]        continue_tag;
+  logic               next_waits;
+  logic [10:0]        next_tag0;
+  logic [10:0]        next_tag1;
   logic [L-1:0][10:0]  line_tag;
   logic [L-1:0]        line_present;
   logic [L-1:0]        line_ready;
@@ -311,6 +314,9 @@ module lzc_lane #(
   logic [9:0]         result_length;
   logic               count_valid;
   logic [9:0]         count_length;
+  logic [10:0]        count_base;
+  logic [5:0]         count_found;
+  logic [31:0]        count_fails;
   logic               sym_valid;
   logic               sym_ready;
   logic [1:0]         sym_kind;
@@ -476,9 +482,12 @@ module lzc_lane #(
     .demand_tag1          (demand_tag1),
     .demand_need0         (demand_need0),
     .demand_need1         (demand_need1),
-    .step_valid           (step_valid),
-    .step_tag0            (step_tag0),
-    .step_tag1            (step_tag1),
+    .step_continues       (step_continues),
+    .continue_waits       (continue_waits),
+    .continue_tag         (continue_tag),
+    .next_waits           (next_waits),
+    .next_tag0            (next_tag0),
+    .next_tag1            (next_tag1),
     .line_tag             (line_tag),
     .line_present         (line_present),
     .line_ready           (line_ready),
@@ -511,6 +520,9 @@ module lzc_lane #(
     .result_length     (result_length),
     .count_valid       (count_valid),
     .count_length      (count_length),
+    .count_base        (count_base),
+    .count_found       (count_found),
+    .count_fails       (count_fails),
     .demand_valid      (demand_valid),
     .demand_urgent     (demand_urgent),
     .demand_slot       (demand_slot),
@@ -518,9 +530,12 @@ module lzc_lane #(
     .demand_tag1       (demand_tag1),
     .demand_need0      (demand_need0),
     .demand_need1      (demand_need1),
-    .step_valid        (step_valid),
-    .step_tag0         (step_tag0),
-    .step_tag1         (step_tag1),
+    .step_continues    (step_continues),
+    .continue_waits    (continue_waits),
+    .continue_tag      (continue_tag),
+    .next_waits        (next_waits),
+    .next_tag0         (next_tag0),
+    .next_tag1         (next_tag1),
     .line_tag          (line_tag),
     .line_present      (line_present),
     .line_ready        (line_ready),
@@ -571,6 +586,9 @@ module lzc_lane #(
     .result_length        (result_length),
     .count_valid          (count_valid),
     .count_length         (count_length),
+    .count_base           (count_base),
+    .count_found          (count_found),
+    .count_fails          (count_fails),
     .sym_valid            (sym_valid),
     .sym_ready            (sym_ready),
     .sym_kind             (sym_kind),
