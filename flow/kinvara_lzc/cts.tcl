@@ -8,6 +8,9 @@ source flow/kinvara_lzc/clock_balance.tcl
 # Leave scan_en free, so that hold repair also sees the shift paths
 set ::scan_en_free 1
 open_design_corners place
+
+# Keep a site free on each side of every cell, as in global placement
+set_placement_padding -global -left 1 -right 1
 estimate_parasitics -placement
 
 # Drive each gated branch from a stronger clock gate, since an ICGx1 far from

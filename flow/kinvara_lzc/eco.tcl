@@ -8,6 +8,9 @@ source flow/kinvara_lzc/hold.tcl
 set ::scan_en_free 1
 set ::clock_tree_built 1
 open_design_corners route
+
+# Keep a site free on each side of every cell, as in global placement
+set_placement_padding -global -left 1 -right 1
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/route.spef
 }

@@ -10,6 +10,9 @@ set ::scan_en_free 1
 set ::clock_tree_built 1
 open_design_corners cts
 
+# Keep a site free on each side of every cell, as in global placement
+set_placement_padding -global -left 1 -right 1
+
 # Legalize once, since buffers inserted before the placer has run in this
 # session stop it (Opendp::pointOffMacro)
 detailed_placement

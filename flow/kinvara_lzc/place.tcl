@@ -7,6 +7,9 @@ source flow/kinvara_lzc/setup.tcl
 # pin. It is held low again for setup repair.
 set ::scan_en_free 1
 open_design global
+
+# Keep a site free on each side of every cell, as in global placement
+set_placement_padding -global -left 1 -right 1
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, load and fanout
