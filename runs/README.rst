@@ -145,6 +145,17 @@ routed lane's figures are from extracted parasitics with its built tree, at SS a
      - 30,274
      - 66.6%
      - ``top_clock_tree.rst``
+   * - grt-1a5c197 top
+     - 7f28e8a, flow 1a5c197 (moved late gates, hold padding at endpoint pins, 1,073 hold buffers), lane views of
+       eco-a6e43a1
+     - top
+     - global routing; hold at FF -0.028 ns (TNS -0.218), no overflow; detailed routing stopped after pass 2 at
+       9,956 markers, 86% of them at the die's centre
+     - -0.044
+     - -0.999
+     - 31,558
+     - 66.6%
+     - ``top_clock_tree.rst``, ``top_route_trial.rst``
    * - synth-7ae987c lane
      - 7ae987c, ``LANE_POSITIONS`` = 8
      - lane

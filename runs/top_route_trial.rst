@@ -1,0 +1,63 @@
+Top detailed routing trial of 1a5c197
+=====================================
+
+The top of ``top_clock_tree.rst`` (section "Tree and global route with the moved gates and hold padding", flow of
+commit 1a5c197 on the a6e43a1 lane views) was routed in detail on 6 threads, with the markers of every pass written
+out, to find why the top of aea5b0c had been so slow to converge. Its passes went as the earlier tops':
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - pass 0
+     - pass 1
+     - pass 2
+     - pass 3
+   * - bb93246 (routed clean after 28 passes, 3 hours 25 minutes)
+     - 19,312
+     - 7,396
+     - 7,124
+     - 1,352
+   * - aea5b0c (stopped in pass 6 at 2,918)
+     - 19,311
+     - 9,861
+     - 9,162
+     - 4,518
+   * - 1a5c197, this trial (stopped after pass 2)
+     - 19,998
+     - 9,877
+     - 9,956
+     -
+
+Cause
+-----
+
+After pass 1, 8,128 of the 9,877 markers, and after pass 2 8,564 of 9,956, lay in one 25 x 50 um area at the die's
+centre (x 275 to 300 um, y 150 to 200 um), where the crossbar meets the spine. The markers there are end-of-line
+keep-outs on M2 to M4 (4,002 of them after pass 1), shorts on M2 to M4 and M3 spacing, the signs of pin access that
+has no room. The placement at global route holds 7,599 cells in the 35 x 60 um around that point, with 995 um2 of
+cell area in 2,100 um2: 2,380 BUFx2, 1,310 AO21x1, 980 AO222x2 and 903 scan flops, most of them named by synthesis,
+and placement buffers such as ``place7728`` (BUFx10, 121 loads) that fan the crossbar's selects out. The top's
+standard cells fill only a small part of the area that the lanes and banks leave free, yet global placement packs the
+crossbar at its target density of 0.62 around the point where all its nets meet.
+
+.. code-block:: text
+
+   markers after pass 1: 9877
+      1824 Lef58EolKeepOut M2
+      1269 Lef58EolKeepOut M4
+       917 Lef58EolKeepOut M3
+       903 Metal Spacing M3
+       744 Short M2
+   25 um bins:  4628 at x 275 y 150
+                3500 at x 275 y 175
+                 336 at x 275 y 125
+
+Fix
+---
+
+From commit c073f9c the top keeps one site free on each side of every cell, in global placement
+(``set_placement_padding`` and ``global_placement -pad_left 1 -pad_right 1``) and in every later legalization of
+the place, tree, global route and ECO stages. That spreads the crossbar and leaves room beside each pin. The top of
+the present lane is being built with it. Whether the passes then converge as the first top's did has not been seen
+yet, and the trial's own route was stopped after pass 2.
