@@ -26,13 +26,22 @@ foreach name $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# Repair hold on the extraction of the rerouted lane, since the ECO repaired
+# it on the wires before its full reroute and two scan inputs came back 2 ps
+# short at FF. The global router must hold the routed nets first, or the
+# resizer crashes in its callback.
+global_route -allow_congestion
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+
 eco_legalize $before
 check_placement -verbose
 
 # Route the changes on M2 to M6
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
-eco_route $before [eco_fillers] $build_dir/trim.drc.rpt [expr {[llength $nets] > 0}]
+eco_route $before [eco_fillers] $build_dir/trim.drc.rpt
 
 check_supplies
 estimate_parasitics -global_routing
