@@ -196,7 +196,7 @@ proc eco_route {before fillers drc_report {force 0} {rip_all 0}} {
   # The router can stop on a pin without an access point on a net that was not
   # touched (DRT-1231). Rip up every net of that pin's instance and route again.
   global build_dir
-  set log $build_dir/eco.log
+  set log $build_dir/[lindex [split [file tail $drc_report] .] 0].log
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
     set pin ""
