@@ -556,15 +556,45 @@ module lane_positions #(
   assign pending_onehot = (|prefetch_near) ? lowest(prefetch_near)
                         : (|prefetch_close) ? lowest(prefetch_close) : lowest(prefetch_waiting);
 
-  // Read the pending candidate of every position before the pick, so that the pick steers one narrow mux
+  // Work out the first two lines of every position's pending candidate before the pick
+  // The low line is the candidate's own line less one when its byte lies below the position's byte in the word,
+  // and that line is then left out, so both lines are the line or the line after it. The pick carries only the
+  // first line's tag, both valid flags and the choice between the two, and no arithmetic follows it.
   typedef struct packed {
     logic        own;
     logic        below;
-    logic [14:0] source;
-    logic [4:0]  start;
-    logic [4:0]  record_word;
-    logic [9:0]  record_length;
+    logic        low_valid;
+    logic        high_valid;
+    logic [10:0] tag;
   } pending_t;
+
+  function automatic pending_t pending_of(input slot_payload_t payload, input logic [1:0] candidate);
+    pending_t    found;
+    logic [8:0]  own_source;
+    logic [14:0] dict_source;
+    logic [3:0]  own_line;
+    logic [4:0]  own_word;
+    logic        low_fits;
+    logic        after_fits;
+    own_source  = candidate[0] ? payload.chain : payload.head;
+    dict_source = candidate[0] ? payload.b : payload.a;
+    own_line    = own_source[8:5];
+    own_word    = payload.record_word + 5'(own_line);
+    low_fits    = {own_line, 5'b0} < payload.record_length;
+    after_fits  = {5'(own_line) + 5'd1, 5'b0} < payload.record_length;
+    found.own   = !candidate[1];
+    found.below = (candidate[1] ? dict_source[4:0] : own_source[4:0]) < payload.position[4:0];
+    if (found.own) begin
+      found.low_valid  = !found.below && low_fits;
+      found.high_valid = found.below ? low_fits : after_fits;
+      found.tag        = {1'b1, 5'b0, own_word};
+    end else begin
+      found.low_valid  = !found.below;
+      found.high_valid = found.below || dict_source[14:5] != 10'h3FF;
+      found.tag        = {1'b0, dict_source[14:5]};
+    end
+    pending_of = found;
+  endfunction
 
   logic [1:0] slot_candidate [N];
   pending_t   slot_pending [N];
@@ -576,17 +606,7 @@ module lane_positions #(
       for (int k = 3; k >= 0; k--)
         if (slot_prefetch[i][k])
           slot_candidate[i] = 2'(k);
-      case (slot_candidate[i])
-        2'd0:    slot_pending[i].source = {6'b0, slot_payload[i].head};
-        2'd1:    slot_pending[i].source = {6'b0, slot_payload[i].chain};
-        2'd2:    slot_pending[i].source = slot_payload[i].a;
-        default: slot_pending[i].source = slot_payload[i].b;
-      endcase
-      slot_pending[i].own           = !slot_candidate[i][1];
-      slot_pending[i].start         = slot_payload[i].position[4:0];
-      slot_pending[i].record_word   = slot_payload[i].record_word;
-      slot_pending[i].record_length = slot_payload[i].record_length;
-      slot_pending[i].below         = slot_pending[i].source[4:0] < slot_pending[i].start;
+      slot_pending[i] = pending_of(slot_payload[i], slot_candidate[i]);
     end
     pending_candidate = '0;
     for (int i = 0; i < N; i++)
@@ -648,58 +668,29 @@ module lane_positions #(
   assign prefetch_candidate = use_fresh ? 2'd2 : pending_candidate;
   assign prefetch_valid     = use_fresh || (|prefetch_waiting);
 
-  // Work out the first two lines of a candidate
-  // The low line is the candidate's own line less one when its byte lies below the position's byte in the word,
-  // and that line is then left out, so both lines are the line or the line after it, chosen by one short compare
-  // that is made for every position before the pick.
-  typedef struct packed {
-    logic        low_valid;
-    logic [10:0] low_tag;
-    logic        high_valid;
-    logic [10:0] high_tag;
-  } candidate_lines_t;
-
-  function automatic candidate_lines_t lines_of(input pending_t candidate);
-    candidate_lines_t lines;
-    logic             below;
-    logic [9:0]       line;
-    logic [9:0]       line_after;
-    logic [4:0]       word;
-    logic [4:0]       word_after;
-    below      = candidate.below;
-    line       = candidate.source[14:5];
-    line_after = line + 10'd1;
-    word       = candidate.record_word + line[4:0];
-    word_after = candidate.record_word + line_after[4:0];
-    if (candidate.own) begin
-      lines.low_valid  = !below && {line, 5'b0} < {5'b0, candidate.record_length};
-      lines.low_tag    = {1'b1, 5'b0, word};
-      lines.high_valid = below ? {line, 5'b0} < {5'b0, candidate.record_length}
-                               : {line_after, 5'b0} < {5'b0, candidate.record_length};
-      lines.high_tag   = {1'b1, 5'b0, below ? word : word_after};
-    end else begin
-      lines.low_valid  = !below;
-      lines.low_tag    = {1'b0, line};
-      lines.high_valid = below || line != 10'h3FF;
-      lines.high_tag   = {1'b0, below ? line : line_after};
-    end
-    lines_of = lines;
-  endfunction
-
-  // Read the responding slot's start byte a cycle ahead for the fresh candidate A
-  pending_t         fresh;
-  candidate_lines_t fresh_lines;
-  candidate_lines_t pending_lines;
+  // Take the fresh candidate A with the responding slot's start byte, read a cycle ahead
+  pending_t fresh;
+  pending_t chosen;
 
   always_comb begin
-    fresh               = '0;
-    fresh.source        = index_a;
-    fresh.start         = response_start;
-    fresh.below         = index_a[4:0] < response_start;
+    fresh            = '0;
+    fresh.below      = index_a[4:0] < response_start;
+    fresh.low_valid  = !fresh.below;
+    fresh.high_valid = fresh.below || index_a[14:5] != 10'h3FF;
+    fresh.tag        = {1'b0, index_a[14:5]};
   end
 
-  assign fresh_lines   = lines_of(fresh);
-  assign pending_lines = lines_of(pending);
+  assign chosen = use_fresh ? fresh : pending;
+
+  // Step a tag to the line after it, an own line within its record's words
+  function automatic logic [10:0] tag_after(input logic [10:0] tag);
+    tag_after = tag[10] ? {tag[10:5], tag[4:0] + 5'd1} : {1'b0, tag[9:0] + 10'd1};
+  endfunction
+
+  // Step a tag back to the line before it, the inverse of tag_after
+  function automatic logic [10:0] tag_before(input logic [10:0] tag);
+    tag_before = tag[10] ? {tag[10:5], tag[4:0] - 5'd1} : {1'b0, tag[9:0] - 10'd1};
+  endfunction
 
   // Gather the four lines of this cycle, the demand's ahead of the prefetch's
   logic        demand_live;
@@ -713,30 +704,53 @@ module lane_positions #(
                                    && !squash_now[i]);
     op_valid[0] = demand_valid && demand_live && demand_need0;
     op_valid[1] = demand_valid && demand_live && demand_need1;
-    op_valid[2] = use_fresh ? fresh_lines.low_valid : (|prefetch_waiting) && pending_lines.low_valid;
-    op_valid[3] = use_fresh ? fresh_lines.high_valid : (|prefetch_waiting) && pending_lines.high_valid;
+    op_valid[2] = (use_fresh || (|prefetch_waiting)) && chosen.low_valid;
+    op_valid[3] = (use_fresh || (|prefetch_waiting)) && chosen.high_valid;
     op_tag[0]   = demand_tag0;
     op_tag[1]   = demand_tag1;
-    op_tag[2]   = use_fresh ? fresh_lines.low_tag : pending_lines.low_tag;
-    op_tag[3]   = use_fresh ? fresh_lines.high_tag : pending_lines.high_tag;
+    op_tag[2]   = chosen.tag;
+    op_tag[3]   = chosen.below ? chosen.tag : tag_after(chosen.tag);
   end
 
   // Look up every line
-  line_set_t op_hit [4];
-  line_set_t hit_any;
-  logic [3:0] op_repeat;
+  // The line after the candidate's is found by comparing the tag before each entry's and before each demanded
+  // line with the candidate's own, both known from flops or early in the cycle, so the step to the next line
+  // stays off the compares.
+  line_set_t   op_hit [4];
+  line_set_t   hit_any;
+  logic [3:0]  op_repeat;
+  logic [3:0]  same_tag [4];
+  line_set_t   entry_present;
+  line_set_t   entry_low;
+  line_set_t   entry_after;
+  logic [10:0] demand_before [2];
 
   always_comb begin
+    for (int e = 0; e < L; e++) begin
+      entry_present[e] = entry_state[e] != LINE_FREE;
+      entry_low[e]     = entry_tag[e] == chosen.tag;
+      entry_after[e]   = tag_before(entry_tag[e]) == chosen.tag;
+    end
+    demand_before[0] = tag_before(demand_tag0);
+    demand_before[1] = tag_before(demand_tag1);
+    for (int k = 0; k < 4; k++)
+      same_tag[k] = '0;
+    same_tag[1][0] = demand_tag0 == demand_tag1;
+    for (int j = 0; j < 2; j++) begin
+      same_tag[2][j] = op_tag[j] == chosen.tag;
+      same_tag[3][j] = chosen.below ? op_tag[j] == chosen.tag : demand_before[j] == chosen.tag;
+    end
+    same_tag[3][2] = chosen.below;
+    for (int k = 0; k < 2; k++)
+      for (int e = 0; e < L; e++)
+        op_hit[k][e] = entry_present[e] && entry_tag[e] == op_tag[k];
+    op_hit[2] = entry_present & entry_low;
+    op_hit[3] = entry_present & (chosen.below ? entry_low : entry_after);
     hit_any = '0;
     for (int k = 0; k < 4; k++) begin
-      for (int e = 0; e < L; e++)
-        op_hit[k][e] = entry_state[e] != LINE_FREE && entry_tag[e] == op_tag[k];
       if (op_valid[k])
         hit_any = hit_any | op_hit[k];
-      op_repeat[k] = 1'b0;
-      for (int j = 0; j < k; j++)
-        if (op_valid[j] && op_tag[j] == op_tag[k])
-          op_repeat[k] = 1'b1;
+      op_repeat[k] = |(op_valid & same_tag[k]);
     end
   end
 
@@ -849,7 +863,7 @@ module lane_positions #(
     end
     for (int k = 0; k < 4; k++)
       for (int j = 0; j < k; j++)
-        if (op_valid[j] && op_tag[j] == op_tag[k])
+        if (op_valid[j] && same_tag[k][j])
           op_entry[k] = op_entry[k] | op_entry[j];
     demand_refs   = (op_valid[0] ? op_entry[0] : '0) | (op_valid[1] ? op_entry[1] : '0);
     prefetch_refs = (op_valid[2] ? op_entry[2] : '0) | (op_valid[3] ? op_entry[3] : '0);
