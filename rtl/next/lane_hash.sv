@@ -462,10 +462,16 @@ module lane_hash (
   logic [63:0] head_wdata;
   logic [63:0] chain_wdata;
   logic [63:0] head_wmask;
+  logic [63:0] chain_wmask;
 
+  // Write the chain entry alone, even in the first write of a word
+  // A chain entry is read only while its head entry is valid, and the head entry of a word first written in this
+  // record was written together with its chain entry, so the chain entries left from older records are never
+  // read. The chain SRAM's write mask then comes from flops, and each mask net drives one SRAM's pins only.
   assign head_wdata  = 64'(head_write_entry) << (16 * read_bucket[1:0]);
   assign chain_wdata = 64'(chain_write_entry) << (16 * read_bucket[1:0]);
   assign head_wmask  = read_word_seen ? 64'hFFFF << (16 * read_bucket[1:0]) : '1;
+  assign chain_wmask = 64'hFFFF << (16 * read_bucket[1:0]);
 
   lane_hash_ram u_heads (
     .clk     (clk),
@@ -488,7 +494,7 @@ module lane_hash (
     .wen     (head_write),
     .waddr   (read_bucket[8:2]),
     .wdata   (chain_wdata),
-    .wmask   (head_wmask)
+    .wmask   (chain_wmask)
   );
 
   // Build the queue entries of both positions
