@@ -921,6 +921,8 @@ module lane_positions #(
   assign dict_onehot    = step_continues ? continue_onehot : next_onehot;
 
   // Send a new line's request in the cycle of its allocation when no waiting line goes
+  // The first owned missing line is chosen without waiting for its allocation, because the missing lines take
+  // the entries in order, so no later line is allocated when it fails, and it then sends nothing.
   logic        dict_direct;
   logic [3:0]  op_owned;
   logic [3:0]  direct_op;
@@ -935,7 +937,7 @@ module lane_positions #(
       direct_onehot = takeover_onehot;
     end else begin
       for (int k = 3; k >= 0; k--)
-        if (op_missing[k] && !op_failed[k] && op_owned[k])
+        if (op_missing[k] && op_owned[k])
           direct_op = 4'(1) << k;
       direct_onehot = '0;
       for (int k = 0; k < 4; k++)
@@ -1300,6 +1302,10 @@ module lane_positions #(
       for (int k = 0; k < N; k++)
         assert (!(slot_dropped_age[k] > 4'd6))
           else $error("squashed position of slot %0d held for more than %0d cycles", k, 7);
+      for (int k = 1; k < 4; k++)
+        for (int j = 0; j < k; j++)
+          assert (!(op_missing[k] && !op_failed[k] && op_missing[j] && op_failed[j]))
+            else $error("line %0d of the cycle allocated after line %0d failed", k, j);
       assert (!(|(takeover_onehot & allocated_now)))
         else $error("line entry allocated twice in one cycle");
       for (int e = 0; e < L; e++)
