@@ -1301,11 +1301,12 @@ outline.
      - 3.289, 11,492 cycles
      - 1b5bb74
    * - cells, flat
-     - 75,126 cells, 10,139.7 um2, 18.5% over the outline's 8,558 um2 (74,307 cells and 16.0% at a0ad057)
-     - ccd7156
+     - 77,643 cells, 10,390.5 um2, 21.4% over the outline's 8,558 um2 (74,307 cells and 16.0% at a0ad057)
+     - 7b40080
    * - setup WNS at SS, synthesized netlist without wires or clock tree
-     - -221 ps against the period of 1,176 ps (-837 ps at a0ad057, -1,666 ps at branch commit 610c52c)
-     - ccd7156
+     - -194 ps against the period of 1,176 ps (-221 ps at ccd7156, -837 ps at a0ad057, -1,666 ps at branch commit
+       610c52c)
+     - 7b40080
 
 The RTL of branch commit 610c52c landed as ``rtl/next`` at 8733623, and the cells of each unit are in Cells above. The
 worst setup path ran from the resolve pointer through the squash compares, the pick of a pending candidate over 24
@@ -1313,7 +1314,9 @@ positions, the tag lookups and the allocation to the line request address, 2.79 
 220 ps of it for 2.9% of throughput and was not kept. Registered distances from the pointer, allocations found side by
 side, a pick that no longer waits for the squash and a request address chosen at the end brought the path to 1.97 ns
 at a0ad057 without a loss of throughput (3.192 record bytes per cycle). A second attempt shortened the logic of every
-group of paths with the cycles unchanged, to 1.35 ns at ccd7156 for 214 um2 more cell area. The work done in the same
+group of paths with the cycles unchanged, to 1.35 ns at ccd7156 for 214 um2 more cell area. A third attempt brought
+it to 1.32 ns at 7b40080 for another 251 um2. The paths from the history SRAM are mapped by ABC without the SRAM's
+240 ps, so their slack after synthesis moves by about 100 ps from one synthesis to the next. The work done in the same
 cycle, which took out the reference port, the result register and the demand register, must still be split over
 cycles for the rest, and the splits that were measured cost more throughput than the lane bound allows.
 
@@ -1371,9 +1374,9 @@ The following need a decision or a measurement that has not been made.
 * The model has no counter of next-step requests made and used, and the variant that requests ahead only from a
   candidate's second step has not been run.
 * The figures with 20 positions, 10 entries and the accept rule were run with the rules alone only.
-* The next lane RTL synthesizes 18.5% over the outline's budget of synthesized cells (see RTL).
+* The next lane RTL synthesizes 21.4% over the outline's budget of synthesized cells (see RTL).
 * Whether the non-owner grant order and the reject paths stay has not been decided.
-* The next lane RTL misses setup at SS by 221 ps on its synthesized netlist (see RTL). How the same-cycle work is
+* The next lane RTL misses setup at SS by 194 ps on its synthesized netlist (see RTL). How the same-cycle work is
   split over cycles, and what that costs in throughput, has not been decided.
 * The model keeps cached dictionary lines while a lane holds no position. What dropping them then costs has not been
   measured.

@@ -24,7 +24,7 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 | throughput, sustained workload | at least 3.0 record bytes per cycle | 1.525 (missed) | `workload` bench run, e4edd38, unchanged at 7ae987c |
 | throughput model of the frozen RTL | within 5% of the bench | 1.562 against 1.525 at 8 positions (2.4%) | `runs/engine_accounting.rst`, 407ca57 |
 | throughput model of the next engine's rules | at least 3.3 | 3.40 at 24 positions, without three of the RTL's pipeline cycles | `runs/engine_rules.rst`, 407ca57 |
-| throughput of the next engine's RTL (`rtl/next`, not the build) | at least 3.0 | 3.191 on the workload, 3.0% under the model at its rules; setup -221 ps at SS after synthesis (ccd7156, 3.192) and 18.5% over the outline (missed) | `make bench-next`, `runs/engine_rtl.rst`, 4f5f8e3 |
+| throughput of the next engine's RTL (`rtl/next`, not the build) | at least 3.0 | 3.191 on the workload, 3.0% under the model at its rules; setup -194 ps at SS after synthesis (7b40080, 3.192) and 21.4% over the outline (missed) | `make bench-next`, `runs/engine_rtl.rst`, 4f5f8e3 |
 | bank latency, every lane and bank | at most 8 cycles, equal for all | 6 cycles for all 32 pairs on the RTL and on the routed bb93246 top with the a6e43a1 lane and with its own lane | `make bank-latency`, `make bank-latency-netlist`, 037f809 |
 | cells per lane | estimate 24,000, plan 55,600 | 52,465 after synthesis (65,541 at c4748c0); 77,718 routed at a6e43a1 | `runs/lane_area.rst`, 7ae987c |
 | cells at the top | about 15,000 | 20,437 after synthesis (missed) | `runs/positions.rst`, 5712bb4 |
@@ -97,7 +97,7 @@ has not been built again from the present RTL. The top's last routed build is th
   bench within 2.4% and shows that more positions alone reach only 2.53. The rules of the next engine, specified in
   `doc/specification.rst` and reviewed before their RTL, give 3.40 at 24 positions in the model once the single
   reference port, the hash stages and the result-register decision leave the pipeline. Their RTL in `rtl/next` gives
-  3.191 in `make bench-next`, but it misses setup at SS by 221 ps and is 18.5% over the lane's outline, so the frozen
+  3.191 in `make bench-next`, but it misses setup at SS by 194 ps and is 21.4% over the lane's outline, so the frozen
   RTL stays the build (`runs/engine_rtl.rst`).
 - The top's clock trunks left the crowded spine in global routing, whose congestion passes moved them round the
   dictionary banks (one net 104 ps against 14 on placement estimates), so a tree balanced on estimates spread by up to
