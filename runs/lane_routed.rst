@@ -172,11 +172,10 @@ ended with no violation after seven passes in 77 minutes:
 Most of the violations after pass 0 were end-of-line keep-outs and shorts on M2 and M3. The routed stage holds
 72,807 cells (utilization 56.6% without fillers and decaps).
 
-Open
-----
+Extraction before the ECO
+-------------------------
 
-The routed lane was then extracted and its ECO stage started (flow of f471899, routing and ECO on 4 threads). The
-ECO read on the extraction, before any repair:
+The routed lane was extracted, and the ECO stage read on that extraction, before any repair:
 
 .. code-block:: text
 
@@ -222,16 +221,36 @@ those pins lost their access points was not found. The third start ran all 64 pa
 From commit 15c11e6 the lane's ECO rips up every signal net and routes the lane again from the new guides of its
 full global route, as the route stage does.
 
-The ECO's routing had not ended when this was written, so these remain unchecked:
+The ECO of commit 15c11e6 (6 threads) split 5 nets by 40 buffers, resized 846 cells (661 of them to another
+threshold), added 135 hold buffers and then routed all 73,882 signal nets again. Detailed routing ended with no
+violation after 9 passes in about 40 minutes (24,235, 3,801, 2,989, 171, 16, 5, 2, 2, 0), and the stage closed at
+setup +0.003 ns and hold 0.000 ns on its global routes, with 73,003 cells.
 
-- the clock pin slew on routed wires. The split leaves were chosen on estimated wires with 10 ps left below the
-  45 ps limit of ``make clock-slew-lane``, which in turn allows a quarter for routing on ordinary leaves. With the
-  routed stage extracted, ``make clock-slew-lane CLOCK_SLEW_STAGE=route CLOCK_SLEW_SPEF=build/lzc_lane/route.spef
-  CLOCK_SLEW_LIMIT_PS=60`` reads the routed stage on its extraction. That mode has not been run yet, nor seen to
-  fail on a bad input.
-- setup and hold after the ECO, the trim and final stages, and every sign-off check. At global routing setup missed
-  by 16 ps (0.151 ns in all), and by 60 ps on the extraction before the ECO.
-- the picture of the routed lane, which is made from the final GDS.
+First sign-off of the lane
+--------------------------
+
+``make signoff-lane`` on the final lane of that ECO and the trim stage of f471899 ended ``SIGNOFF FAIL`` with 25 checks passing, among them clocks, DRC on 48 of 240
+windows, LVS, equivalence, the RTL comparison, gate simulation, coverage and mutants. Four failed:
+
+.. code-block:: text
+
+   FAIL  slack    hold/func/FF: -0.001709 ns, u_output.g_queue[0].entry[25]$_DFF_P_/QN to
+                  u_entropy.bit_count[4]$_SDFFE_PN0P_/SI; 2 of 21939 endpoints miss (the same in shift mode)
+   FAIL  clocks   nothing fails under the pending row lzc_lane:clocks: remove the row
+   FAIL  ir       drop/VDD: 1.2133 % (at most 1), 8.49 mV at clkbuf_sram_5 (37.638, 150.93)
+   FAIL  record   figures differ from those in runs/signoff.csv, which an earlier lane recorded
+
+Setup passed at +0.0037 ns. The clock row was removed from ``signoff/pending``. The hold misses are scan inputs whose
+slack the ECO had repaired on the wires before its full reroute. The drop lies in two rows beside the hash tables'
+halos, where the BUFx24 read-clock leaves of ``u_hash.u_chains`` and ``u_hash.u_heads`` sat 3.4 to 4.2 um from the
+nearest M5 strap of the core grid and fed their current through the thin M1 and M2 rails. Everywhere else the lane
+stays under 0.7%.
+
+The trim stage now repairs hold on the extraction of the rerouted lane (margin 5 ps, 20 buffers) and moves each SRAM
+clock leaf under the nearest M5 VDD strap outside the macro halos (commits a0a9d2c and 889b50d). Its first run
+stopped on DRT-1231 at ``u_positions.g_slot[1].b[1]$_DFFE_PN_/SE``, the same pin at which the first ECO had stopped,
+because the retry read the ECO stage's log instead of its own (fixed in a1c88a8).
 
 Utilization rose from 54.1% after the tree to 56.6% after global routing, mostly from the 6,583 hold buffers,
-against 52.0% for the lane of the frozen RTL at the same stage.
+against 52.0% for the lane of the frozen RTL at the same stage. The picture of the routed lane is made from the
+final GDS and has not been made for this lane yet.
