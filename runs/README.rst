@@ -156,6 +156,16 @@ routed lane's figures are from extracted parasitics with its built tree, at SS a
      - 31,558
      - 66.6%
      - ``top_clock_tree.rst``, ``top_route_trial.rst``
+   * - grt-c073f9c top
+     - 7f28e8a, flow c073f9c (a site of padding beside every cell), lane views of the present lane's first
+       sign-off (flow 15c11e6)
+     - top
+     - global routing; hold at FF -0.006 ns (TNS -0.033), 677 hold buffers, no overflow
+     - +0.010
+     - 0.0
+     - 31,524
+     - 66.2%
+     - ``top_route_trial.rst``
    * - synth-7ae987c lane
      - 7ae987c, ``LANE_POSITIONS`` = 8
      - lane

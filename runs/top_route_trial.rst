@@ -61,3 +61,24 @@ From commit c073f9c the top keeps one site free on each side of every cell, in g
 the place, tree, global route and ECO stages. That spreads the crossbar and leaves room beside each pin. The top of
 the present lane is being built with it. Whether the passes then converge as the first top's did has not been seen
 yet, and the trial's own route was stopped after pass 2.
+
+The top with the padding
+------------------------
+
+The top of commit c073f9c was built from its floorplan on the views of the present lane (first sign-off of that
+lane, flow 15c11e6) through global routing:
+
+.. code-block:: text
+
+   stage place               setup_wns_ns  0.046
+   stage cts                 setup_wns_ns  0.011   hold_wns_ns -0.126
+   stage grt_before_repair   setup_wns_ns -0.001   hold_wns_ns -0.087   hold_tns_ns -23.633
+   [INFO RSZ-0046] Found 3430 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 30 hold buffers.
+   hold: 647 buffers at endpoint pins
+   stage grt                 setup_wns_ns  0.010   hold_wns_ns -0.006   hold_tns_ns -0.033
+
+Global routing ended with no overflow and 755,024 um of wire, with 31,524 cells (66.2%). Against the trial of
+1a5c197, setup gained 54 ps and hold 22 ps, and 677 hold buffers were needed against 1,073. The lanes' clock pins lie
+within 24 ps of each other with their views' insertion (537.5 to 561.5 ps) and the free registers at 469.8 to 602.6
+ps. A detailed route of this database was started by hand in a folder of its own, with the markers of every pass.
