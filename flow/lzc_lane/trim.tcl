@@ -87,10 +87,12 @@ foreach inst [$block getInsts] {
 eco_legalize $before
 check_placement -verbose
 
-# Route the changes on M2 to M6
+# Route every net again on M2 to M6, as the ECO does. Routing only the 50
+# touched nets stopped on a pin without an access point (DRT-1231) at
+# another flop's scan pin after each rip-up.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
-eco_route $before [eco_fillers] $build_dir/trim.drc.rpt
+eco_route $before [eco_fillers] $build_dir/trim.drc.rpt 1 1
 
 check_supplies
 estimate_parasitics -global_routing
