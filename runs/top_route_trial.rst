@@ -81,4 +81,28 @@ lane, flow 15c11e6) through global routing:
 Global routing ended with no overflow and 755,024 um of wire, with 31,524 cells (66.2%). Against the trial of
 1a5c197, setup gained 54 ps and hold 22 ps, and 677 hold buffers were needed against 1,073. The lanes' clock pins lie
 within 24 ps of each other with their views' insertion (537.5 to 561.5 ps) and the free registers at 469.8 to 602.6
-ps. A detailed route of this database was started by hand in a folder of its own, with the markers of every pass.
+ps. A detailed route of this database was started by hand in a folder of its own on 8 threads, with the markers of
+every pass (the stage script of a61fc79 run outside make, so that no lane stage could be started beside the lane's
+own run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - pass 0
+     - pass 1
+     - pass 2
+   * - 1a5c197 trial, no padding
+     - 19,998
+     - 9,877
+     - 9,956
+   * - c073f9c, a site of padding
+     - 17,086
+     - 6,698
+     - 6,388
+
+After pass 2, 1,335 of the 6,388 markers lie in the 25 x 50 um at the centre that held 8,564 before, and 5,810 in
+the 50 x 100 um around it (x 250 to 300 um, y 100 to 200 um), mostly end-of-line keep-outs on M2 and M4 and M3
+spacing.
+The padding takes a third of the markers away, but the crossbar's corner is still the place where the router works.
+Whether the run converges in the time of the first top had not been seen when this was written.
