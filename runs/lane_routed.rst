@@ -254,3 +254,28 @@ because the retry read the ECO stage's log instead of its own (fixed in a1c88a8)
 Utilization rose from 54.1% after the tree to 56.6% after global routing, mostly from the 6,583 hold buffers,
 against 52.0% for the lane of the frozen RTL at the same stage. The picture of the routed lane is made from the
 final GDS and has not been made for this lane yet.
+
+Second sign-off of the lane
+---------------------------
+
+The trim stage of commit cfc0ad2 repaired hold on the extraction of the rerouted lane (20 buffers), moved the nine
+SRAM clock leaves under the nearest M5 VDD strap outside the macro halos (2.1 to 4.5 um each) and routed every net
+again, with no violation after 7 passes (24,377, 4,007, 3,150, 187, 5, 5, 0). ``signoff run signoff/lzc_lane.toml
+--record`` on that lane:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lzc_lane (not signed off): 27 passed; failed: slack
+   PASS  ir       2 of 2 items passed
+   PASS  clocks   10 of 10 items passed
+   FAIL  slack    hold/func/FF: -0.010113 ns, u_output.g_queue[3].entry[25]$_DFF_P_/QN to
+                  pack_record_length[0]$_DFF_P_/SI; 21 of 21939 endpoints miss (the same in shift mode,
+                  and -0.004282 ns on 1 endpoint at TT)
+
+The drop is now within 1% on both rails, so moving the leaves cured it. Hold is worse than before the trim. The trim
+repaired it on the wires of the ECO's route and then routed every net again, so the repair was made on parasitics
+that the new route replaced, as in the ECO itself. Every miss is a scan input. The repair has to follow the last full
+route and be routed incrementally, and the incremental route stops on DRT-1231. That is open, and its row was added to
+``signoff/pending`` after the run. Setup passed at +0.013 ns, and so did DRC on 48 of 240 windows, LVS, gate simulation, the RTL comparison and
+the bench, and the run's figures are in ``runs/signoff.csv``. The lane's timing views changed with the trim, so the top of c073f9c has to be built again on them.
+
