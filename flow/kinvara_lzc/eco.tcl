@@ -4,7 +4,10 @@ source flow/kinvara_lzc/setup.tcl
 source flow/late/corners.tcl
 source flow/eco/eco.tcl
 source flow/eco/hold.tcl
+source flow/eco/swap.tcl
 source flow/kinvara_lzc/hold.tcl
+source flow/kinvara_lzc/clock_balance.tcl
+source flow/kinvara_lzc/port_clock.tcl
 
 set ::scan_en_free 1
 set ::clock_tree_built 1
@@ -17,6 +20,10 @@ foreach corner {SS FF} {
 }
 report_slack eco_before_repair
 set before [eco_snapshot]
+
+# Bring the port registers within 40 ps of their mean, ahead of hold repair,
+# since sign-off allows 5% of the period
+advance_late_port_registers 40 5
 remove_fillers
 
 # Give the global router the routed nets first: without them, resizing

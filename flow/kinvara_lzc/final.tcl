@@ -4,7 +4,7 @@ source flow/kinvara_lzc/setup.tcl
 source flow/late/corners.tcl
 
 set ::clock_tree_built 1
-open_design_corners eco {SS TT FF}
+open_design_corners swap {SS TT FF}
 
 # Write the database and the DEF before extraction, which drops the router's patches
 save_stage final

@@ -23,7 +23,7 @@ LANE_VIEWS := $(addprefix $(LANE_VIEW_DIR)/,lzc_lane.lef lzc_lane_slow.lib lzc_l
 # with the early abstract kept that abstract's implant and metal obstructions,
 # which sign-off found to differ from the routed lane's LEF
 
-.PHONY: phys-inputs floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane final-lane views-lane views-lane-early floorplan-top place-top cts-top grt-top route-top eco-top final-top final place check-place check-place-lane check-place-top test-check test-gates early-lane early-top ci-place
+.PHONY: phys-inputs floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane final-lane views-lane views-lane-early floorplan-top place-top cts-top grt-top route-top eco-top swap-top final-top final place check-place check-place-lane check-place-top test-check test-gates early-lane early-top ci-place
 .PRECIOUS: build/%.sha256 build/%.odb build/%.spef
 
 # One stage of one level: $(1) level, $(2) stage, $(3) files it reads besides its scripts.
@@ -68,7 +68,9 @@ $(eval $(call phys_stage,lzc_lane,route,build/lzc_lane/grt.odb $(PHYS_SDC_lzc_la
 # of paths that the ECO's rerouting left short and routes every net again, the
 # hold stage repairs hold on the trim's extraction and reroutes only near its
 # buffers, the swap stage mends the last setup misses by threshold swaps that
-# keep every wire, and the lane's final stage reads the swap stage. $(1) level, $(2) stage
+# keep every wire, and each level's final stage reads its swap stage. The top
+# has no trim or hold stage: its ECO repairs hold and reroutes near its changes.
+# $(1) level, $(2) stage
 define eco_extract
 build/$(1)/$(2).extract.sha256: build/$(1)/$(2).odb flow/eco/extract.tcl flow/$(1)/setup.tcl $(PHYS_LIBRARY) phys-inputs
 	@{ sha256sum $$(filter-out phys-inputs,$$^); echo "threads $(PHYS_THREADS) openroad $$$$($(OPENROAD) -version)"; } > $$@.new
@@ -147,8 +149,10 @@ $(eval $(call phys_stage,kinvara_lzc,cts,build/kinvara_lzc/place.odb $(PHYS_SDC_
 $(eval $(call phys_stage,kinvara_lzc,grt,build/kinvara_lzc/cts.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE) flow/kinvara_lzc/clock_balance.tcl flow/kinvara_lzc/hold.tcl))
 $(eval $(call phys_stage,kinvara_lzc,route,build/kinvara_lzc/grt.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
 $(eval $(call eco_extract,kinvara_lzc,route))
-$(eval $(call phys_stage,kinvara_lzc,eco,build/kinvara_lzc/route.odb build/kinvara_lzc/route.spef $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE) flow/eco/eco.tcl flow/eco/hold.tcl flow/kinvara_lzc/hold.tcl))
-$(eval $(call phys_stage,kinvara_lzc,final,build/kinvara_lzc/eco.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
+$(eval $(call phys_stage,kinvara_lzc,eco,build/kinvara_lzc/route.odb build/kinvara_lzc/route.spef $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE) flow/eco/eco.tcl flow/eco/hold.tcl flow/eco/swap.tcl flow/kinvara_lzc/hold.tcl flow/kinvara_lzc/clock_balance.tcl flow/kinvara_lzc/port_clock.tcl))
+$(eval $(call eco_extract,kinvara_lzc,eco))
+$(eval $(call phys_stage,kinvara_lzc,swap,build/kinvara_lzc/eco.odb build/kinvara_lzc/eco.spef $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE) flow/eco/eco.tcl flow/eco/swap.tcl))
+$(eval $(call phys_stage,kinvara_lzc,final,build/kinvara_lzc/swap.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
 
 build/kinvara_lzc/final.def build/kinvara_lzc/final.v build/kinvara_lzc/final.pg.v $(foreach corner,SS TT FF,build/kinvara_lzc/final.$(corner).spef): build/kinvara_lzc/final.odb
 
@@ -162,6 +166,7 @@ cts-top: build/kinvara_lzc/cts.odb
 grt-top: build/kinvara_lzc/grt.odb
 route-top: build/kinvara_lzc/route.odb
 eco-top: build/kinvara_lzc/eco.odb
+swap-top: build/kinvara_lzc/swap.odb
 final-top: build/kinvara_lzc/final.gds
 final: final-lane final-top
 

@@ -1,0 +1,68 @@
+# Port register clocks
+
+# Registers that capture the data inputs or launch the data outputs. The clock,
+# the scan ports and the lanes are left out.
+proc port_registers {} {
+  set registers {}
+  set inputs [lsearch -all -inline -not -regexp [lmap port [get_ports * -filter "direction == input"] {get_full_name $port}] {^(clk|scan_en|scan_in.*)$}]
+  set outputs [lsearch -all -inline -not -regexp [lmap port [get_ports * -filter "direction == output"] {get_full_name $port}] {^scan_out.*$}]
+  set pins [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] [get_fanin -to [get_ports $outputs] -startpoints_only -flat]]
+  foreach pin $pins {
+    set cell [$pin instance]
+    if {$cell eq "NULL"} continue
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      dict set registers [get_full_name $cell] [sta::sta_to_db_inst $cell]
+    }
+  }
+  return $registers
+}
+
+# Late clock arrival of each port register, in ps, and their mean
+proc port_register_arrivals {registers} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {name inst} $registers {
+    dict set arrivals $name [clock_arrival [sta::find_pin [$inst getName]/CLK]]
+  }
+  set times [dict values $arrivals]
+  return [list $arrivals [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+# Swap the clock buffers above the port registers that run more than limit ps
+# after the registers' mean to SLVT, one tree level further up each round, for
+# at most levels rounds. The buffers keep their place and their wires. On the
+# tree of the global route stage, one branch of the free tree held 72 port
+# registers 60 to 65 ps after the mean, behind a stage of 77 ps. Five levels
+# stay below the split of the register tree, so the lanes keep their place.
+proc advance_late_port_registers {limit levels} {
+  set registers [port_registers]
+  set swapped {}
+  for {set level 1} {$level <= $levels + 1} {incr level} {
+    lassign [port_register_arrivals $registers] arrivals mean
+    set times [dict values $arrivals]
+    set late [dict filter $arrivals script {name time} {expr {$time - $mean > $limit}}]
+    puts [format "clock: %d port registers, %+.1f to %+.1f ps of their mean, %d over %d ps" [llength $times] \
+      [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}] [dict size $late] $limit]
+    if {[dict size $late] == 0 || $level > $levels} break
+    set buffers {}
+    dict for {name time} $late {
+      set inst [dict get $registers $name]
+      set net [[$inst findITerm CLK] getNet]
+      for {set up 0} {$up < $level} {incr up} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+        set buffer [$driver getInst]
+        dict set buffers [$buffer getName] $buffer
+        set net [[$buffer findITerm A] getNet]
+      }
+    }
+    dict for {name buffer} $buffers {
+      set faster [eco_flavor_master [$buffer getMaster] SL]
+      if {$faster eq "NULL"} continue
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[$faster getName]] 0]
+      dict set swapped $name 1
+    }
+  }
+  puts "clock: [dict size $swapped] clock buffers above late port registers swapped to SLVT"
+}
