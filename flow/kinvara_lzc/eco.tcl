@@ -9,21 +9,27 @@ source flow/kinvara_lzc/hold.tcl
 source flow/kinvara_lzc/clock_balance.tcl
 source flow/kinvara_lzc/port_clock.tcl
 
+# The second round reads the first round's result
+if {![info exists eco_from]} {
+  set eco_from route
+  set eco_stage eco
+}
+
 set ::scan_en_free 1
 set ::clock_tree_built 1
-open_design_corners route
+open_design_corners $eco_from
 
 # Keep a site free on each side of every cell, as in global placement
 set_placement_padding -global -left 1 -right 1
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $build_dir/$eco_from.spef
 }
-report_slack eco_before_repair
-set before [eco_snapshot]
+report_slack ${eco_stage}_before_repair
 
 # Bring the port registers within 40 ps of their mean, ahead of hold repair,
-# since sign-off allows 5% of the period
+# since sign-off allows 5% of the period. The swapped buffers keep their wires.
 advance_late_port_registers 40 5
+set before [eco_snapshot]
 remove_fillers
 
 # Give the global router the routed nets first: without them, resizing
@@ -42,7 +48,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -setup_margin 20
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
-pad_hold_endpoints 5 60 8 eco_hold
+pad_hold_endpoints 5 60 8 ${eco_stage}_hold
 
 # Legalize only what was added or resized
 eco_legalize $before
@@ -53,10 +59,28 @@ check_placement -verbose
 # placed beside them, and the router's repair passes stop there (DRT-1231).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-eco_route_local $before [eco_fillers] $build_dir/eco.drc.rpt 2.0 10
+# Cells swapped in place to another threshold keep their wires too. The
+# first ECO rerouted such nets and their neighbours', and nets came back up
+# to four times as long, with slews of 0.8 ns at sign-off.
+set block [ord::get_db_block]
+set route_before $before
+dict for {name was} $before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [lrange $was 1 2] ne [list [$inst getOrigin] [$inst getOrient]]} continue
+  if {[eco_same_pins [[ord::get_db] findMaster [lindex $was 0]] [$inst getMaster]]} {
+    dict set route_before $name [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+  }
+}
+if {[llength [eco_changed_insts $route_before]] > 0} {
+  eco_route_local $route_before [eco_fillers] $build_dir/$eco_stage.drc.rpt 2.0 10
+} else {
+  filler_placement [eco_fillers]
+  global_connect
+  puts "eco: nothing to route"
+}
 
 check_supplies
 estimate_parasitics -global_routing
-report_slack eco
-report_stage eco
-save_stage eco
+report_slack $eco_stage
+report_stage $eco_stage
+save_stage $eco_stage

@@ -7,10 +7,10 @@ source flow/eco/swap.tcl
 
 set ::scan_en_free 1
 set ::clock_tree_built 1
-open_design_corners eco
+open_design_corners eco2
 
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco.spef
+  read_spef -corner $corner $build_dir/eco2.spef
 }
 report_slack swap_before
 set before [eco_snapshot]
@@ -54,6 +54,18 @@ set moved [dict size [eco_touched_nets $before]]
 if {$moved > 0} {
   error "swap: $moved nets would need routing"
 }
+
+# List the pins over their slew or capacitance limit on the extracted wires
+report_check_types -max_slew -max_capacitance -violators > $build_dir/swap.electrical.rpt
+set over 0
+set channel [open $build_dir/swap.electrical.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[string match *VIOLATED* $line]} {
+    incr over
+  }
+}
+close $channel
+puts "swap: $over pins over their slew or capacitance limit"
 
 report_slack swap
 report_stage swap
