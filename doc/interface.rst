@@ -1,9 +1,10 @@
 Interfaces
 ==========
 
-This page lists every port of the top ``kinvara_lzc`` and of the lane partition ``lzc_lane``, with what is seen on
-them, and the outcome wherever two requests meet on one address or resource. Packet and frame formats are in
-:doc:`specification`.
+The top ``kinvara_lzc`` takes records and configuration packets from the host write path on ``s_axis`` and sends one
+frame for each record to the flash write buffer on ``m_axis``. Inside it, each of the four lanes (``lzc_lane``) takes
+records from the distributor on ``rin``, hands its frames to the merger on ``rout`` and reads the shared banks through
+its bank port. The packet and frame formats are given in :doc:`specification`.
 
 Every port is synchronous to the rising edge of ``clk``. "Cycle t" is the time between edges t and t+1, and a value
 "in cycle t" is captured at edge t+1.
@@ -103,22 +104,22 @@ Top ports
      - out
      - 1
      - south
-     - nothing held anywhere: no packet, record, frame or bank request in flight
+     - high when no packet, record, frame or bank request is held anywhere
    * - ``st_error``
      - out
      - 1
      - south
      - set by a cut record, an unknown packet or a configuration packet of the wrong length, cleared only by reset
 
-Both AXI4-Stream interfaces follow the usual rules: ``tvalid`` never waits for ``tready``, and a beat's data does not
-change while ``tvalid`` is high and ``tready`` low. Both are registered at the ports. ``s_axis_tready`` may rise and fall
-in any cycle, and ``m_axis`` sends one frame per packet, with no gap required between packets.
+Both AXI4-Stream interfaces follow the usual rules, so ``tvalid`` never waits for ``tready`` and a beat's data does
+not change while ``tvalid`` is high and ``tready`` low. Both are registered at the ports. ``s_axis_tready`` may rise
+and fall in any cycle. ``m_axis`` sends one frame per packet and needs no gap between packets.
 
 Lane ports
 ----------
 
-Every lane port is driven by, or captured in, a flip-flop beside its pin. All ports are on the lane's inner edge (east in
-the lane's own frame).
+Every lane port is driven by, or captured in, a flip-flop beside its pin. All ports are on the lane's inner edge,
+which is east in the lane's own frame.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +131,7 @@ the lane's own frame).
    * - ``rin_valid``
      - in
      - 1
-     - beat valid; ``rin`` has no ready and cannot stall
+     - beat valid (``rin`` has no ready and cannot stall)
    * - ``rin_data``
      - in
      - 64
@@ -147,8 +148,8 @@ the lane's own frame).
      - in
      - 3
      - 0 record, 1 record that was cut (last beat only), 2 literal table, 3 to 5 FSE table for literal lengths,
-       match lengths, offsets, 6 dictionary status (bit 0 set when the dictionary and the index are both loaded);
-       7 is ignored
+       match lengths and offsets, 6 dictionary status (bit 0 set when the dictionary and the index are both loaded),
+       7 ignored
    * - ``rin_credit``
      - out
      - 1
@@ -192,7 +193,7 @@ the lane's own frame).
    * - ``bk_ireq_addr``
      - out
      - 13
-     - index bucket; bank in bits 1:0
+     - index bucket, with the bank in bits 1:0
    * - ``bk_dreq_valid``
      - out
      - 1
@@ -200,7 +201,7 @@ the lane's own frame).
    * - ``bk_dreq_addr``
      - out
      - 10
-     - dictionary line; bank in bits 1:0
+     - dictionary line, with the bank in bits 1:0
    * - ``bk_own``
      - in
      - 2
@@ -208,7 +209,7 @@ the lane's own frame).
    * - ``bk_irsp_valid``
      - in
      - 1
-     - index response with data; low for a rejected request
+     - index response with data, low for a rejected request
    * - ``bk_irsp_data``
      - in
      - 39
@@ -216,7 +217,7 @@ the lane's own frame).
    * - ``bk_drsp_valid``
      - in
      - 1
-     - dictionary response with data; low for a rejected request
+     - dictionary response with data, low for a rejected request
    * - ``bk_drsp_data``
      - in
      - 256
@@ -239,28 +240,28 @@ Record input (``rin``)
 
 The distributor sends a record only to a lane from which it holds an unused ``rin_credit``, and each record uses one
 credit. The beats of a record may have gaps between them, as the host's beats have. A lane gives two credits after
-reset and one more each time a record's input words are freed. Table beats need no credit: they are sent only during a configuration barrier,
-when the lane codes nothing, and the lane writes one entry per beat.
+reset and one more each time a record's input words are freed. Table beats need no credit, because they are sent only
+during a configuration barrier, when the lane codes nothing. The lane writes one entry per table beat.
 
 Frame output (``rout``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane sends beat k of its head frame some cycles after the k-th credit for that frame, never before. After the last
-beat the next finished frame becomes the head: ``rout_head_tag`` toggles in the same cycle that the new count appears.
-The merger never gives more credits than the head frame has beats, and it reads a count only when the tag differs from
-the tag of the frame it last credited in that lane.
+The lane sends beat k of its head frame some cycles after the k-th credit for that frame, and never before it. After
+the last beat the next finished frame becomes the head, and ``rout_head_tag`` toggles in the same cycle in which the new
+count appears. The merger never gives more credits than the head frame has beats. It reads a count only when the tag
+differs from the tag of the frame that it last credited in that lane.
 
 Bank ports
 ~~~~~~~~~~
 
-A request whose register launches it at edge t is answered by the response that the lane's data register captures at
-edge t + 6, that is, ``bk_*rsp_*`` in cycle t + 5. The top drives ``bk_own`` in cycle t - 2 for a request launched at
-edge t. Each lane may launch one index and one dictionary request at every edge.
+Each lane may launch one index request and one dictionary request at every edge. A request that the lane's request
+register launches at edge t is answered by the response that its data register captures at edge t + 6, which is
+``bk_*rsp_*`` in cycle t + 5. For that request the top drives ``bk_own`` in cycle t - 2.
 
 Status
 ~~~~~~
 
-No register can be read through the ports. ``st_idle`` and ``st_error`` are the only status, and the tables, the
+No register can be read through the ports, and ``st_idle`` and ``st_error`` are the only status. The tables, the
 dictionary and the index are written only by configuration packets.
 
 Where requests meet
@@ -274,39 +275,39 @@ Where requests meet
      - outcome
    * - an index or dictionary bank
      - two or more lanes in one cycle
-     - the owner of that cycle wins, then owner + 1, owner + 2, owner + 3 (mod 4); every loser gets a response with
-       ``valid`` low at the fixed latency and retries in its own cycle
+     - The owner of that cycle wins, then owner + 1, owner + 2 and owner + 3 (mod 4). Every loser gets a response
+       with ``valid`` low at the fixed latency and retries in its own cycle.
    * - an index or dictionary bank
      - the owner and a non-owner
-     - the owner wins
+     - The owner wins.
    * - an index or dictionary bank
      - a configuration write and a lane request
-     - the write wins; the barrier ensures that no lane request is in flight
+     - The write wins, although the barrier leaves no lane request in flight.
    * - the dispatch of records
      - a configuration packet behind records
-     - every earlier record is coded before the first configuration write; later records wait for the packet's last
-       beat
+     - Every earlier record is coded before the first configuration write. Later records wait for the packet's last
+       beat.
    * - the history port
      - ingest, match, output, bit packer, own candidate, hash window in one cycle
-     - served in that order of priority, one a cycle; the others hold their request
+     - One is served a cycle, in that order of priority, and the others hold their requests.
    * - a hash head
      - the read for position q and the write for an earlier position of the same bucket in one cycle
-     - the read returns the earlier position (a bypass), so the result never depends on the SRAM's read-during-write
-       behaviour
+     - The read returns the earlier position through a bypass, so the result does not depend on the SRAM's
+       read-during-write behaviour.
    * - a line buffer entry
      - two positions needing one line
-     - the second takes a reference and sends no request; the entry accepts the data and reissues a rejected request
-       while any reference remains, whatever happens to the position that caused it
+     - The second takes a reference and sends no request. The entry accepts the data, and reissues a rejected
+       request while any reference remains, whatever happens to the position that caused it.
    * - a line buffer entry
      - the oldest unresolved position and younger positions when no entry is free
-     - the oldest takes over an entry it does not refer to; the younger positions drop that reference and request the
-       line again
+     - The oldest takes over an entry that it does not refer to. The younger positions drop that reference and
+       request the line again.
    * - a position slot
      - the oldest unresolved position and a younger one for the last free slot
-     - the oldest takes it
+     - The oldest takes it.
    * - the order FIFO
      - frames finished in other orders by different lanes
-     - frames leave in record order
+     - Frames leave in record order.
    * - a lane's head frame
      - a new head while credits for the old one are in flight
-     - the tag separates the two frames
+     - The tag separates the two frames.
