@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
-the plan. Each finding below was shown with a concrete failing case. The fixes are in the specification. The last
-column names the test or run that covers the finding; where that test does not pass yet, the row in ``tb/pending`` or
-``signoff/pending`` says so.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements
+and the plan. Each finding below was shown with a concrete failing case, and its fix is part of the specification. The
+last column names the test or run that covers the finding. Where that test does not pass yet, its row in
+``tb/pending`` or ``signoff/pending`` says so.
 
 First review
 ------------
@@ -24,20 +24,21 @@ First review
      - serious
      - A line buffer of ``LANE_POSITIONS`` entries tagged by line address. Lines L and L+1 are requested in
        consecutive cycles, which the ownership order makes conflict-free.
-     - throughput model; ``+test=workload`` (``FIGURE bytes_per_cycle``)
+     - throughput model, ``+test=workload`` (``FIGURE bytes_per_cycle``)
    * - R2
      - Position 10 requests line 156 and position 16 shares it. Position 8 resolves as a 6-byte match and squashes
        position 10. Nobody then holds or awaits line 156, and the lane hangs.
      - serious
      - Line-buffer entries are counted by reference and own their request and its reissue while referenced.
-     - line-buffer Murphi model; assertion in ``lane_bank_port`` (every referenced entry valid or outstanding)
+     - line-buffer Murphi model, and the assertion in ``lane_bank_port`` that every referenced entry is valid or
+       outstanding
    * - R3
      - Own candidates, dictionary candidates and hash windows take about 0.96 of the single history port before
        ingest, and the history SRAM has no write mask for 64-bit beats.
      - serious
      - A 5-bit check in each head drops most false own candidates without a read. A true candidate's two words are
        read while the index word is awaited. Ingest and frame data move in 32-byte words.
-     - throughput model (history port load); ``+test=selfmatch``
+     - throughput model (history port load), ``+test=selfmatch``
    * - R4
      - With the order lane 0, lane 1, lane 0 and a two-beat first frame, a spare credit lets lane 0 send a beat of its
        next frame while lane 1's frame is due.
@@ -61,41 +62,42 @@ First review
        so lane 1 can lose forever.
      - serious
      - A rejected request is reissued only in a cycle whose ``bk_own`` names its bank.
-     - bank-protocol Murphi model; ``+test=samebank``; assertion on request age in ``lane_bank_port``
+     - bank-protocol Murphi model, ``+test=samebank``, and the assertion on request age in ``lane_bank_port``
    * - R8
      - Slot A's position is squashed three cycles after its request and the slot takes a new position. The response
        lands in the new position, and the frame depends on bank timing.
      - serious
      - A squashed slot is held until every response for it has returned, and the bank port's record carries the slot
        and its generation.
-     - assertion on generations in ``lane_bank_port``; every bench run compares frames with the model
+     - the assertion on generations in ``lane_bank_port``, and every bench run, which compares frames with the
+       model
    * - R9
      - Reads past the record's end and the dictionary's end, a record that does not compress, and a 600-byte record.
      - serious
      - The last three positions make no request, matches stop at both ends, the coder falls back to a stored frame, a
        long record is cut at 512 bytes with the ``cut`` bit and ``st_error``.
-     - ``+test=sizes``; the ``dictend`` case
+     - ``+test=sizes`` and the ``dictend`` case
    * - R10
      - With one ready request per lane, the four index banks serve 2.73 lookups a cycle, 0.68 per lane.
      - serious
      - A queue of eight hashed positions that issues first a position whose bank the lane owns.
-     - throughput model (served fraction); ``+test=workload``
+     - throughput model (served fraction), ``+test=workload``
    * - R11
      - Sixteen slots at an 8-cycle latency give about 2.6 bytes per cycle.
      - serious
      - ``BANK_LATENCY`` of 6, with two stages in reserve up to the bound of 8. Hashed positions wait in the queue,
        not in slots.
-     - bank-latency bench (4 lanes by 8 banks); throughput model; ``+test=workload``
+     - bank-latency bench (4 lanes by 8 banks), throughput model, ``+test=workload``
    * - R12
      - A 512-byte record on lane 0 followed by 64-byte records: every other lane stops after three frames.
      - serious
      - Frames are kept by 32-byte word in the frame ring, so a lane holds many small frames.
-     - ``+test=mix512``; throughput model
+     - ``+test=mix512``, throughput model
    * - R13
      - The cell estimates leave out hold buffers on about 700 SRAM input pins per lane.
      - minor
      - Hold buffers are counted, and the lane's outline is set from the area after hold repair.
-     - cell and area table in ``runs/``
+     - the cells and utilization of each run in the run table (Runs)
 
 Second review
 -------------
@@ -115,8 +117,8 @@ Second review
      - serious
      - The oldest unresolved position takes over an entry that it does not refer to. Younger positions that lose the
        line request it again.
-     - line-buffer Murphi model (variant without the takeover must deadlock); unit-bench scenarios ``s1`` and
-       ``s1index`` (``tests/unit/matching``)
+     - line-buffer Murphi model, whose variant without the takeover must deadlock, and unit-bench scenarios ``s1``
+       and ``s1index`` (``tests/unit/matching``)
    * - S2
      - With a 2-bit record tag in each head, the fifth record finds the first record's head at its own position and
        codes a match with offset 0.
@@ -130,14 +132,14 @@ Second review
      - serious
      - The line-buffer entry, not the position, owns the request. It accepts the data whatever the position's state
        and reissues a reject while any position refers to it.
-     - line-buffer Murphi model (variant where the position owns the request must deadlock); unit-bench scenario
-       ``s3``
+     - line-buffer Murphi model, whose variant in which the position owns the request must deadlock, and
+       unit-bench scenario ``s3``
    * - S4
      - Slots freed in cycles when the lane owns banks 1 to 3 all go to younger queued positions, and the oldest
        position, whose bank is 0, never gets a slot.
      - serious
      - Only the oldest unresolved position may take the last free slot.
-     - line-buffer Murphi model (variant without the rule must deadlock); unit-bench scenario ``s4``
+     - line-buffer Murphi model, whose variant without the rule must deadlock, and unit-bench scenario ``s4``
    * - S5
      - Lane 0 holds two frames in a row, of 10 and 20 beats. The merger reads the head count before the first frame's
        last beat has left, and credits the second frame 10 beats.
@@ -163,22 +165,22 @@ These were found in verification, after the reviews, and are kept in the same fo
    * - V1
      - At power-up every reset stage starts at a random value. With the lane's own reset flop low and the top's copy
        for that lane high, the lane's registers are reset at the first edge and released at the second, and its bank
-       port takes index data from the random bank pipeline. Gate simulation of the top's synthesized netlist failed in this way from
-       one of its random starts.
+       port takes index data from the random bank pipeline. Gate simulation of the top's synthesized netlist failed
+       in this way from one of its random starts.
      - serious
      - Every stage of the top loads its input ANDed with ``rst_n``, and each lane's copy is ANDed with ``rst_n`` again
        at the lane's pin, so every stage is low from the first edge whatever its start state.
-     - reset-length assertions in ``kinvara_lzc`` and ``lzc_lane``; ``make reset-start``; gate simulation
+     - reset-length assertions in ``kinvara_lzc`` and ``lzc_lane``, ``make reset-start``, gate simulation
 
 Review of the next lane engine
 ------------------------------
 
-The draft of the next engine's rules (specification, Next lane engine) was reviewed before any RTL by a reviewer who
-had no part in the change. The reviewer worked the cases on paper first and only then ran the throughput model to
-confirm them, with counters of the reviewer's own and no change to the project. No RTL was read or simulated. The
-severities are the reviewer's. The fixes are in the specification. The last column names the Murphi models, bench
-cases and ``make bench`` checks that exist, with the run that holds each, and what is still to be written with the
-next lane RTL. The bench cases also run on today's lane, where the behaviour is common to both engines.
+The draft of the next engine's rules (specification, Next lane engine) was reviewed before any RTL was written, by a
+reviewer who had no part in the change. The cases were worked on paper and then confirmed in the throughput model with
+the reviewer's own counters, and no RTL was read or simulated. The severities are the reviewer's, and the fixes are in
+the specification. The last column names the Murphi models, bench cases and ``make bench`` checks that exist, with the
+run that holds each, and what is still to be written with the next lane RTL. Where the behaviour is common to both
+engines, the bench cases also run on today's lane.
 
 .. list-table::
    :header-rows: 1
@@ -220,28 +222,28 @@ next lane RTL. The bench cases also run on today's lane, where the behaviour is 
        65-byte record requests a step past its last word.
      - medium
      - No next-step request past dictionary byte 32,767 or past the record's last word.
-     - ``engine_lines`` (``engine_no_end_stop`` must fail); case ``dictend`` in ``+test=config`` (a 34-byte match
-       from dictionary byte 32,734 in line 1022 to byte 32,767); case ``recordends`` in ``+test=selfmatch`` (twelve
-       65-byte records whose last match runs to their last byte). To be written with the RTL: the lane assertion on
-       line and history-word addresses
+     - ``engine_lines``, where ``engine_no_end_stop`` must fail. Case ``dictend`` in ``+test=config``, a 34-byte
+       match from dictionary byte 32,734 in line 1022 to byte 32,767. Case ``recordends`` in ``+test=selfmatch``,
+       twelve 65-byte records whose last match runs to their last byte. To be written with the RTL is the lane
+       assertion on line and history-word addresses.
    * - E5
      - The next-step rule names only dictionary lines, while the model also fetches history words ahead for own
        candidates.
      - medium
      - The next-step rule covers history words, through the history port at priority 5 without an owned cycle, and
        the history-port budget counts them.
-     - case ``recordends`` in ``+test=selfmatch`` (own matches of 96, 100 and 130 bytes at even offsets, four and
-       five steps), frames compared; model tests that both parse rules take each repeat as one match and that the
-       engine's model finishes it with history-port reads for own candidates
+     - Case ``recordends`` in ``+test=selfmatch`` (own matches of 96, 100 and 130 bytes at even offsets, four and
+       five steps), with frames compared. Model tests that both parse rules take each repeat as one match and that
+       the engine's model finishes it with history-port reads for own candidates.
    * - E6
      - A long match's bound passes even position 20 before the hash reaches it. An RTL that skips the head write of a
        squashed position loses the head candidate 20 of position 60, and the frame depends on timing.
      - medium
      - Every even position from 0 to n - 4 reads and writes the heads and chains whether it is squashed or not.
-     - case ``headbound`` in ``+test=selfmatch`` (a 48-byte dictionary copy from position 2 and a 40-byte own match
-       at position 60 that needs the head of position 20), frames compared at the ``LANE_POSITIONS`` of the RTL
-       under test, because the bench may not override parameters. To be written with the RTL: the ``lane_hash``
-       assertion on the number and order of head writes
+     - Case ``headbound`` in ``+test=selfmatch`` (a 48-byte dictionary copy from position 2 and a 40-byte own match
+       at position 60 that needs the head of position 20), with frames compared at the ``LANE_POSITIONS`` of the RTL
+       under test, because the bench may not override parameters. To be written with the RTL is the ``lane_hash``
+       assertion on the number and order of head writes.
    * - E7
      - In the cycle in which the bound is applied, a position in its range can be issued, appended or given a line,
        and a squash can drop an entry's last reference while a younger position hits its tag. Freed and reallocated,
@@ -249,27 +251,27 @@ next lane RTL. The bench cases also run on today's lane, where the behaviour is 
      - medium
      - The bound is applied in one cycle to the queue, the index stage and the line buffer and wins over issue,
        append and reference. An entry's count is the old count plus those taken less those dropped.
-     - ``engine_lines`` (``engine_squash_loses`` and ``engine_same_cycle_count`` must fail); lane assertion that no
-       position below the bound is issued, appended or referenced
+     - ``engine_lines``, where ``engine_squash_loses`` and ``engine_same_cycle_count`` must fail, and the lane
+       assertion that no position below the bound is issued, appended or referenced
    * - E8
      - The model and today's RTL keep valid lines without references as a cache, which the draft does not allow. A
        record after a dictionary packet could share a line of the old dictionary.
      - medium
      - The cache is specified, and dictionary lines without references are dropped whenever the lane holds no
        position. History words carry their record in the tag.
-     - ``engine_lines`` (``engine_keep_cache`` must fail); case ``redictionary`` at the end of ``+test=config``
-       (records, a dictionary with byte 20 of every line inverted and its index, the same records), which fails at
-       frame 22 on a lane that keeps the old dictionary's lines
+     - ``engine_lines``, where ``engine_keep_cache`` must fail. Case ``redictionary`` at the end of
+       ``+test=config`` (records, a dictionary with byte 20 of every line inverted and its index, the same records),
+       which fails at frame 22 on a lane that keeps the old dictionary's lines.
    * - E9
      - With every request launched in an owned cycle, the arbiter's non-owner order and the lane's reject path can no
        longer be reached. A reject after a ``bk_own`` phase error would leave an entry waiting forever.
      - medium
      - A request to a bank not owned and a response with ``valid`` low are protocol errors. Whether the dead paths
        are removed or kept with a reason is not yet decided.
-     - ``engine_lines`` (``engine_any_bank`` must fail); with ``LANE_ENGINE=next``, every run of ``make bench`` fails
-       on a line request to a bank that the lane does not own at its launch edge and on a response with ``valid``
-       low, seen at each lane's ports; today's lane fails it (``make test-bank-rules-bad``). To be written with the
-       RTL: the top and lane assertions
+     - ``engine_lines``, where ``engine_any_bank`` must fail. With ``LANE_ENGINE=next``, every run of
+       ``make bench`` fails on a line request to a bank that the lane does not own at its launch edge and on a
+       response with ``valid`` low, seen at each lane's ports. Today's lane fails this check
+       (``make test-bank-rules-bad``). To be written with the RTL are the top and lane assertions.
    * - E10
      - Reset in the cycle after a bound of 70 was registered at p = 40. A surviving bound squashes positions 41 to 69
        of the first record after reset.
@@ -277,35 +279,36 @@ next lane RTL. The bench cases also run on today's lane, where the behaviour is 
      - Reset clears the bounds, the per-bank launch order, the waiting requests and the hash pair phase, and
        ``bk_own`` names the owned bank from the lane's first edge.
      - Every run of ``make bench`` holds ``bk_own`` at each lane's pins to one step a cycle from the third edge
-       after the lane's reset. Not written: ``reset_traffic`` with the reset in the cycle after a bound update,
+       after the lane's reset. Not written are ``reset_traffic`` with the reset in the cycle after a bound update,
        which needs the next RTL's bound register to time the reset, and the ownership assertion under
-       ``make reset-start``
+       ``make reset-start``.
    * - E11
      - The last record before a dictionary packet ends with a next-step request in flight. The ``st_idle`` rule still
        names reissues, and a waiting request whose entry lost its last reference is not defined.
      - low
      - ``st_idle`` requires no request in flight and none waiting for an owned cycle. A waiting request without
        references is withdrawn.
-     - ``engine_lines`` (``engine_no_withdrawal`` must fail); case ``redictionary`` in ``+test=config`` (the
-       dictionary packet right behind a record that ends in an 88-byte dictionary copy); every run of ``make bench``
-       fails on a configuration write that leaves the distributor while a lane has a request in flight. To be
-       written with the RTL: the top's own assertion
+     - ``engine_lines``, where ``engine_no_withdrawal`` must fail. Case ``redictionary`` in ``+test=config``, with
+       the dictionary packet right behind a record that ends in an 88-byte dictionary copy. Every run of
+       ``make bench`` fails on a configuration write that leaves the distributor while a lane has a request in
+       flight. To be written with the RTL is the top's own assertion.
    * - E12
      - A squashed position with no index request is held until a response that never comes. With the dictionary not
        loaded, 24 such positions stop the lane.
      - low
      - A squashed position without an index request is freed at once.
-     - ``engine_lines`` (``engine_hold_plain_squashed`` must fail); case ``owntables`` in ``+test=unconfigured``
-       (the coder tables without the dictionary, then twelve records of own repeats). To be written with the RTL:
-       the assertion that no squashed position is held more than ``BANK_LATENCY`` + 1 cycles
+     - ``engine_lines``, where ``engine_hold_plain_squashed`` must fail. Case ``owntables`` in
+       ``+test=unconfigured``, with the coder tables loaded without the dictionary and then twelve records of own
+       repeats. To be written with the RTL is the assertion that no squashed position is held more than
+       ``BANK_LATENCY`` + 1 cycles.
    * - E13
      - Across records both positions of a hash pair can be even, and after a split pair the even position can sit in
        either slot. The scan sentence names a position that never writes.
      - low
      - At most one of the pair updates the heads, in either slot. A squashed position needs no queue entry. The scan
        sentence is dropped.
-     - case ``recordends`` in ``+test=selfmatch`` (eighteen 65-byte records back to back). To be written with the
-       RTL: the assertion of at most one head write a cycle
+     - Case ``recordends`` in ``+test=selfmatch`` (eighteen 65-byte records back to back). To be written with the
+       RTL is the assertion of at most one head write a cycle.
    * - E14
      - With heads on even positions only, every own match has an even offset, and the draft's worked cases assumed no
        colliding even position between source and target.
@@ -318,7 +321,7 @@ next lane RTL. The bench cases also run on today's lane, where the behaviour is 
      - medium
      - A per-unit estimate at the plan's rates (about 65,200 cells, about 4% over the outline). A trial synthesis at
        24 positions and 12 entries must be made before the size is fixed.
-     - synthesis run recorded under ``runs/`` with its commit
+     - the synthesis with its commit in the record "Lane engine RTL"
    * - E16
      - The budget and model tables had empty rows and undefined terms (the accept rule, the repeated figure, the count
        of a step).
