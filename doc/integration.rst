@@ -8,9 +8,9 @@ and constraints of both levels, the lane's abstract and timing views, and flat t
 
 .. note::
 
-   The design is not signed off. The top of this flow, built on the lane after its ECO (commit a6e43a1), has not yet
-   been routed, so every figure of the routed top below comes from the first routed top (commit bb93246, with the
-   lane of the first pass) or from the clock-tree stage of the rebuild, and each says so.
+   The design is not signed off. The current top, built on the lane after its ECO (commit a6e43a1), has not been
+   routed yet. Every figure of a routed top below therefore comes from the first routed top (commit bb93246, with the
+   lane of the first pass) or from the clock-tree stage of the rebuild, and each figure says which.
 
 Hand-off views
 --------------
@@ -52,23 +52,23 @@ its size and SHA-256 digest. ``make signoff`` builds the views after the sign-of
    * - ``timing/``
      - flat timing of both levels in both modes at SS and FF, with the worst paths into and out of each lane
 
-The constraints in ``build/views`` are those of ``flow/constraints`` as read on each level's final netlist with its
-SS parasitics and the built tree. The project's SDC sources a sign-off helper that places each port delay against the
-register nearest the mean clock arrival. The written SDC gives that register as the ``-reference_pin`` of every port
+The constraints in ``build/views`` are those of ``flow/constraints``, read on each level's final netlist with its SS
+parasitics and the built tree. The project's SDC sources a sign-off helper that places each port delay against the
+register nearest the mean clock arrival. The written SDC names that register as the ``-reference_pin`` of every port
 delay, so you can read it without the sign-off tools. Times are in ps and loads in fF. Read back in OpenSTA on the
 lane's final netlist and SS parasitics (lane of commit a6e43a1, views of commit 60890e5), the lane's ``func`` SDC
 passes the constraint check and gives setup +16.4 ps and hold +28.9 ps.
 
-The ``shift`` SDC holds ``scan_en`` at 1. OpenSTA passes no clock edge through a clock gate whose test enable is held
-at 1, so the registers behind the gates go untimed (6,311 endpoints of the lane). Time shift mode with that case
-analysis removed, as the project's flat timing does.
+The ``shift`` SDC holds ``scan_en`` at 1. Time shift mode with that case analysis removed, as the project's flat
+timing does, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 and leaves the
+registers behind the gates untimed (6,311 endpoints of the lane).
 
-The lane's timing views are written by ``flow/lzc_lane/views.tcl`` in three sessions, each with only its own corner's
+``flow/lzc_lane/views.tcl`` writes the lane's timing views in three sessions, each with only its own corner's
 libraries and parasitics loaded. A session with every corner loaded would give the fast view the slow
 clock-to-output and hide hold misses at the top. The views read ``flow/constraints/lzc_lane.view.sdc``, which is the
 functional SDC without any port driver, the clock port's included, because ``write_timing_model`` would add the
-driver's delay to every arc. The views of the trimmed lane (commit a6e43a1), written again by the scripts of commit
-60890e5, are equal byte for byte to those that the flow wrote at commit a6e43a1.
+driver's delay to every arc. The scripts of commit 60890e5 write the views of the trimmed lane (commit a6e43a1) byte
+for byte as the flow wrote them at commit a6e43a1.
 
 Placing the lane
 ----------------
@@ -266,8 +266,8 @@ The top's own ports have these delays outside, against its mean clock arrival:
 Whether the top meets the lane's budgets is judged by flat timing of both levels on their extracted wires
 (``make flat-timing``, and ``build/views/timing`` from ``make views``). Each session loads one corner, and the sessions
 cover both modes at SS and FF, setup at SS and hold at both. Each report gives the worst paths of the design and the
-worst path into and out of every lane. On the top of this flow it is not yet measured. On the first routed top
-(commit bb93246, lanes of commit f88917e, flat timing of commit 88f63a1) it missed:
+worst path into and out of every lane. Flat timing has not yet been measured on the current top. The first routed
+top (commit bb93246, lanes of commit f88917e, flat timing of commit 88f63a1) missed the budgets as follows.
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +289,8 @@ worst path into and out of every lane. On the top of this flow it is not yet mea
      - -172.7
      - -104.5
 
-The worst of these run from the lanes' outputs into the merger, whose registers the top's tree clocked late. The top
-of this flow balances its boundary registers to the lanes' arrival, as above.
+The worst of these paths run from the lanes' outputs into the merger, whose registers the top's tree clocked late.
+The current top balances its boundary registers to the lanes' arrival, as described under Clock.
 
 Checks of each view
 -------------------
@@ -329,8 +329,7 @@ a port without a delay, a weaker input driver, and the slow view given as the fa
 Open items
 ----------
 
-These are open when this guide is written. The misses of the routed levels stand with their figures in
-``signoff/pending``.
+The following items are open. The misses of the routed levels stand with their figures in ``signoff/pending``.
 
 - The top has not been routed on the lane after its ECO, so its GDS, netlist, parasitics and SDC in ``build/views``,
   its flat timing, its clock arrivals at the lanes and its IR drop are not yet measured.
