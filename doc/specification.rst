@@ -11,14 +11,14 @@ distributor, the shared dictionary and its hash index in eight SRAM banks, the b
 in-order output merger. It runs on one clock, ``clk``, at 850 MHz in ASAP7. The lane is hardened once and placed four
 times.
 
-The ports and registers are listed in :doc:`interface`. This document gives the function, the formats and the rules
-that the testbench and the reference model (``model/``) check.
+The ports and registers are listed in :doc:`interface`. The testbench and the reference model (``model/``) check the
+function, formats and rules given here.
 
-The RTL is frozen at commit 5712bb4, with ``LANE_POSITIONS`` = 8. The first routed lane of that RTL called for no change
-to it, and its outline below is derived from that lane's area after hold repair. A later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, named in its commit. The rules of the next lane engine are given
-in the last section, Next lane engine. Their RTL is kept in ``rtl/next`` as a variant that you can build and test, and
-it is not the design that the flow and sign-off build (Next lane engine, RTL).
+The RTL is frozen at commit 5712bb4 with ``LANE_POSITIONS`` = 8. The first routed lane of that RTL called for no
+change to it, and the lane's outline (Floorplan) is derived from that lane's area after hold repair. Any later change
+to ``rtl/`` must name in its commit the report, review or failing test that calls for it. The rules of a next lane
+engine are given in the last section, Next lane engine. You can build and test their RTL in ``rtl/next``, but the flow
+and sign-off build the frozen RTL (Next lane engine, RTL).
 
 Data flow
 ---------
@@ -100,12 +100,13 @@ Packets on the record input
      - any
      - discarded
 
-The unused high bits of a table beat are ignored. ``tkeep`` is read only on the last beat of a record: the count of its
-set bits gives the number of valid bytes in that beat, taken from byte 0 upwards. Every other beat of a record counts
-as 16 bytes, and ``tkeep`` is not read on configuration packets.
+The unused high bits of a table beat are ignored. ``tkeep`` is read only on the last beat of a record, where the count
+of its set bits gives the number of valid bytes, taken from byte 0 upwards. A last beat whose ``tkeep`` has no set bit
+counts as 16 bytes. Every other beat of a record counts as 16 bytes, and ``tkeep`` is not read on configuration
+packets.
 
-A record of more than 512 bytes is cut after byte 512. The rest of the packet is accepted and discarded, the frame's
-``cut`` bit is set and ``st_error`` is set. A last beat whose ``tkeep`` has no set bit counts as 16 bytes.
+A record of more than 512 bytes is cut after byte 512. The rest of the packet is accepted and discarded, and both the
+frame's ``cut`` bit and ``st_error`` are set.
 
 A configuration packet is a barrier. The distributor stops dispatch, waits until every lane has finished coding every
 record it holds (frames may still wait in the frame rings), and then writes the packet. The dictionary and the index
@@ -130,8 +131,8 @@ and sets ``st_error``. The loaded flags are cleared by reset, while the SRAM con
 Frame format
 ------------
 
-A frame is one ``m_axis`` packet. Its first 8 bytes are the header. The payload follows, the bitstream of a
-compressed frame or the record bytes of a stored frame. Byte j of a 128-bit beat is ``tdata[8j+7:8j]``, and the last
+A frame is one ``m_axis`` packet. The header takes its first 8 bytes, and the payload that follows is the bitstream of
+a compressed frame or the record bytes of a stored frame. Byte j of a 128-bit beat is ``tdata[8j+7:8j]``, and the last
 beat's ``tkeep`` has one set bit for each valid byte, from byte 0 upwards.
 
 .. list-table:: Frame header (64 bits, little-endian)
@@ -155,8 +156,7 @@ beat's ``tkeep`` has one set bit for each valid byte, from byte 0 upwards.
      - zero
 
 The payload of a compressed frame is ``ceil(bits / 8)`` bytes, and the unused high bits of its last byte are zero. The
-bytes of the last ``m_axis`` beat beyond ``tkeep`` are zero. A
-stored frame's payload is the record itself.
+bytes of the last ``m_axis`` beat beyond ``tkeep`` are zero. A stored frame's payload is the record itself.
 
 Bitstream
 ~~~~~~~~~
@@ -211,8 +211,9 @@ record, so a dictionary match from dictionary position d has ``of = p + 32768 - 
 Literal codes
 ~~~~~~~~~~~~~
 
-Entry b of the literal code table gives the code of byte value b: its length in bits 20:16 (1 to 16) and its value in
-bits 15:0, right-aligned. The code is written as a field of that length, so its most significant bit is written last.
+Entry b of the literal code table gives the code of byte value b, with its length in bits 20:16 (1 to 16) and its
+value right-aligned in bits 15:0. The code is written as a field of that length, so its most significant bit is
+written last.
 The table builder makes a canonical, length-limited (12 bits) Huffman code in which every byte value has a code.
 
 FSE coding
@@ -242,12 +243,16 @@ Every table starts a frame in state x = 64. A symbol s is coded as:
    write the low nbits bits of x
    x     = 64 + next[(x >> nbits) + delta_find[s]]
 
-The builder derives the tables from normalized counts f[s] (summing to 64) in the usual tANS way. Symbols are spread
-over the 64 slots with a step of 43, starting at slot 0, in symbol order; ``next`` lists, for each symbol in turn, the
-slots that hold it in increasing order; for a symbol with f[s] = 1, ``delta_bits = (6 << 8) - 64``; otherwise with
-``m = 6 - floor(log2(f[s] - 1))``, ``delta_bits = (m << 8) - (f[s] << m)``; and ``delta_find[s]`` is the sum of the counts of
-the symbols before s, minus f[s]. A symbol with f[s] = 0 never occurs in a frame that the tables can code, and the
-builder gives every symbol at least one count.
+The builder derives the tables in the usual tANS way from normalized counts f[s], which sum to 64.
+
+* Symbols are spread over the 64 slots in symbol order with a step of 43, starting at slot 0.
+* ``next`` lists, for each symbol in turn, the slots that hold it in increasing order.
+* A symbol with f[s] = 1 has ``delta_bits = (6 << 8) - 64``. Any other symbol has ``delta_bits = (m << 8) - (f[s] << m)``
+  with ``m = 6 - floor(log2(f[s] - 1))``.
+* ``delta_find[s]`` is the sum of the counts of the symbols before s, minus f[s].
+
+A symbol with f[s] = 0 never occurs in a frame that the tables can code, and the builder gives every symbol at least
+one count.
 
 Stored frames
 ~~~~~~~~~~~~~
@@ -276,10 +281,12 @@ At position p of a record, ``v`` is the 32-bit little-endian word of bytes p to 
      - ``m[18:10]``, 9 bits
 
 A hash index word holds ``check`` in bits 38:30, candidate A in bits 29:15 and candidate B in bits 14:0 (dictionary
-positions 0 to 32,767). Bucket B lies in index bank B mod 4 at address B / 4. The index builder fills each bucket
-from the dictionary positions 0 to 32,764 whose four bytes hash to it: it keeps the check value with the most positions (the
-lowest check wins a tie), puts the latest such position in A and the one before it in B (B equals A if there is only
-one), and leaves a bucket that no position reaches at zero.
+positions 0 to 32,767). Bucket B lies in index bank B mod 4 at address B / 4.
+
+The index builder fills each bucket from the dictionary positions 0 to 32,764 whose four bytes hash to it. It keeps the
+check value with the most positions, and of equal counts the lowest check. The latest position with that check goes
+in A and the one before it in B, and B equals A if there is only one. A bucket that no position reaches is left at
+zero.
 
 Dictionary line L (bytes 32L to 32L+31) lies in dictionary bank L mod 4 at address L / 4.
 
@@ -325,8 +332,8 @@ Choice
 
 The best candidate is the one with the longest match. Of equal lengths the one with the smaller offset wins, and of
 equal offsets (A equal to B) the first in the order head, chain, A, B. If the best length is 4 or more, the lane emits a
-match of that length and goes on at ``p + L``; the positions it covers are squashed. Otherwise p is a literal and the
-lane goes on at p + 1. Literals between matches form the ``ll`` of the next sequence, and those after the last match
+match of that length and goes on at ``p + L``, and the positions that it covers are squashed. Otherwise p is a
+literal and the lane goes on at p + 1. Literals between matches form the ``ll`` of the next sequence, and those after the last match
 are the trailing literals.
 
 Lanes
@@ -335,14 +342,14 @@ Lanes
 Size
 ~~~~
 
-``LANE_POSITIONS`` sets the positions in flight and the line-buffer entries of each lane, from 8 to 24. It is 8,
-the smallest size: trial synthesis of the frozen RTL gave 66,559 cells at 8 and 87,898 at 16. The throughput model
+``LANE_POSITIONS`` sets the positions in flight and the line-buffer entries of each lane, from 8 to 24. It is 8, the
+smallest size, because trial synthesis of the frozen RTL gave 66,559 cells at 8 and 87,898 at 16. The throughput model
 of these rules gives 2.10 record bytes per cycle over four lanes at 8 positions, 2.82 at 16 and 3.24 at 24 on the
 sustained workload, so the target of 3.0 needs about 20 positions, or a smaller lane.
 
-A lane is planned at about 55,600 cells with ``LANE_POSITIONS`` = 8. Each unit's share is derived from its function:
-the registers that it needs at the widths and depths of this specification, and the logic that reads and updates
-them. The rates are those of the ASAP7 cells as this flow maps them. Note that the library's flip-flop has only an
+A lane is planned at about 55,600 cells with ``LANE_POSITIONS`` = 8. Each unit's share is derived from its function,
+which sets the registers that it needs at the widths and depths of this specification and the logic that reads and
+updates them. The rates are those of the ASAP7 cells as this flow maps them. Note that the library's flip-flop has only an
 inverted output, so every register bit carries an inverter.
 
 .. list-table:: Rates of the plan
@@ -444,8 +451,8 @@ alignment and the 256-bit registers that every 32-byte word needs.
 History
 ~~~~~~~
 
-Each lane has one 64-word history SRAM of 32 bytes a word. Words 0 to 31 form the input ring and words 32 to 63 the frame
-ring. Both are word-granular and free in order. A record takes ``ceil(n / 32)`` input words, its last word zero-filled
+Each lane has one 64-word history SRAM of 32 bytes a word. Words 0 to 31 form the input ring and words 32 to 63 the
+frame ring. Both are word-granular and free in order. A record takes ``ceil(n / 32)`` input words, its last word zero-filled
 beyond the record. A frame's payload takes ``ceil(bytes / 32)`` frame words. A lane returns a record credit on
 ``rin_credit`` each time at least 16 input words are free beyond those that its outstanding credits reserve, so it holds
 at most two credits and accepts records of up to 512 bytes at any time. A compressed payload is shorter than its record,
@@ -490,8 +497,8 @@ position is one of the record's last three). Otherwise the oldest queued positio
 and only such a position, so an index request is never rejected. The last free slot is taken only by the oldest
 unresolved position, so younger positions can never hold every slot. A slot held by a squashed position is not free.
 
-A position checks its index word and takes references to the lines that its candidates need: lines L and L+1 for a
-dictionary candidate that is not 32-byte aligned, the two history words for an own candidate. ``lane_positions``
+A position checks its index word and takes references to the lines that its candidates need. A dictionary candidate
+that is not 32-byte aligned needs lines L and L+1, and an own candidate needs two history words. ``lane_positions``
 serves one such need each cycle, of the oldest position that has one. A line that an entry holds or awaits is shared
 by reference. Otherwise a free entry is allocated, and the entry issues the request. A younger position that finds no
 free entry tries again in a later cycle.
@@ -510,8 +517,8 @@ The positions that referred to the entry drop the reference and ask for the line
 step needs at most two lines, the oldest position can always go on, with any ``LANE_POSITIONS`` of 8 or more.
 
 An entry is free as soon as its last reference is dropped, or, if its request is in flight, when the response returns,
-and those data are dropped. A squashed position drops its references. Its slot is held until every response for it
-has returned; a squashed position whose index request was rejected frees its slot at once and is not reissued. With
+and those data are dropped. A squashed position drops its references, and its slot is held until every response for
+it has returned. A squashed position whose index request was rejected frees its slot at once and is not reissued. With
 these rules no response reaches a slot or an entry of another generation, so the generation in ``lane_bank_port``'s
 record serves its assertion and never steers a response.
 
@@ -586,8 +593,8 @@ of reset. The top drives ``bk_own`` with the owned bank two cycles ahead, so tha
 bank for the request it is deciding. Each bank's arbiter grants the owner first, then the other requesters in the order
 owner + 1, owner + 2, owner + 3 (mod 4). A lane reissues a rejected request only in a cycle whose ``bk_own`` names its
 bank, where it cannot lose, so no request waits more than ``BANK_LATENCY`` + 4 cycles. A configuration write wins over
-lane requests in its cycle, although the barrier leaves none: a lane shows ``st_idle`` only when no request is in
-flight or waiting for reissue.
+lane requests in its cycle, although the barrier leaves none, because a lane shows ``st_idle`` only when no request is
+in flight or waiting for reissue.
 
 Merger
 ~~~~~~
@@ -600,36 +607,41 @@ frame starts a new beat.
 Clock, reset and test
 ---------------------
 
-``clk`` is the only functional clock: 850 MHz (1.176 ns) in mode ``func`` and 100 MHz (10 ns) in mode ``shift``.
+``clk`` is the only functional clock. It runs at 850 MHz (1.176 ns) in mode ``func`` and at 100 MHz (10 ns) in mode
+``shift``.
 
-``rst_n`` is active low and synchronous to ``clk``. The top registers it twice and gives each lane its own registered
-copy, which the lane registers once more. Each of the top's stages loads its input ANDed with ``rst_n``, and each
-lane's copy is ANDed with ``rst_n`` again on its way to the lane's pin. The stages start at random values at power-up,
-and ``rst_n`` is the only signal that is low from the first edge, so this keeps every stage low from the first edge of
-a reset until the release passes it. The port registers are reset from the first edge at which ``rst_n`` is low and
-every other register from the next one. After ``rst_n`` rises, the top's registers take their first step out of reset
-at the third rising edge of ``clk`` and the lanes' registers at the fourth.
+``rst_n`` is active low and synchronous to ``clk``. A reset must be held for at least 16 cycles, which covers the bank
+pipeline and every handshake. From any start state, no register leaves reset before ``rst_n`` has been low for that
+long. While reset is asserted and for 4 cycles after it ends, ``s_axis_tready`` and ``m_axis_tvalid`` are low. Reset
+clears every record, frame, credit, position, queue and pipeline register, the loaded flags and ``st_error``. The SRAM
+contents survive.
 
-A reset must be held for at least 16 cycles, which covers the bank pipeline and every handshake. From any start state,
-no register leaves reset before ``rst_n`` has been low for that long. While reset is asserted and for 4 cycles after it
-ends, ``s_axis_tready`` is low and ``m_axis_tvalid`` is low. Reset clears every record, frame, credit, position, queue
-and pipeline register and the loaded flags; ``st_error`` is cleared. The SRAM contents survive.
+The top registers ``rst_n`` twice and gives each lane its own registered copy, which the lane registers once more.
+Each of the top's stages loads its input ANDed with ``rst_n``, and each lane's copy is ANDed with ``rst_n`` again on
+its way to the lane's pin. The stages start at random values at power-up, and ``rst_n`` is the only signal that is low
+from the first edge, so the gating keeps every stage low from the first edge of a reset until the release passes it.
+The port registers are reset from the first edge at which ``rst_n`` is low and every other register from the next one.
+After ``rst_n`` rises, the top's registers take their first step out of reset at the third rising edge of ``clk`` and
+the lanes' registers at the fourth.
 
 Note that the lane's ``rst_n`` pin is driven through a gate from the top's ``rst_n`` port rather than by a flip-flop.
 That path is timed against the lane's input budget like the other lane inputs.
 
-Every flip-flop is a scan flip-flop with a synchronous reset, so no reset stage is cleared asynchronously. The top has 20 scan chains, four of its own and four in
-each lane, none crossing a level. In mode ``shift``, ``scan_en`` is 1 and every SRAM's enables are held low.
-``lzc_clock_gate`` wraps the kit's clock gate, whose test enable is ``scan_en``.
+Every flip-flop is a scan flip-flop with a synchronous reset, so no reset stage is cleared asynchronously. The top has
+20 scan chains, four of its own and four in each lane, and no chain crosses a level. In mode ``shift``, ``scan_en`` is
+1 and every SRAM's enables are held low. ``lzc_clock_gate`` wraps the kit's clock gate, whose test enable is
+``scan_en``.
 
 Each lane builds its own clock tree from its ``clk`` pin. Its insertion delay, from the pin to the clock pins of its
 registers, is 300 ps at SS (mean over all registers, with the BUFx4 driver of the port budget), and every register
 lies within 40 ps of that mean. Each SRAM clock pin has a leaf buffer of its own beside it, fed from the same net as
-the register leaf nearest the pin, so an SRAM is clocked with the registers around it and its clock pin, which loads
-as much as fifty flops, stays off the register leaves. The lane's timing views carry the insertion delay as the clock
-pin's tree-path arcs. The top's tree is a trunk from ``clk`` on the south edge, which reaches the lanes' clock pins
-early by that insertion delay, so that the top's registers on lane paths are clocked within 5% of the period (59 ps)
-of the lanes' registers. Its bank clock pins hang on the register leaf nearest each pin.
+the register leaf nearest the pin. An SRAM is then clocked with the registers around it, and its clock pin, which
+loads as much as fifty flops, stays off the register leaves. The lane's timing views carry the insertion delay as the
+clock pin's tree-path arcs.
+
+The top's tree is a trunk from ``clk`` on the south edge. It reaches the lanes' clock pins early by the lane's
+insertion delay, so that the top's registers on lane paths are clocked within 5% of the period (59 ps) of the lanes'
+registers. The top's bank clock pins hang on the register leaf nearest each pin.
 
 Floorplan
 ---------
@@ -661,17 +673,17 @@ hold repair, taps, scan twins, repair and hold buffers included:
      - 25,671
 
 The floorplan applies the factor to the netlist's own cell area. This gives a lane of 159.456 x 163.2 um (aspect ratio
-1.02), whose height is a whole number of 9.6 um M6 bands. The requirements' estimate of 24,000 cells would have
-given 116 x 116 um. The frozen RTL synthesized to 65,310 cells, and the lane's planned size is corrected in the Size section
-under Lanes.
+1.02), whose height is a whole number of 9.6 um M6 bands. The requirements' estimate of 24,000 cells would have given
+116 x 116 um. The frozen RTL synthesized to 65,310 cells, and the lane's planned size is corrected in Lanes, Size.
 
 The central column is 2 x (14 + 2 x 20.33 + 2 x 5 + 33.25) + 32 = 228 um wide: two lane-side channels of 14 um, four
 index strips of 20.33 um with 5 um gaps, two dictionary banks of 33.25 um and a spine of 32 um. With a margin of
-10 um on each side, the die is 2 x (10 + 159.5) + 228 = 567 um wide. It is 2 x 163.2 + 9.6 + 2 x 10 = 356 um high, with
-a plain channel of 9.6 um between the two lanes of a column (at most 12 um).
-The lane has since shrunk to 149.376 x 153.6 um, which would give a die of 546.576 x 336.768 um. The die stays at
-567.312 x 355.968 um, because the supply bump array below must fit on it. The extra width widens the channels
-beside the lanes, and the extra height lies above and below them.
+10 um on each side, the die is 2 x (10 + 159.5) + 228 = 567 um wide. It is 2 x 163.2 + 9.6 + 2 x 10 = 356 um high,
+with a plain channel of 9.6 um between the two lanes of a column (at most 12 um).
+
+The lane is now 149.376 x 153.6 um, which would give a die of 546.576 x 336.768 um. The die is kept at 567.312 x
+355.968 um, because the supply bump array below must fit on it. The extra width widens the channels beside the lanes,
+and the extra height lies above and below them.
 
 The lane routes M1 to M6 and keeps one third of its M6 tracks for the top: bands repeating every 9.6 um from the
 lane's origin, whose upper 3.2 um carry no lane wire, pin or strap. The top routes M1 to M7, and M8 and M9 carry its
@@ -686,7 +698,7 @@ Bumps
 ~~~~~
 
 At 567 x 356 um the die has room for only six C4 bumps at a 150 um pitch, so it is bumped with micro-bumps for
-assembly on a silicon interposer. The supply bumps form a regular array over the die. Each bump is centred on a
+assembly on a silicon interposer. The supply bumps form a regular array over the die. Each bump is centred on an
 M9 and M8 mesh, whose straps of both nets run under every pad.
 
 .. list-table::
@@ -721,8 +733,9 @@ command that made them.
 
 The top-level testbench (``tb/kinvara_lzc_tb.sv``) sends the cases on ``s_axis`` and compares every ``m_axis`` beat
 with the model's. Its runs are listed in ``design.json``. The ``workload`` run sends 160 records of 64 to 512 bytes with
-``m_axis_tready`` high and prints ``FIGURE bytes_per_cycle``: record bytes over the cycles from the first record beat
-accepted to the last frame beat sent. The lane is tested where it stands, as ``u_lane0`` to ``u_lane3`` of this bench.
+``m_axis_tready`` high and prints ``FIGURE bytes_per_cycle``, the record bytes over the cycles from the first record
+beat accepted to the last frame beat sent. The lane is tested where it stands, as ``u_lane0`` to ``u_lane3`` of this
+bench.
 
 ``make bench`` binds two monitors of its own into every lane (``tb/lane_account.sv`` and ``tb/lane_bank_rules.sv``).
 The sign-off bench leaves them out, because it may not reach inside ``dut``, so the runs of sign-off and of its
@@ -744,50 +757,71 @@ mutants do not apply their checks. Both follow the lane engine that ``LANE_ENGIN
      - Next lane engine, 12 line entries
      - ``FROZEN_RTL`` less the reference port and the result register, with one hash cycle
 
+Workload bound
+~~~~~~~~~~~~~~
+
 In the ``workload`` run every lane is held to the throughput model. ``make cases`` runs the model of the named engine
 on the workload and writes, for each record, the cycles in which it is the oldest record of its lane
 (``tests/cases/workload.lanes.hex``). The bench counts, for each lane, the cycles in which the lane holds a record
-(every accounting state but "no record"), and fails the run when that count exceeds the sum of the model's cycles for
-the records that the lane was given by more than the margin, 2.5% for the frozen engine and 3.5% for the next.
-The sum follows the records, not the lane that the model's
-distributor picked, because the bench's distributor decides on its own timing and the two part after 15 records.
-The margin is the agreement of the model with the bench on the whole workload at 8 positions (2.4%, record "Cycle
-accounting of the lane engine"), rounded up. The lanes' own figures lie inside it: at commit 9e643e8 the four lanes
-took -0.4%, +1.9%, +0.6% and -0.6% of their sums, and +0.4% together. The next engine's margin is derived the same
-way from its first passing workload run (record "Lane engine RTL"). The bench took 11,844 cycles against the model's
-11,492, 3.06% more, which is rounded up to 3.5%. Its four lanes took +1.1%, +2.9%, +2.9% and +2.4% of their sums at
-commit 4f5f8e3. ``make test-lane-bound-bad`` runs the workload with a margin of -5%, which must fail, and so does the
-next engine's workload run.
+(every accounting state but "no record"). It fails the run when that count exceeds the sum of the model's cycles for
+the records that the lane was given by more than the margin, which is 2.5% for the frozen engine and 3.5% for the
+next. The sum follows the records, not the lane that the model's distributor picked, because the bench's distributor
+decides on its own timing and the two part after 15 records.
+
+The frozen engine's margin is the agreement of the model with the bench on the whole workload at 8 positions (2.4%,
+record "Cycle accounting of the lane engine"), rounded up. The lanes' own figures lie inside it. At commit 9e643e8 the
+four lanes took -0.4%, +1.9%, +0.6% and -0.6% of their sums, and +0.4% together. The next engine's margin is derived
+the same way from its first passing workload run (record "Lane engine RTL"), in which the bench took 11,844 cycles
+against the model's 11,492. That is 3.06% more, which is rounded up to 3.5%. Its four lanes took +1.1%, +2.9%, +2.9%
+and +2.4% of their sums at commit 4f5f8e3.
+
+``make test-lane-bound-bad`` runs the workload with a margin of -5%, which must fail. The next engine's workload run
+also fails at that margin.
+
+Bank rules and latency
+~~~~~~~~~~~~~~~~~~~~~~
 
 The bank monitor checks every lane's ``bk_*req``, ``bk_own`` and ``bk_*rsp`` pins. A request sampled at edge k was
 launched at edge k - 1 to the bank in the ``bk_own`` sampled at edge k - 2, and its response is the one that the
-lane's data register captures at edge k + 5. Every run fails on an index request to a bank that the lane does not own,
-a rejected line request whose bank was owned, a response without a request, an index response with ``valid`` low, or a
-``bk_own`` that does not step by one each cycle. It fails on a configuration write that leaves the distributor while
-the lane has a request in flight, which the barrier rules out (seen with the barrier taken out of a copy of the
-distributor, at the ``redictionary`` case). It also fails on two line requests to one bank not owned that are launched
-``BANK_LATENCY`` + 1 edges apart or closer, because the first keeps its bank at risk until the edge after its response
-(Positions and line buffer). Today's lane keeps them at least 8 edges apart, and a bound of 8 fails its workload run.
-With ``LANE_ENGINE=next`` the monitor also fails on a line request to a bank not owned and a line response with
-``valid`` low, as Line requests requires. Today's lane sends 58% of its line requests to banks that it does not own,
-so ``make test-bank-rules-bad`` runs the workload with the next engine's rules and must fail. With the request rule
-taken out of a copy of the monitor, the same run fails on the first line response with ``valid`` low.
+lane's data register captures at edge k + 5. Every run fails on any of these:
+
+* an index request to a bank that the lane does not own
+* a rejected line request whose bank was owned
+* a response without a request
+* an index response with ``valid`` low
+* a ``bk_own`` that does not step by one each cycle
+* a configuration write that leaves the distributor while the lane has a request in flight, which the barrier rules
+  out
+* two line requests to one bank not owned that are launched ``BANK_LATENCY`` + 1 edges apart or closer, because the
+  first keeps its bank at risk until the edge after its response (Positions and line buffer)
+
+With ``LANE_ENGINE=next`` the monitor also fails on a line request to a bank not owned and on a line response with
+``valid`` low, as Line requests requires.
+
+The configuration-write check fails at the ``redictionary`` case when the barrier is taken out of a copy of the
+distributor. Today's lane keeps its line requests to one bank not owned at least 8 edges
+apart, and a bound of 8 fails its workload run. Today's lane sends 58% of its line requests to banks that it does not
+own, so ``make test-bank-rules-bad`` runs the workload with the next engine's rules and must fail. With the request
+rule taken out of a copy of the monitor, the same run fails on the first line response with ``valid`` low.
 
 ``tb/bank_latency_tb.sv`` measures, without contention, the cycles from each lane's request register to its data
 register for every lane and bank, and fails unless every one of the 32 pairs takes exactly ``BANK_LATENCY``.
 ``make bank-latency-netlist`` makes the same measurement on the top's final netlist with four copies of the lane's
 final netlist, between the request and data registers of the lane netlist.
+
 ``lane_bank_port`` asserts that every request is answered after exactly ``BANK_LATENCY`` cycles, that no request waits
 more than ``BANK_LATENCY`` + 4 cycles, that no response reaches a slot of another generation, and that every referenced
 line entry holds its line or awaits it.
 
+Reset
+~~~~~
+
 The top asserts that each of its reset stages (the port registers' reset, the top's own and each lane's pin), once
 low, stays low for at least 16 cycles, and the lane asserts the same of its registered reset. The top also asserts
 that the port registers' reset and every lane's pin are low at each edge at which ``rst_n`` is low, and that its own
-reset is low at the edge after. ``make reset-start`` runs
-every run of the testbench from the start states of gate simulation (random values from seeds 1, 2 and 3, and all
-ones), then the ``unconfigured`` and ``reset_idle`` runs from seeds 4 to 32. A run is judged as in ``make bench``, and
-a failed assertion fails it.
+reset is low at the edge after. ``make reset-start`` runs every run of the testbench from the start states of gate
+simulation (random values from seeds 1, 2 and 3, and all ones), then the ``unconfigured`` and ``reset_idle`` runs from
+seeds 4 to 32. A run is judged as in ``make bench``, and a failed assertion fails it.
 
 The design has one clock and one reset. No reset can therefore be applied apart from, or together with, another, and
 no transfer crosses between clocks, so these cases have no test. The other reset cases are covered as follows.
@@ -802,12 +836,12 @@ no transfer crosses between clocks, so these cases have no test. The other reset
    * - reset in mid-traffic, with records and frames in flight, then a reload and a resend
      - ``+test=reset_traffic +seed=5``
    * - reset held for the minimum of 16 cycles
-     - every run; the testbench prints the length of each reset and fails on a shorter one
+     - every run, in which the testbench prints the length of each reset and fails on a shorter one
    * - a beat offered in the first cycle after reset, accepted once ``s_axis_tready`` rises, and its frame compared
      - ``+test=reset_idle`` (a record after each of its two resets) and ``+test=reset_traffic`` (the configuration
-       after the reset in traffic); the testbench fails when a queued beat is not offered in that cycle
+       after the reset in traffic). The testbench fails when a queued beat is not offered in that cycle.
    * - reset from random start states
-     - ``make reset-start``; ``make fourstate`` and ``make fourstate-netlist`` start from unknown registers
+     - ``make reset-start``, and ``make fourstate`` and ``make fourstate-netlist`` from unknown registers
 
 Checks outside sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -857,12 +891,15 @@ passes only when the check fails on bad inputs.
      - the sum of both levels' drop on each rail against 3%
      - ``make test-ir-bad``
 
+Protocol models
+~~~~~~~~~~~~~~~
+
 The bank protocol and the lane's position and line-buffer rules are checked in two Murphi models (``make model``,
 outside CI). The bank model has two lanes and two banks, and the line-buffer model one lane with three slots, three
-entries and four lines. Both check ownership, data, order and freedom from deadlock, and each fix of the reviews is
-shown to be needed by a variant without it, which fails. ``model/murphi/README.rst`` lists what each model leaves
-out: own-history lines, match steps beyond the first two lines, and reset. The rules of the next engine are checked
-in a third model (see Next lane engine).
+entries and four lines. Both check ownership, data, order and freedom from deadlock. Each fix of the reviews is shown
+to be needed by a variant without it, which fails. The models' guide ("Murphi models of the bank protocol and the line
+buffer") lists what each model leaves out, which is own-history lines, match steps beyond the first two lines, and
+reset. The rules of the next engine are checked in a third model (see Next lane engine).
 
 Next lane engine
 ----------------
