@@ -166,9 +166,9 @@ value v puts v[0] at the next free bit and v[n-1] last. The coder writes, in thi
 
 #. For each sequence, in parse order:
 
-   #. the literal codes of its literals, in order;
-   #. the FSE state bits of the literal length code, then of the match length code, then of the offset code;
-   #. the extra bits of the literal length, then of the match length, then of the offset.
+   #. the literal codes of its literals, in order
+   #. the FSE state bits of the literal length code, then of the match length code, then of the offset code
+   #. the extra bits of the literal length, then of the match length, then of the offset
 
 #. The literal codes of the trailing literals, in order.
 #. The trailer: the offset table's final state, the match length table's final state and the literal length table's
@@ -247,8 +247,8 @@ The builder derives the tables in the usual tANS way from normalized counts f[s]
 
 * Symbols are spread over the 64 slots in symbol order with a step of 43, starting at slot 0.
 * ``next`` lists, for each symbol in turn, the slots that hold it in increasing order.
-* A symbol with f[s] = 1 has ``delta_bits = (6 << 8) - 64``. Any other symbol has ``delta_bits = (m << 8) - (f[s] << m)``
-  with ``m = 6 - floor(log2(f[s] - 1))``.
+* A symbol with f[s] = 1 has ``delta_bits = (6 << 8) - 64``. Any other symbol has
+  ``delta_bits = (m << 8) - (f[s] << m)`` with ``m = 6 - floor(log2(f[s] - 1))``.
 * ``delta_find[s]`` is the sum of the counts of the symbols before s, minus f[s].
 
 A symbol with f[s] = 0 never occurs in a frame that the tables can code, and the builder gives every symbol at least
@@ -332,9 +332,9 @@ Choice
 
 The best candidate is the one with the longest match. Of equal lengths the one with the smaller offset wins, and of
 equal offsets (A equal to B) the first in the order head, chain, A, B. If the best length is 4 or more, the lane emits a
-match of that length and goes on at ``p + L``, and the positions that it covers are squashed. Otherwise p is a
-literal and the lane goes on at p + 1. Literals between matches form the ``ll`` of the next sequence, and those after the last match
-are the trailing literals.
+match of that length and goes on at ``p + L``, and the positions that it covers are squashed. Otherwise p is a literal
+and the lane goes on at p + 1. Literals between matches form the ``ll`` of the next sequence, and those after the last
+match are the trailing literals.
 
 Lanes
 -----
@@ -349,8 +349,8 @@ sustained workload, so the target of 3.0 needs about 20 positions, or a smaller 
 
 A lane is planned at about 55,600 cells with ``LANE_POSITIONS`` = 8. Each unit's share is derived from its function,
 which sets the registers that it needs at the widths and depths of this specification and the logic that reads and
-updates them. The rates are those of the ASAP7 cells as this flow maps them. Note that the library's flip-flop has only an
-inverted output, so every register bit carries an inverter.
+updates them. The rates are those of the ASAP7 cells as this flow maps them. Note that the library's flip-flop has only
+an inverted output, so every register bit carries an inverter.
 
 .. list-table:: Rates of the plan
    :header-rows: 1
@@ -452,11 +452,11 @@ History
 ~~~~~~~
 
 Each lane has one 64-word history SRAM of 32 bytes a word. Words 0 to 31 form the input ring and words 32 to 63 the
-frame ring. Both are word-granular and free in order. A record takes ``ceil(n / 32)`` input words, its last word zero-filled
-beyond the record. A frame's payload takes ``ceil(bytes / 32)`` frame words. A lane returns a record credit on
-``rin_credit`` each time at least 16 input words are free beyond those that its outstanding credits reserve, so it holds
-at most two credits and accepts records of up to 512 bytes at any time. A compressed payload is shorter than its record,
-so it never needs more than 16 frame words, and the oldest record of a lane can always finish.
+frame ring. Both are word-granular and free in order. A record takes ``ceil(n / 32)`` input words, its last word
+zero-filled beyond the record. A frame's payload takes ``ceil(bytes / 32)`` frame words. A lane returns a record credit
+on ``rin_credit`` each time at least 16 input words are free beyond those that its outstanding credits reserve, so it
+holds at most two credits and accepts records of up to 512 bytes at any time. A compressed payload is shorter than its
+record, so it never needs more than 16 frame words, and the oldest record of a lane can always finish.
 
 The history port makes one access per cycle. Its users, in priority order:
 
@@ -685,10 +685,10 @@ The lane is now 149.376 x 153.6 um, which would give a die of 546.576 x 336.768 
 355.968 um, because the supply bump array below must fit on it. The extra width widens the channels beside the lanes,
 and the extra height lies above and below them.
 
-The lane routes M1 to M6 and keeps one third of its M6 tracks for the top: bands repeating every 9.6 um from the
-lane's origin, whose upper 3.2 um carry no lane wire, pin or strap. The top routes M1 to M7, and M8 and M9 carry its
-power mesh, joined through M7 to the lanes' M6 straps. Static IR drop is shared out as 1% inside a lane and 2% at the
-top.
+The lane routes M1 to M6 and keeps one third of its M6 tracks for the top. Its M6 is divided into bands of 9.6 um from
+the lane's origin, and the upper 3.2 um of every band carry no lane wire, pin or strap. The top routes M1 to M7, and M8
+and M9 carry its power mesh, joined through M7 to the lanes' M6 straps. Static IR drop is shared out as 1% inside a lane
+and 2% at the top.
 
 Inside the lane, M5 straps 5.4 um apart join the M2 rails to the M6 straps. Each SRAM has a grid of its own, with M5
 straps 1.08 um apart over its M4 supply pins. The three FSE tables (6 um high) are stacked one to a 9.6 um band, each
@@ -904,16 +904,17 @@ reset. The rules of the next engine are checked in a third model (see Next lane 
 Next lane engine
 ----------------
 
+The next lane engine keeps more positions in flight than today's lane, with fewer bits each, and keeps its line
+buffer apart from them. It squashes the positions that a match covers as soon as a step count shows them covered,
+hashes two positions a cycle, and sends every line request in a cycle that owns its bank, so that no request is
+rejected.
+
 The RTL in ``rtl/next`` implements the rules of this section, except those listed under RTL below. The frozen lane RTL
 (commit 7ae987c) implements the rules of the sections above. Everything that this section does not name stays as
-specified: the bank latency, ownership and arbitration, the history port's users and priorities, the choice among
-candidates, the entropy coder, the output and the top.
-
-The engine keeps more positions in flight than today's lane, with fewer bits each, and keeps its line buffer apart from
-them. It squashes the positions that a match covers as soon as a step count shows them covered, hashes two positions a
-cycle, and sends every line request in a cycle that owns its bank, so that no request is rejected. The rules were
-reviewed on paper cases and in the throughput model before any RTL was written, and each finding's fix is part of the
-rules below (Design review, section Review of the next lane engine).
+specified, which includes the bank latency, ownership and arbitration, the history port's users and priorities, the
+choice among candidates, the entropy coder, the output and the top. The rules were reviewed on paper cases and in the
+throughput model before any RTL was written, and each finding's fix is part of the rules below (Design review, Review
+of the next lane engine).
 
 Hash heads on even positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -987,11 +988,11 @@ and check) is logic, so the pair needs one head access a cycle.
 Index stage
 ~~~~~~~~~~~
 
-A queued position enters one of the ``LANE_POSITIONS`` index-stage positions by the issue rules of today: the oldest
-queued position if it needs no lookup, otherwise the oldest queued position whose index bank the lane owns, one a
-cycle, and the last free position only for the oldest unresolved position. An index-stage position holds its record
-position, its own candidates with their valid bits, its state, and, once the index word returns, candidates A and B.
-The check is compared on arrival and only the result is kept. The index word can be used 7 cycles after the issue
+A queued position enters one of the ``LANE_POSITIONS`` index-stage positions by today's issue rules, one a cycle. The
+oldest queued position goes first if it needs no lookup, and otherwise the oldest queued position whose index bank the
+lane owns. The last free position is taken only by the oldest unresolved position. An index-stage position holds its
+record position, its own candidates with their valid bits, its state, and, once the index word returns, candidates A and
+B. The check is compared on arrival and only the result is kept. The index word can be used 7 cycles after the issue
 decision.
 
 A squashed position drops its references at once. Its index-stage position is held until its index response has
@@ -1067,7 +1068,7 @@ while p is the oldest. The choice is still made after every candidate has been s
 up to p + L as today. Because the chosen length is at least every count, a bound never passes the chosen match.
 
 The registered bound is applied in one cycle to the hash queue, the index stage and the line buffer, including what
-is written in that cycle. The squash wins over issue, queue append and reference: no position below the bound is
+is written in that cycle. The squash wins over issue, queue append and reference, so no position below the bound is
 issued, appended or given a reference in that cycle or later. A squashed position whose index response returns in
 the squash cycle is freed at the next edge. The resolve squash clears the hash queue in the same way.
 
@@ -1122,7 +1123,7 @@ meet on a bank.
 
 The figures below are one copy of the workload, engine rules at 24 positions and 12 entries, with the frozen RTL's
 pipeline less the reference port, the hash stages and the result register (3.24 record bytes per cycle, run on commit
-173be14). The entry counts were taken with a probe added outside the repository.
+173be14). The entry counts were taken with a probe that is not part of the repository.
 
 .. list-table::
    :header-rows: 1
@@ -1187,9 +1188,10 @@ reference come from them. The review counted 4,313 such responses in 16,536 dict
 Reset and barrier
 ~~~~~~~~~~~~~~~~~
 
-Reset clears, besides what it clears today, every index-stage position, every line entry (cached lines included), the
-hash queue, the bound of each record, the per-bank launch order, every request waiting for an owned cycle and the pair
-phase of ``lane_hash``. A bound that survived reset would squash positions of the first record after it.
+Besides what it clears in today's lane, reset clears every index-stage position, every line entry (cached lines
+included), the hash queue, the bound of each record, the per-bank launch order, every request waiting for an owned
+cycle and the pair phase of ``lane_hash``. A bound that survived reset would squash positions of the first record
+after it.
 
 A lane shows ``st_idle`` only when it holds no position, has no request in flight and has none waiting for an owned
 cycle. The last record before a configuration packet can end with a next-step request in flight, whose response may
@@ -1251,10 +1253,12 @@ keep their plan. The column "synthesized, rtl/next" is the synthesis of the next
 
 The lane of 7ae987c synthesizes flat to 52,465 cells of 7,157.9 um2, 5.6% below its plan. Scaled alike, the next
 engine comes to about 65,200 cells and 8,900 um2. The outline of 159.456 x 163.2 um at 52% utilization, less the
-SRAMs' 2,732 um2 and divided by the hold-repair factor of 1.262, holds 8,558 um2 of synthesized cells. By this
-estimate the next lane exceeds the outline by about 4%. The next lane RTL synthesizes flat to 74,276 cells of
-9,932.2 um2, 16.1% over the 8,558 um2 that the outline holds, so the size is not fixed. ``lane_positions`` is 9,500
-cells over its estimate, and ``lane_match`` 4,900 because its line selects and tag compares span 12 entries.
+SRAMs' 2,732 um2 and divided by the hold-repair factor of 1.262, holds 8,558 um2 of synthesized cells, so by this
+estimate the next lane exceeds the outline by about 4%.
+
+The next lane RTL synthesizes flat to 74,276 cells of 9,932.2 um2, 16.1% over the 8,558 um2 that the outline holds,
+so the size is not fixed. ``lane_positions`` is 9,500 cells over its estimate, and ``lane_match`` 4,900, because its
+line selects and tag compares span 12 entries.
 
 Model figures
 ~~~~~~~~~~~~~
@@ -1348,22 +1352,41 @@ outline.
        610c52c)
      - 7b40080
 
-The RTL of branch commit 610c52c landed as ``rtl/next`` at 8733623, and the cells of each unit are in Cells above. The
-worst setup path ran from the resolve pointer through the squash compares, the pick of a pending candidate over 24
-positions, the tag lookups and the allocation to the line request address, 2.79 ns in all. Registering the pick gained
-220 ps of it for 2.9% of throughput and was not kept. Registered distances from the pointer, allocations found side by
-side, a pick that no longer waits for the squash and a request address chosen at the end brought the path to 1.97 ns
-at a0ad057 without a loss of throughput (3.192 record bytes per cycle). A second attempt shortened the logic of every
-group of paths with the cycles unchanged, to 1.35 ns at ccd7156 for 214 um2 more cell area. A third attempt brought
-it to 1.32 ns at 7b40080 for another 251 um2. The paths from the history SRAM are mapped by ABC without the SRAM's
-240 ps, so their slack after synthesis moves by about 100 ps from one synthesis to the next. The work done in the same
-cycle, which took out the reference port, the result register and the demand register, must still be split over
-cycles for the rest, and the splits that were measured cost more throughput than the lane bound allows.
+The RTL of branch commit 610c52c landed as ``rtl/next`` at 8733623, and the cells of each unit are given in Cells
+above. Its worst setup path runs from the resolve pointer through the squash compares, the pick of a pending candidate
+over 24 positions, the tag lookups and the allocation to the line request address. The path after synthesis is
+shortened as follows, and the changes are described in the record "Lane engine RTL".
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - worst path (ns)
+     - change
+   * - 610c52c
+     - 2.79
+     - the RTL as landed
+   * - a0ad057
+     - 1.97
+     - registered distances from the pointer, allocations found side by side, a pick that no longer waits for the
+       squash and a request address chosen at the end, with no loss of throughput (3.192 record bytes per cycle)
+   * - ccd7156
+     - 1.35
+     - shorter logic in every group of paths with the cycles unchanged, for 214 um2 more cell area
+   * - 7b40080
+     - 1.32
+     - for another 251 um2
+
+A registered pick shortens the path by 220 ps but costs 2.9% of throughput, so the pick is not registered. The work
+that is done in the same cycle took out the reference port, the result register and the demand register, and the rest
+of it must still be split over cycles. The splits that were measured cost more throughput than the lane bound allows.
+Note that ABC maps the paths from the history SRAM without the SRAM's 240 ps, so their slack after synthesis moves by
+about 100 ps from one synthesis to the next.
 
 The RTL differs from the rules of this section in these points:
 
 * A missing line takes the lowest empty entry, else the lowest valid entry without references, not the one used
-  longest ago. The replacement of the entry used longest ago gave 3.172 against 3.191 and was not kept.
+  longest ago. Replacing the entry used longest ago gives 3.172 record bytes per cycle against 3.191.
 * A pair of hashed positions never spans two records, so the last position of a record of odd length is hashed alone.
 * The launch order puts the lines of the step that ``lane_match`` waits for first and then every other line of the
   oldest position, without telling its next step from its other candidates.
@@ -1376,10 +1399,10 @@ The RTL differs from the rules of this section in these points:
 Verification
 ~~~~~~~~~~~~
 
-The tests of the review's findings are listed in the Design review. The bench cases among them run on both lanes.
-``make bench-next`` runs every run of ``make bench`` on the next lane with ``LANE_ENGINE`` set to ``next`` and its own
-cases, so that the workload run holds every lane to the model of the next pipeline and the bank rules of Line
-requests apply at the lane ports (see Verification above). The lane and the top add these assertions:
+The tests of the review's findings are listed in the Design review, and the bench cases among them run on both
+lanes. ``make bench-next`` runs every run of ``make bench`` on the next lane, with ``LANE_ENGINE`` set to ``next`` and
+its own cases. The workload run then holds every lane to the model of the next pipeline, and the bank rules of Line
+requests apply at the lane ports (see Verification above). The lane and the top must also assert the following:
 
 * every dictionary request is launched at an edge whose ``bk_own`` names its bank, from the first edge after reset
 * every response has ``valid`` high
@@ -1399,11 +1422,19 @@ line. The others have not been written.
 
 A third Murphi model (``make model``) checks the line requests, the launch order, the bound, the reference counts,
 the cache and the barrier of this section, with one lane, three index-stage positions, three entries and two banks.
-Each of these rules, taken out, fails in its own way: launch in allocation order, launch to any bank, next-step
-requests past the dictionary's end, a bound that loses to issue, a count that loses the references taken in a
-squash cycle, neither withdrawal nor waiting requests in ``st_idle``, a cache kept across a dictionary write, and a
-squashed position held for an index response that it never requested. ``model/murphi/README.rst`` lists what the
-model leaves out, among it own candidates, steps beyond the second and reset.
+Each of these rules fails in its own way when it is taken out, in these variants:
+
+* launch in allocation order
+* launch to any bank
+* next-step requests past the dictionary's end
+* a bound that loses to issue
+* a count that loses the references taken in a squash cycle
+* neither withdrawal nor waiting requests in ``st_idle``
+* a cache kept across a dictionary write
+* a squashed position held for an index response that it never requested
+
+The models' guide ("Murphi models of the bank protocol and the line buffer") lists what the model leaves out, among it
+own candidates, steps beyond the second and reset.
 
 Open
 ~~~~
