@@ -53,10 +53,10 @@ its size and SHA-256 digest. ``make signoff`` builds the views after the sign-of
      - flat timing of both levels in both modes at SS and FF, with the worst paths into and out of each lane
 
 The constraints in ``build/views`` are those of ``flow/constraints``, read on each level's final netlist with its SS
-parasitics and the built tree. The project's SDC sources a sign-off helper that places each port delay against the
-register nearest the mean clock arrival. The written SDC names that register as the ``-reference_pin`` of every port
-delay, so you can read it without the sign-off tools. Times are in ps and loads in fF. Read back in OpenSTA on the
-lane's final netlist and SS parasitics (lane of commit a6e43a1, views of commit 60890e5), the lane's ``func`` SDC
+parasitics and the built tree. The project's SDC sources a script of the sign-off tools that places each port delay
+against the register nearest the mean clock arrival. The written SDC names that register as the ``-reference_pin`` of
+every port delay, so you can read it without the sign-off tools. Times are in ps and loads in fF. Read back in OpenSTA
+on the lane's final netlist and SS parasitics (lane of commit a6e43a1, views of commit 60890e5), the lane's ``func`` SDC
 passes the constraint check and gives setup +16.4 ps and hold +28.9 ps.
 
 The ``shift`` SDC holds ``scan_en`` at 1. Time shift mode with that case analysis removed, as the project's flat

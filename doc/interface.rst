@@ -261,8 +261,8 @@ register launches at edge t is answered by the response that its data register c
 Status
 ~~~~~~
 
-No register can be read through the ports, and ``st_idle`` and ``st_error`` are the only status. The tables, the
-dictionary and the index are written only by configuration packets.
+You cannot read any register through the ports, and ``st_idle`` and ``st_error`` are the only status. You write the
+tables, the dictionary and the index only through configuration packets.
 
 Where requests meet
 -------------------
