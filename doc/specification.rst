@@ -681,9 +681,9 @@ index strips of 20.33 um with 5 um gaps, two dictionary banks of 33.25 um and a 
 10 um on each side, the die is 2 x (10 + 159.5) + 228 = 567 um wide. It is 2 x 163.2 + 9.6 + 2 x 10 = 356 um high,
 with a plain channel of 9.6 um between the two lanes of a column (at most 12 um).
 
-The lane is now 149.376 x 153.6 um, which would give a die of 546.576 x 336.768 um. The die is kept at 567.312 x
-355.968 um, because the supply bump array below must fit on it. The extra width widens the channels beside the lanes,
-and the extra height lies above and below them.
+The lane's present outline is 149.376 x 153.6 um, which would give a die of 546.576 x 336.768 um. The die is kept at
+567.312 x 355.968 um, because the supply bump array below must fit on it. The extra width widens the channels beside the
+lanes, and the extra height lies above and below them.
 
 The lane routes M1 to M6 and keeps one third of its M6 tracks for the top. Its M6 is divided into bands of 9.6 um from
 the lane's origin, and the upper 3.2 um of every band carry no lane wire, pin or strap. The top routes M1 to M7, and M8
