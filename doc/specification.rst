@@ -672,7 +672,7 @@ hold repair, taps, scan twins, repair and hold buffers included:
    * - total, at 52% utilization
      - 25,671
 
-The floorplan applies the factor to the netlist's own cell area. This gives a lane of 159.456 x 163.2 um (aspect ratio
+The floorplan applies the factor to the netlist's own cell area. This gives a lane of 159.744 x 163.2 um (aspect ratio
 1.02), whose height is a whole number of 9.6 um M6 bands. The requirements' estimate of 24,000 cells would have given
 116 x 116 um. The frozen RTL synthesized to 65,310 cells, and the lane's planned size is corrected in Lanes, Size.
 
@@ -1252,7 +1252,7 @@ keep their plan. The column "synthesized, rtl/next" is the synthesis of the next
      -
 
 The lane of 7ae987c synthesizes flat to 52,465 cells of 7,157.9 um2, 5.6% below its plan. Scaled alike, the next
-engine comes to about 65,200 cells and 8,900 um2. The outline of 159.456 x 163.2 um at 52% utilization, less the
+engine comes to about 65,200 cells and 8,900 um2. The outline of 159.744 x 163.2 um at 52% utilization, less the
 SRAMs' 2,732 um2 and divided by the hold-repair factor of 1.262, holds 8,558 um2 of synthesized cells, so by this
 estimate the next lane exceeds the outline by about 4%.
 
