@@ -678,7 +678,7 @@ The floorplan applies the factor to the netlist's own cell area. This gives a la
 
 The central column is 2 x (14 + 2 x 20.33 + 2 x 5 + 33.25) + 32 = 228 um wide: two lane-side channels of 14 um, four
 index strips of 20.33 um with 5 um gaps, two dictionary banks of 33.25 um and a spine of 32 um. With a margin of
-10 um on each side, the die is 2 x (10 + 159.5) + 228 = 567 um wide. It is 2 x 163.2 + 9.6 + 2 x 10 = 356 um high,
+10 um on each side, the die is 2 x (10 + 159.7) + 228 = 567 um wide. It is 2 x 163.2 + 9.6 + 2 x 10 = 356 um high,
 with a plain channel of 9.6 um between the two lanes of a column (at most 12 um).
 
 The lane's present outline is 149.376 x 153.6 um, which would give a die of 546.576 x 336.768 um. The die is kept at
