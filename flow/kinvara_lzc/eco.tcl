@@ -24,6 +24,11 @@ set_placement_padding -global -left 1 -right 1
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/$eco_from.spef
 }
+
+# Read the constraints again on the extracted wires, so that the port budgets
+# count from the registers' mean arrival as sign-off's do. Read before the
+# parasitics, they missed it by 29 ps of setup on the reset input.
+read_constraints $::env(PHYS_SDC)
 report_slack ${eco_stage}_before_repair
 
 # Bring the port registers within 40 ps of their mean, ahead of hold repair,

@@ -21,5 +21,10 @@ foreach corner {SS TT FF} {
 foreach corner {SS TT FF} {
   read_spef -corner $corner $build_dir/final.$corner.spef
 }
+
+# Read the constraints again on the extracted wires, so that the port budgets
+# count from the registers' mean arrival as sign-off's do. Read before the
+# parasitics, they missed it by 29 ps of setup on the reset input.
+read_constraints $::env(PHYS_SDC)
 report_slack final
 report_stage final

@@ -12,6 +12,11 @@ open_design_corners eco2
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/eco2.spef
 }
+
+# Read the constraints again on the extracted wires, so that the port budgets
+# count from the registers' mean arrival as sign-off's do. Read before the
+# parasitics, they missed it by 29 ps of setup on the reset input.
+read_constraints $::env(PHYS_SDC)
 report_slack swap_before
 set before [eco_snapshot]
 
