@@ -64,6 +64,7 @@ check_placement -verbose
 # placed beside them, and the router's repair passes stop there (DRT-1231).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
 # Cells swapped in place to another threshold keep their wires too. The
 # first ECO rerouted such nets and their neighbours', and nets came back up
 # to four times as long, with slews of 0.8 ns at sign-off.
