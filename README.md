@@ -71,7 +71,7 @@ only, rumur.
 | `make synth`, `make positions-table`, `make lane-units` | synthesis of both levels, the lane at each `LANE_POSITIONS`, and the lane's cells per unit |
 | `make place`, `make check-place` | floorplan, grid and placement of both levels, and their checks |
 | `make final` | both levels to GDS: clock trees, routing, extraction, the lane's views and the top's merged GDS |
-| `make eco-lane`, `make eco-top` | each level's ECO on its routed database: slew, setup and hold repair on the extracted wires, then routing of the changes; both are in the chain to their level's final database |
+| `make eco-lane`, `make eco-top`, `make eco2-top`, `make swap-top` | each level's ECO on its routed database: slew, setup and hold repair on the extracted wires, then routing of the changes. The top runs it twice, the second time on the first round's extraction, and then swaps thresholds in place on the last setup and hold misses, as the lane's swap stage does. All are in the chain to their level's final database |
 | `make clock-slew-lane` | the slew at every register, clock gate and SRAM clock pin of the lane's tree stage at SS, TT and FF, on estimated wires, against 45 ps (`CLOCK_SLEW_STAGE` names another stage) |
 | `make pictures` | the layout pictures of both levels under `runs/` |
 | `make signoff` | `signoff run` of the lane and then the top, the project's own checks and the hand-off views |
