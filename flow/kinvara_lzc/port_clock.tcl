@@ -12,7 +12,7 @@ proc port_registers {} {
     if {$cell eq "NULL"} continue
     set master [[sta::sta_to_db_inst $cell] getMaster]
     if {[$master isSequential] && ![$master isBlock]} {
-      dict set registers [get_full_name $cell] [sta::sta_to_db_inst $cell]
+      dict set registers [[sta::sta_to_db_inst $cell] getName] [sta::sta_to_db_inst $cell]
     }
   }
   return $registers
@@ -29,12 +29,33 @@ proc port_register_arrivals {registers} {
   return [list $arrivals [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 
+# Port registers that a clock buffer drives, through buffers only
+proc port_registers_below {buffer registers} {
+  set found {}
+  set queue [list [[$buffer findITerm Y] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[dict exists $registers [$load getName]]} {
+        lappend found [$load getName]
+      } elseif {[string match BUF* [[$load getMaster] getName]]} {
+        lappend queue [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
 # Swap the clock buffers above the port registers that run more than limit ps
 # after the registers' mean to SLVT, one tree level further up each round, for
-# at most levels rounds. The buffers keep their place and their wires. On the
-# tree of the global route stage, one branch of the free tree held 72 port
-# registers 60 to 65 ps after the mean, behind a stage of 77 ps. Five levels
-# stay below the split of the register tree, so the lanes keep their place.
+# at most levels rounds, but none that also clocks a port register early of
+# the mean. The buffers keep their place and their wires. On the tree of the
+# global route stage, one branch of the free tree held 72 port registers 60 to
+# 65 ps after the mean, behind a stage of 77 ps. Five levels stay below the
+# split of the register tree, so the lanes keep their place.
 proc advance_late_port_registers {limit levels} {
   set registers [port_registers]
   set swapped {}
@@ -58,6 +79,15 @@ proc advance_late_port_registers {limit levels} {
       }
     }
     dict for {name buffer} $buffers {
+      # Leave a buffer that also clocks port registers early of the mean
+      set early 0
+      foreach below [port_registers_below $buffer $registers] {
+        if {[dict get $arrivals $below] - $mean < -$limit / 2.0} {
+          set early 1
+          break
+        }
+      }
+      if {$early} continue
       set faster [eco_flavor_master [$buffer getMaster] SL]
       if {$faster eq "NULL"} continue
       replace_cell [get_cells $name] [lindex [get_lib_cells */[$faster getName]] 0]

@@ -1,0 +1,107 @@
+Top routed on the signed-off lane
+=================================
+
+The top of flow ce19e85 (the specification's die, the scan reorder by clock branch and the bank clock lead, on the
+views of the lane that passed sign-off with flow 7f7dd1b) was routed in detail with 8 threads, from the global-route
+stage described in the record "Top hold cells", section Rebuild on the signed-off lane.
+
+Detailed routing
+----------------
+
+Markers after each pass of ``make route-top``:
+
+.. code-block:: text
+
+   12675 5773 5478 1796 1074 815 741 689 502 374 321 227 128 115 99 68 68 68 36 36 35 35
+
+The first eight passes took 5 to 8 minutes each on 8 threads. From the ninth on, every marker lay in one 25 um bin
+between the dictionary banks (x 275 to 300 um, y 150 to 175 um), and each pass took 11 to 15 minutes with about one
+thread busy. The earlier top (1f193bc) ended its detailed route in the same channel.
+
+Cause of the hot spot
+---------------------
+
+The box x 270 to 300 um, y 145 to 180 um of the global-route stage holds 3,920 cells, 1,053 of them BUFx2 hold
+buffers. Followed from each buffer, the chains end at the write-data pins (``wd_in``) of the dictionary banks, about
+five buffers to a pin, at the scan inputs of ``u_xbar.dict_write_data`` and ``cfg_dict_data`` and at the return
+path's spine registers. They start at ``u_xbar.dict_write_data`` (212) and at gates of the write path (216).
+
+The macros need about 50 ps of hold on every input. The tree stage's ``lead_macro_clocks`` should clock each bank
+40 ps ahead of the registers that launch into it, but no nearby net of the register tree was early enough, so the
+banks kept most of their lateness (tree stage, SS, placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - target (ps)
+     - before (ps)
+     - after (ps)
+   * - dictionary 0
+     - 593.2
+     - 659.8
+     - 636.1
+   * - index 0
+     - 645.5
+     - 686.9
+     - 686.9
+   * - dictionary 1
+     - 607.5
+     - 673.1
+     - 619.4
+   * - index 1
+     - 643.1
+     - 687.1
+     - 676.4
+   * - dictionary 2
+     - 607.4
+     - 684.1
+     - 655.9
+   * - index 2
+     - 645.5
+     - 662.8
+     - 662.8
+   * - dictionary 3
+     - 607.4
+     - 671.2
+     - 613.3
+   * - index 3
+     - 641.7
+     - 662.6
+     - 662.6
+
+A bank clocked by a chain of its own from the clock port, as the lanes are, can be set to its target by
+construction. That is the fix for the next build; it is not in this top.
+
+Port registers
+--------------
+
+On the global-route stage's tree, 72 of the 605 port registers (``cfg_dict_data[132]`` to ``[185]``, the record
+port's skid register and ``record_valid``) sit 60 to 65 ps after the port registers' mean, behind one branch of the
+free tree whose stage from ``clkbuf_5_5_0_clk_regs`` takes 77 ps. Sign-off allows 5% of the period (58.8 ps). The
+ECO now swaps the clock buffers above such registers to SLVT, one tree level further up each round, until none is
+more than 40 ps late (``flow/kinvara_lzc/port_clock.tcl``). On the global-route stage, three levels took the
+latest from +64.8 to +42.0 ps; on the ECO database of 1f193bc, five levels took it from +91.7 to +52.3 ps. The
+swapped buffers keep their wires.
+
+Flow changes found on the ECO database of 1f193bc
+-------------------------------------------------
+
+The changes below were tried on a copy of the earlier top's ECO database (1f193bc with the ECO of c27839a), whose
+partial sign-off is in the record "Top ECO".
+
+* **Port budgets.** The flow read the constraints before the extracted parasitics, so its port delays counted from
+  a mean arrival on unannotated wires. Read again after the parasitics, setup on that database is -0.105 ns
+  (TNS -3.632 ns) against -0.076 ns before, and sign-off's was -0.107 ns. The ECO, swap and final stages now read
+  the constraints again after the parasitics.
+* **Nets lengthened by the ECO's reroute.** The net ``_04689_``, which drives ``_22441_/A`` (sign-off's worst slew
+  of 0.82 ns), had 12 fF and 2.4 kohm after detailed routing and 47 fF and 6.9 kohm after the ECO, which rerouted
+  it as the neighbour of a changed cell. The reroute now leaves the wires of cells swapped in place to another
+  threshold, and a second ECO round (``eco2``) repairs slew and timing on the first round's extraction.
+* **Swap stage.** A swap stage after the second round swaps the cells of paths within 5 ps of missing setup to SLVT
+  and, where the cell keeps 25 ps of setup, those of paths within 3 ps of missing hold back to LVT, keeping every
+  wire. On that database, with the constraints read again, it swapped 144 cells and took setup from -0.105 to
+  -0.039 ns. The 23 endpoints left are the reset input's paths to the output port registers, whose cells are all
+  SLVT already. It counted 141 pins over their slew or capacitance limit, against sign-off's 140 and 1.
+* **Extraction.** The platform's cut resistances, set on the technology as sign-off's extraction sets them, gave a
+  SPEF equal to the flow's own beyond its header, so the flow's extraction was left as it is.
