@@ -97,10 +97,14 @@ proc block_insertion {lib_file} {
 }
 
 # Drive a pin from a net through buffers placed along an L-shaped route
-# from the net's port, at most spacing um apart
+# from the net's port, or its driver if it has none, at most spacing um apart
 proc buffer_chain {iterm net spacing prefix} {
   set bterm [$net get1stBTerm]
-  set box [$bterm getBBox]
+  if {$bterm ne "NULL"} {
+    set box [$bterm getBBox]
+  } else {
+    set box [[$net getFirstOutput] getBBox]
+  }
   set x0 [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y0 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set box [$iterm getBBox]
@@ -122,14 +126,16 @@ proc buffer_chain {iterm net spacing prefix} {
 }
 
 # Add one buffer right after the driver of a pin's net
-proc delay_pin {iterm prefix} {
+proc delay_pin {iterm prefix {refresh 1}} {
   set driver [[$iterm getNet] getFirstOutput]
   lassign [$driver getAvgXY] found x y
   set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [sta::find_net [[$iterm getNet] getName]] -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $prefix -net_name ${prefix}_net
-  refresh_parasitics
-  sta::worst_slack_cmd max
+  if {$refresh} {
+    refresh_parasitics
+    sta::worst_slack_cmd max
+  }
 }
 
 # Delay each gated branch that runs early of the free registers by buffers
@@ -700,61 +706,116 @@ proc launching_clock_pins {inst} {
   return $clocks
 }
 
-# Hang each bank's clock pin on the net of the free register tree nearby whose
-# arrival comes closest to a lead on the registers that drive its inputs. The
-# banks need 50 ps of hold at every corner, and a bank clocked 40 ps after its
-# input registers at FF took up to five hold buffers on each input, while
-# those inputs have over 270 ps of setup slack at SS.
-proc lead_macro_clocks {lead radius rate} {
-  global macro_masters
-  set block [ord::get_db_block]
-  set drivers {}
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [[$inst findITerm A] getNet] eq "NULL"} continue
-    if {[clock_gate_of [$inst findITerm A]] eq "free"} {
-      lappend drivers $inst
+# Deepest clock net on the paths of all the given register clock pins
+proc shared_clock_path {pins} {
+  set shared [clock_path_nets [sta::sta_to_db_pin [lindex $pins 0]]]
+  foreach pin [lrange $pins 1 end] {
+    set nets [clock_path_nets [sta::sta_to_db_pin $pin]]
+    set common 0
+    while {$common < min([llength $shared], [llength $nets]) && [lindex $shared $common] eq [lindex $nets $common]} {
+      incr common
     }
+    set shared [lrange $shared 0 [expr {$common - 1}]]
   }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $macro_masters} continue
-    set clock [$inst findITerm clk]
-    set clock_pin [sta::find_pin [$inst getName]/clk]
-    sta::worst_slack_cmd max
-    set before [clock_arrival $clock_pin]
-    set target [expr {[mean_clock_arrival_of [launching_clock_pins $inst]] - $lead}]
+  return $shared
+}
 
-    # Rank the nets by predicted arrival, then try the best few
-    lassign [$clock getAvgXY] found x y
-    set candidates {}
-    foreach driver $drivers {
-      lassign [[$driver findITerm Y] getAvgXY] found dx dy
-      set distance [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
-      if {$distance > $radius} continue
-      set predicted [expr {[clock_arrival [sta::find_pin [$driver getName]/Y]] + $rate * $distance}]
-      lappend candidates [list [expr {abs($predicted - $target)}] [[$driver findITerm Y] getNet]]
+# Clock each bank from a chain of its own, tapped off the deepest clock net
+# that it shares with the registers launching into its inputs, and delay the
+# chain until the bank leads their mean arrival. The banks need 50 ps of hold
+# at every corner. On leaves of the register tree they ran up to 37 ps behind
+# those registers, and hold repair put chains of five buffers on each input.
+# Sharing the registers' path keeps the derates of that part out of hold and
+# out of the read paths.
+proc feed_banks {detached lead spacing tolerance} {
+  foreach pair $detached {
+    lassign $pair iterm net
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
+    set prefix clkbank_[regsub -all {[^A-Za-z0-9]+} [regsub {^u_xbar\.(.*)\.u_macro$} $name {\1}] _]
+
+    # Find the launching registers with the bank on the port for a moment.
+    # Eight banks on the port at once slow its edge by over a nanosecond.
+    connect_pin [sta::find_net [$net getName]] $pin
+    refresh_parasitics
+    set launching [launching_clock_pins $inst]
+    set path [shared_clock_path $launching]
+    set tap [expr {[llength $path] - 1}]
+    disconnect_pin [sta::find_net [$net getName]] $pin
+    connect_pin [sta::find_net [lindex $path $tap]] $pin
+    refresh_parasitics
+    set count [buffer_chain $iterm [$iterm getNet] $spacing $prefix]
+    refresh_parasitics
+    set target [expr {[mean_clock_arrival_of $launching] - $lead}]
+
+    # Find the chain's first buffer
+    set first [[[$iterm getNet] getFirstOutput] getInst]
+    while {[[[$first findITerm A] getNet] getName] ne [lindex $path $tap]} {
+      set first [[[[$first findITerm A] getNet] getFirstOutput] getInst]
     }
-    set best [$clock getNet]
-    set best_error [expr {abs($before - $target)}]
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
-      set net [lindex $candidate 1]
-      disconnect_pin [sta::find_net [[$clock getNet] getName]] $clock_pin
-      connect_pin [sta::find_net [$net getName]] $clock_pin
+
+    # Move the tap up the shared path while the chain alone lands late
+    set first_pin [sta::find_pin [$first getName]/A]
+    while {$tap > 0 && [clock_arrival $pin] > $target} {
+      disconnect_pin [sta::find_net [lindex $path $tap]] $first_pin
+      incr tap -1
+      connect_pin [sta::find_net [lindex $path $tap]] $first_pin
+      refresh_parasitics
+      set target [expr {[mean_clock_arrival_of $launching] - $lead}]
+    }
+
+    # Time one delay buffer and add as many more as fit at once. The lead is
+    # kept as a floor, since each buffer adds about 25 ps and a bank that
+    # runs early only spends setup slack on its inputs.
+    set added 0
+    set before [clock_arrival $pin]
+    if {$target - $before > $tolerance} {
+      incr added
+      delay_pin $iterm ${prefix}_delay_$added
+      set step [expr {max(5.0, [clock_arrival $pin] - $before)}]
+      set more [expr {min(14, int(($target - [clock_arrival $pin]) / $step))}]
+      for {set index 0} {$index < $more} {incr index} {
+        incr added
+        delay_pin $iterm ${prefix}_delay_$added 0
+      }
       refresh_parasitics
       sta::worst_slack_cmd max
-      set error [expr {abs([clock_arrival $clock_pin] - $target)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
+    }
+
+    # Drop delay buffers while the bank runs late of its target
+    while {$added > 0 && [clock_arrival $pin] > $target} {
+      remove_buffers [[[[$iterm getNet] getFirstOutput] getInst] getName]
+      refresh_parasitics
+      sta::worst_slack_cmd max
+      incr added -1
+    }
+    puts [format "clock: %s at %.1f ps for %.1f, tapped on %s at %.1f, %d chain and %d delay buffers" $name \
+      [clock_arrival $pin] $target [lindex $path $tap] [clock_arrival $first_pin] $count $added]
+  }
+}
+
+# Each bank's clock against its input registers, with the worst setup slack
+# of its read paths at the slow corner and of hold on its inputs at the fast
+proc report_bank_clocks {lead} {
+  global macro_masters
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    set name [$inst getName]
+    set clock_pin [sta::find_pin $name/clk]
+    sta::worst_slack_cmd max
+    set arrival [clock_arrival $clock_pin]
+    set mean [mean_clock_arrival_of [launching_clock_pins $inst]]
+    set read [get_property [lindex [find_timing_paths -from $clock_pin -path_delay max -corner SS -group_path_count 1] 0] slack]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+        lappend inputs [sta::find_pin $name/[[$iterm getMTerm] getName]]
       }
     }
-    if {[$clock getNet] ne $best} {
-      disconnect_pin [sta::find_net [[$clock getNet] getName]] $clock_pin
-      connect_pin [sta::find_net [$best getName]] $clock_pin
-      refresh_parasitics
-      sta::worst_slack_cmd max
-    }
-    puts [format "clock: %s at %.1f ps for %.1f, was %.1f, on %s" [$inst getName] [clock_arrival $clock_pin] $target $before [$best getName]]
+    set hold [get_property [lindex [find_timing_paths -to $inputs -path_delay min -corner FF -group_path_count 1] 0] slack]
+    puts [format "clock: %s at %.1f ps, %.1f ahead of its %.1f target lead, read setup %.1f ps, input hold %.1f ps" $name \
+      $arrival [expr {$mean - $arrival}] $lead $read $hold]
   }
+  find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1
 }

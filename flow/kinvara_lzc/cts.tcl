@@ -22,11 +22,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 detailed_placement
 
-# Build the register tree with every macro clock pin off it. The banks hang
-# on its leaves afterwards, and the lanes get buffer chains of their own from
-# the port, since the macro tree reached them late with 350 ps edges. Buffers
-# every 60 um keep the trunks short, since unbuffered trunks of 90 to 170 um
-# detour round the lanes in routing and spread the registers over 351 ps.
+# Build the register tree with every macro clock pin off it. The lanes get
+# buffer chains of their own from the port, since the macro tree reached them
+# late with 350 ps edges, and the banks get theirs once the tree is balanced.
+# Buffers every 60 um keep the trunks short, since unbuffered trunks of 90 to
+# 170 um detour round the lanes in routing and spread the registers over 351 ps.
 set detached [detach_macro_clocks]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -apply_ndr none -dont_use_dummy_load -distance_between_buffers 60
@@ -39,7 +39,6 @@ foreach pair $detached {
     lappend banks $pair
   }
 }
-attach_macro_clocks $banks
 feed_blocks $lanes 130
 
 # Legalize before balancing, since the builder leaves buffers and clock gates
@@ -67,7 +66,10 @@ estimate_parasitics -placement
 report_clock_groups $lanes $insertion
 
 # Clock each bank ahead of the registers that drive its inputs
-lead_macro_clocks 40 150 0.35
+feed_banks $banks 40 130 10
+detailed_placement
+estimate_parasitics -placement
+report_bank_clocks 40
 
 # Reorder the scan chains by clock branch, now that the leaves are fixed.
 # Stitched by location, over a quarter of the hops joined flops whose clock
