@@ -41,6 +41,7 @@ global_route -start_incremental
 align_gated_branches 10
 align_blocks $lanes $insertion 15
 report_clock_groups $lanes $insertion
+report_bank_clocks 40
 
 # Read the constraints again, so that port budgets follow the tree, then
 # repair on routed wire lengths with scan_en low for setup and free for hold,
@@ -69,6 +70,7 @@ global_connect
 check_supplies
 estimate_parasitics -global_routing
 report_clock_latency
+report_bank_clocks 40
 report_slack grt
 report_stage grt
 save_stage grt
