@@ -105,3 +105,52 @@ partial sign-off is in the record "Top ECO".
   SLVT already. It counted 141 pins over their slew or capacitance limit, against sign-off's 140 and 1.
 * **Extraction.** The platform's cut resistances, set on the technology as sign-off's extraction sets them, gave a
   SPEF equal to the flow's own beyond its header, so the flow's extraction was left as it is.
+
+Trials at global routing for the next build
+-------------------------------------------
+
+Both trials start from this top's placement (flow of ce19e85) in build folders of their own, with the tree and
+global-route stages run on 4 threads. Neither was routed in detail. Hold cells are counted in each database by name
+(``hold*`` and ``grt_hold_*``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage
+     - this top
+     - banks on chains of their own (123aa71, 876e8a7)
+     - port registers advanced in the tree stage (not kept)
+   * - setup WNS (ns)
+     - -0.005 (TNS -0.039)
+     - +0.010
+     - +0.009
+   * - hold WNS (ns)
+     - +0.003
+     - -0.000
+     - -0.010
+   * - hold cells
+     - 3,728 and 226 of padding
+     - 2,953
+     - 4,175
+   * - cells
+     - 28,170
+     - 27,143
+     - 28,406
+   * - cells in the hot spot box (hold cells among them)
+     - 4,038 (1,071)
+     - 3,508 (538)
+     -
+
+**Banks on chains of their own.** The tree stage keeps the banks off the register tree, feeds each from a chain of
+BUFx24 buffers that starts on the deepest clock net it shares with the registers that launch into it, and delays it
+to lead them by at least 40 ps (``feed_banks``). On placement estimates the leads are 35.4 to 54.1 ps against -38.2
+to 43.9 before, and 29.5 to 58.0 ps on global routes. The banks' read paths keep their setup (worst 573.0 ps at
+global routing, 499.8 before). Hold repair met its margin with no padding, and the hold cells in front of bank
+inputs fell from 748 to 248. The free registers' mean arrival rose by 5 ps. It is merged for the next build, which
+must start again from the tree stage.
+
+**Port registers advanced in the tree stage.** The same SLVT swaps as the ECO's, made at the end of the tree stage
+with a 30 ps limit, took the port registers from +65.3 to +26.7 ps of their mean, but the fourth round swapped a
+buffer shared with early port registers (-60.0 ps), and global routing ended with 4,175 hold cells. The swaps were
+tried first inside the global-route stage, where they left the estimator inconsistent for its incremental routing
+(EST-0104). The proc now leaves a buffer that also clocks early port registers, and the advance stays in the ECO.
