@@ -8,11 +8,12 @@ stage described in the record "Top hold cells", section Rebuild on the signed-of
 Detailed routing
 ----------------
 
-Markers after each pass of ``make route-top``:
+The route was clean after 26 passes and 4 hours 33 minutes on 8 threads. The markers that the router printed at
+the end of each pass, some passes printing twice:
 
 .. code-block:: text
 
-   12675 5773 5478 1796 1074 815 741 689 502 374 321 227 128 115 99 68 68 68 36 36 35 35
+   12675 5773 5478 1796 1074 815 741 689 502 374 321 227 128 115 99 68 68 68 36 36 35 35 12 12 10 10 10 2 2 2 2 2 0
 
 The first eight passes took 5 to 8 minutes each on 8 threads. From the ninth on, every marker lay in one 25 um bin
 between the dictionary banks (x 275 to 300 um, y 150 to 175 um), and each pass took 11 to 15 minutes with about one
