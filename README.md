@@ -97,16 +97,15 @@ inputs, because the trim repairs it before routing every net again. The hold sta
 trim's extraction and routes every net but the clock tree's again, and its swap stage mends the one setup miss that
 this route left by swapping 12 cells to SLVT in place. The lane's sign-off on that flow ends `SIGNOFF PASS` with all
 28 checks passing (setup +0.015 ns, hold +0.006 ns). The top's last signed-off build is that of commit bb93246
-(`runs/top_routed.rst`). A top on the second lane sign-off's views (flow of 1f193bc) routed clean in 23 passes (2
-hours 20 minutes), and its ECO (c27839a) rerouted 9,247 nets with no DRT-1231 but left one M2 spacing marker. On the
-final stage's extraction that top reads setup -0.076 ns and hold -0.005 ns in the flow's own figures, with the worst
-paths running from the reset input through hold buffers to the output port registers (`runs/top_eco.rst`). A partial
-sign-off of it (layout, timing and LVS) passes LVS and hold, and finds setup -0.107 ns, port registers up to 81 ps
-from their mean, 140 pins over the slew limit and the one spacing marker. It could not compute the drop, because the
-bump sources were written for an earlier, larger die. Its hold
-buffers were counted at 7,568 cells, and the tree stage's scan reorder and bank clock lead (04647f3, fa385c6) take
-them to 3,360 at global routing (`runs/top_hold_cells.rst`). The top has to be built again on the lane views of
-7f7dd1b with those changes. Open, each with its figure in `signoff/pending` and its cause in `runs/`:
+(`runs/top_routed.rst`). The top of flow ce19e85, built on the signed-off lane's views with the specification's die,
+the scan reorder and the bank clock lead, routed clean in 26 passes (4 hours 33 minutes on 8 threads). On its
+extraction, with the constraints read after the parasitics as sign-off reads them, it gives setup +0.008 ns and hold
+-0.026 ns before its ECO. The ECO's detailed routing had not converged when the run was stopped, so this top has no
+final database and no sign-off run (`runs/top_rebuild.rst`). The last ten routing passes ran in one spot between the
+dictionary banks, packed with about a thousand hold buffers on the banks' write data, because the tree stage could
+not clock the banks ahead of their input registers. The tree stage of 123aa71 now feeds each bank from a chain of
+its own, which at global routing leaves 2,953 hold cells against 3,954 and setup +0.010 ns, and the next top starts
+again from that stage. Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
 - The sustained workload gives 1.525 record bytes per cycle against 3.0. The model of the frozen RTL agrees with the
   bench within 2.4% and shows that more positions alone reach only 2.53. The rules of the next engine, specified in
