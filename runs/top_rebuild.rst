@@ -19,6 +19,37 @@ The first eight passes took 5 to 8 minutes each on 8 threads. From the ninth on,
 between the dictionary banks (x 275 to 300 um, y 150 to 175 um), and each pass took 11 to 15 minutes with about one
 thread busy. The earlier top (1f193bc) ended its detailed route in the same channel.
 
+ECO
+---
+
+The ECO (flow of 3df4f39, 8 threads) read the route's extraction and the constraints after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - extracted timing before the ECO (SS and FF in one session)
+     - setup +0.008 ns, hold -0.026 ns (TNS -0.147 ns)
+   * - port registers, SLVT swaps of 18 clock buffers above the late ones
+     - +73.4 to +38.3 ps of their mean (605 registers)
+   * - split of nets with loads within 12% of the slew limit
+     - 104 nets, 110 buffers
+   * - ``repair_design``
+     - 6 slew misses, 8 buffers
+   * - setup repair
+     - 5 cells resized (4 to another threshold)
+   * - hold repair
+     - 43 endpoints, 125 buffers
+   * - routing of the changes
+     - 331 cells changed, 2,382 cells beside them, 4,270 nets ripped up
+
+The first detailed route stopped on DRT-1231 at ``u_merger.slot_data[108]$_DFFE_PP_/SI`` after two passes (20,386
+and 1,833 markers). The second, with the nets of that cell and its neighbours ripped up as well, went 21,592, 2,979,
+2,238, 1,389, 1,256, 1,216, 1,208, 1,198 and 1,194 over nine passes in 70 minutes, and was stopped there, since it
+was not converging and no time was left for the stages after it. The router writes its markers only at the end, so
+where they lay was not seen. The ECO of 1f193bc had fallen from 37,931 to 16 markers in five passes.
+
 Cause of the hot spot
 ---------------------
 
