@@ -47,9 +47,8 @@ The ECO (flow of 3df4f39, 8 threads) read the route's extraction and the constra
 The first detailed route stopped on DRT-1231 at ``u_merger.slot_data[108]$_DFFE_PP_/SI`` after two passes (20,386
 and 1,833 markers). The second, with the nets of that cell and its neighbours ripped up as well, went 21,592, 2,979,
 2,238, 1,389, 1,256, 1,216, 1,208, 1,198 and 1,194 over nine passes in about 45 minutes (67 minutes of
-routing in all), and was stopped there, since it
-was not converging and no time was left for the stages after it. The router writes its markers only at the end, so
-where they lay was not seen. The ECO of 1f193bc had fallen from 37,931 to 16 markers in five passes.
+routing in all), and was stopped there, since it was not converging and no time was left for the stages after it.
+The router writes its markers only at the end, so where they lay was not seen. The ECO of 1f193bc had fallen from 37,931 to 16 markers in five passes.
 
 Cause of the hot spot
 ---------------------
