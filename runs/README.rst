@@ -196,6 +196,25 @@ routed lane's figures are from extracted parasitics with its built tree, at SS a
      - 28,170
      - 60.3%
      - ``top_hold_cells.rst``
+   * - route-ce19e85 top
+     - 7f28e8a, flow of ce19e85, lane views of swap-7f7dd1b
+     - top
+     - detailed routing, clean after 26 passes (4 hours 33 minutes on 8 threads); extracted, before the ECO; hold at FF
+       -0.026 ns (TNS -0.147); the ECO's routing was stopped at about 1,200 markers
+     - +0.008
+     - 0.0
+     - 28,170
+     - 60.3%
+     - ``top_rebuild.rst``
+   * - grt-123aa71 top
+     - 7f28e8a, tree stage of 123aa71 (banks on clock chains of their own), lane views of swap-7f7dd1b
+     - top
+     - global routing; hold at FF -0.000 ns, 2,953 hold buffers counted in the database, no padding
+     - +0.010
+     - 0.0
+     - 27,143
+     -
+     - ``top_rebuild.rst``
    * - synth-7ae987c lane
      - 7ae987c, ``LANE_POSITIONS`` = 8
      - lane
