@@ -181,8 +181,9 @@ bit driven one chain length earlier.
 Supply and bumps
 ----------------
 
-The top has one supply, ``VDD`` and ``VSS``. Its supply pins are its M9 straps, 2.0 um wide on a 10.8 um
-mesh with M8 below, fed from a micro-bump array over the die:
+The top has one supply, ``VDD`` and ``VSS``. Its supply pins are its M9 straps, 1.6 um wide and 2.7 um apart with
+the nets alternating, so that each net repeats every 5.4 um, on a mesh with M8 below. A micro-bump array over the die
+feeds it:
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +199,7 @@ mesh with M8 below, fed from a micro-bump array over the die:
    * - supply
      - ``VDD`` where column plus row is even, ``VSS`` elsewhere, 52 bumps each
    * - pad
-     - 25 um, covering three crossings of its own net's M9 and M8 straps
+     - 25 um, covering 13 crossings of its own net's M9 and M8 straps (676 for each net)
 
 Each lane's supply pins are 17 ``VDD`` and 17 ``VSS`` straps on M6, one pair in the lower 6.4 um of every 9.6 um band.
 The top joins them through M7 to its mesh.
