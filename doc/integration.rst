@@ -8,9 +8,11 @@ and constraints of both levels, the lane's abstract and timing views, and flat t
 
 .. note::
 
-   The design is not signed off. The current top, built on the lane after its ECO (commit a6e43a1), has not been
-   routed yet. Every figure of a routed top below therefore comes from the first routed top (commit bb93246, with the
-   lane of the first pass) or from the clock-tree stage of the rebuild, and each figure says which.
+   The design is not signed off. The lane passes sign-off on the flow of commit 7f7dd1b, but the lane figures below
+   come from the earlier lane of commit a6e43a1 where they name it. A top on the signed-off lane's views (flow of
+   commit ce19e85) is routed but has no final database yet. Every figure of a routed top below therefore comes from
+   the first routed top (commit bb93246, with the lane of the first pass) or from the clock-tree stage of a rebuild,
+   and each figure says which.
 
 Hand-off views
 --------------
