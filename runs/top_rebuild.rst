@@ -50,6 +50,32 @@ and 1,833 markers). The second, with the nets of that cell and its neighbours ri
 routing in all), and was stopped there, since it was not converging and no time was left for the stages after it.
 The router writes its markers only at the end, so where they lay was not seen. The ECO of 1f193bc had fallen from 37,931 to 16 markers in five passes.
 
+Partial sign-off before the ECO
+-------------------------------
+
+The routed database was written out by the final stage's script (the route read in place of the swap stage) and
+judged by ``signoff run signoff/kinvara_lzc.toml --only power,ir,clocks,slack,electrical,corners,parasitics`` in a
+folder of its own. The GDS was not written, so DRC, LVS and the other checks were not run.
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed (drop/VDD 1.1894 %, drop/VSS 1.0956 %, at most 2;
+                      nothing fails under the pending row kinvara_lzc:ir: remove the row)
+   OPEN  slack        30 of 36 items passed; setup/func/SS +0.008367 ns, rst_n to
+                      u_record_port.skid_data[139]$_SDFFE_PN0P_/D; hold/func/FF -0.026394 ns,
+                      drsp_data[940]$_DFF_P_/QN to drsp_data[554]$_DFF_P_/SI, 26 of 13170 endpoints
+   OPEN  clocks       port_skew/func/SS/clk 0.068102 ns (at most 0.0588), cfg_dict_data[168]$_DFFE_PP_/CLK,
+                      72 of 612 port registers over; slew/func/TT 86.863 ps (at most 60), 3 of 5191 pins over
+   OPEN  electrical   slew/func/SS: 12 pins over; worst place7222/A 0.3809 ns (at most 0.32)
+   PASS  power        260.11 mW
+   PASS  corners, parasitics
+
+Setup passes in both modes at every corner for the first time at the top, and the flow's own figures (setup +0.008
+ns, hold -0.026 ns) equal sign-off's. The drop is within the top's 2% on both rails with the grid of 9f2d29e and the
+bump sources of the specification's die, so the pending row ``kinvara_lzc:ir`` is removed; with the lane's 0.76%
+the sum per rail is under 3%. The port skew is the late branch described under Port registers, and the ECO's
+swaps are meant for it. Hold and slew are what the ECO repairs.
+
 Cause of the hot spot
 ---------------------
 
