@@ -37,8 +37,8 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 | lane slew, capacitance, fanout | Liberty's limits (320 ps slew) | none over (met) | lane sign-off, 7f7dd1b |
 | static IR drop, lane | 1% of 3% | 0.76% (5.3 mV) worst rail (met); 1.21% VDD before the SRAM clock leaves were moved (15c11e6) | lane sign-off, `runs/lane_routed.rst`, 7f7dd1b |
 | static IR drop, top with the first lane | 2% of 3% | 5.61% VDD, 5.18% VSS (missed) | top sign-off, `runs/top_routed.rst`, bb93246 |
-| static IR drop, top, grid of 9f2d29e | 2% of 3% | 1.15% VDD, 1.17% VSS in the flow's analysis, which matches sign-off within 0.2% on bb93246 (not signed off) | `runs/top_ir.rst`, 9f2d29e |
-| top setup and hold, routed | not negative | setup -0.089 ns, hold -0.060 ns (missed) | top sign-off, bb93246 |
+| static IR drop, top, grid of 9f2d29e | 2% of 3% | 1.19% VDD, 1.10% VSS (met in a partial sign-off of the routed top of flow ce19e85 before its ECO); 1.95% summed with the lane | partial top sign-off, `runs/top_rebuild.rst`, c5f0478 |
+| top setup and hold, routed | not negative | setup +0.008 ns at SS (met at every corner), hold -0.026 ns at FF on 26 endpoints (missed), routed top of flow ce19e85 before its ECO; setup -0.089 ns, hold -0.060 ns at bb93246 | partial top sign-off, `runs/top_rebuild.rst`, c5f0478; top sign-off, bb93246 |
 | top DRC-free routing, LVS, RTL comparison | pass | router 0 violations, LVS pass, rtl pass | top sign-off, bb93246 |
 | SLVT share | at most 35% of cells | 7.2% lane routed, 11.3% top after global routing | `make check-threshold`, lane sign-off |
 | coverage | 90% of lines and branches | lane 98.6% and 97.7%; top 98.9% and 98.1% | sign-off, f88917e and CI |
