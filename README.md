@@ -100,7 +100,9 @@ this route left by swapping 12 cells to SLVT in place. The lane's sign-off on th
 (`runs/top_routed.rst`). The top of flow ce19e85, built on the signed-off lane's views with the specification's die,
 the scan reorder and the bank clock lead, routed clean in 26 passes (4 hours 33 minutes on 8 threads). On its
 extraction, with the constraints read after the parasitics as sign-off reads them, it gives setup +0.008 ns and hold
--0.026 ns before its ECO. The ECO's detailed routing had not converged when the run was stopped, so this top has no
+-0.026 ns before its ECO, and a partial sign-off of it agrees: setup passes at every corner, the drop is 1.19% on
+VDD and 1.10% on VSS against 2%, the port registers reach 68.1 ps from their mean at SS against 58.8, and 12 pins are
+over the slew limit. The ECO's detailed routing had not converged when the run was stopped, so this top has no
 final database and no sign-off run (`runs/top_rebuild.rst`). The last ten routing passes ran in one spot between the
 dictionary banks, packed with about a thousand hold buffers on the banks' write data, because the tree stage could
 not clock the banks ahead of their input registers. The tree stage of 123aa71 now feeds each bank from a chain of
