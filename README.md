@@ -125,7 +125,8 @@ again from that stage. Open, each with its figure in `signoff/pending` and its c
   -0.044 ns and hold -0.028 ns with 7,526 hold buffers, every branch within 26 ps of the free registers. Its detailed
   routing stalled at the die's centre, where global placement had packed the crossbar (86% of the markers in 25 x 50
   um). From commit c073f9c the top's placement keeps a site free beside every cell (`runs/top_route_trial.rst`).
-- The top's IR drop was 5.6% at bb93246. The flow's analysis now reproduces sign-off's figure, and the grid of
-  commit 9f2d29e reads 1.15% and 1.17% in it; no top has been routed with that grid.
+- The top's IR drop was 5.6% at bb93246. With the grid of commit 9f2d29e and the bumps of the specification's die,
+  a partial sign-off of the routed top of flow ce19e85 gives 1.19% and 1.10%, within the top's 2%, so it is no longer
+  open; the full run of a final top must confirm it.
 - The top has 20,427 cells after synthesis against an estimate of 15,000.
 
