@@ -205,7 +205,8 @@ to lead them by at least 40 ps (``feed_banks``). On placement estimates the lead
 to 43.9 before, and 29.5 to 58.0 ps on global routes. The banks' read paths keep their setup (worst 573.0 ps at
 global routing, 499.8 before). Hold repair met its margin with no padding, and the hold cells in front of bank
 inputs fell from 748 to 248. The free registers' mean arrival rose by 5 ps. It is merged for the next build, which
-must start again from the tree stage.
+must start again from the tree stage. ``make grt-top`` on the merge commit 59ffe30, in the main build folder with the
+same 4 threads, gave the same figures: setup +0.010 ns, hold -0.000 ns, 2,953 hold cells and 27,143 cells.
 
 **Port registers advanced in the tree stage.** The same SLVT swaps as the ECO's, made at the end of the tree stage
 with a 30 ps limit, took the port registers from +65.3 to +26.7 ps of their mean, but the fourth round swapped a
