@@ -41,6 +41,10 @@ remove_fillers
 # crashes in its callback (GlobalRouter::addDirtyNet)
 global_route -allow_congestion -resistance_aware
 
+# Give register clock pins over 55 ps at SS (about 50 ps at TT, against 60) a
+# leaf buffer of their own
+split_slow_clock_sinks 55
+
 # Split the nets whose loads come within 12% of the slew limit, then repair
 # what is left on the extracted wires, with scan_en free so that its own tree
 # is repaired too

@@ -96,3 +96,35 @@ proc advance_late_port_registers {limit levels} {
   }
   puts "clock: [dict size $swapped] clock buffers above late port registers swapped to SLVT"
 }
+
+# Drive the register clock pins whose slew exceeds threshold (ps, at the slow
+# corner) from a buffer beside them. The tree's sink clustering can hang a few
+# registers of a gated branch on a leaf net of the far cluster, about 100 um
+# away, whose wire alone gives them 95 ps at SS.
+proc split_slow_clock_sinks {threshold} {
+  set slow {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $threshold} {
+      dict lappend slow [get_full_name [get_nets -of_objects $pin]] $pin
+      puts [format "eco: %s at %.1f ps" [get_full_name $pin] $slew]
+    }
+  }
+  set buffers 0
+  dict for {net pins} $slow {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+      set x [expr {$x + [ord::dbu_to_microns $px] / [llength $pins]}]
+      set y [expr {$y + [ord::dbu_to_microns $py] / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0] -net [get_nets $net] -load_pins $pins \
+      -location [list $x $y] -buffer_name clkleaf_$buffers -net_name clkleaf_net_$buffers
+    puts "eco: [llength $pins] clock pins moved from $net to clkleaf_$buffers"
+    incr buffers
+  }
+  puts "eco: $buffers clock leaf buffers"
+}
