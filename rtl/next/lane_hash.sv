@@ -1,6 +1,9 @@
 // Record hashing and position queue
 
-module lane_hash (
+module lane_hash #(
+  parameter int LANE_RECORDS = 2,
+  localparam int RECORD_BITS = $clog2(LANE_RECORDS)
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -28,9 +31,7 @@ module lane_hash (
   output logic [10:0]  issue_seq,
   output logic [8:0]   issue_position,
   output logic [7:0]   issue_byte,
-  output logic [4:0]   issue_record_word,
-  output logic [9:0]   issue_record_length,
-  output logic         issue_record_cut,
+  output logic [RECORD_BITS-1:0] issue_record,
   output logic         issue_head_valid,
   output logic [8:0]   issue_head,
   output logic         issue_chain_valid,
@@ -38,6 +39,13 @@ module lane_hash (
   output logic         issue_lookup,
   output logic [12:0]  issue_bucket,
   output logic [8:0]   issue_check,
+  output logic [7:0]   issue_head_lines,
+  output logic [7:0]   issue_chain_lines,
+
+  output logic [LANE_RECORDS-1:0][4:0] records_word,
+  output logic [LANE_RECORDS-1:0][9:0] records_length,
+  output logic [LANE_RECORDS-1:0]      records_cut,
+  input  logic [LANE_RECORDS-1:0]      records_held,
 
   output logic         hash_idle
 );
@@ -50,19 +58,27 @@ module lane_hash (
     logic [10:0] seq;
     logic [8:0]  position;
     logic [7:0]  value;
-    logic [4:0]  record_word;
-    logic [9:0]  record_length;
-    logic        record_cut;
+    logic [RECORD_BITS-1:0] record;
     logic        lookup;
     logic [12:0] bucket;
     logic [8:0]  check;
   } queued_t;
+
+  // The first two lines of an own candidate, the first as the history word of its record
+  typedef struct packed {
+    logic       below;
+    logic       low_valid;
+    logic       high_valid;
+    logic [4:0] word;
+  } own_lines_t;
 
   typedef struct packed {
     logic       head_valid;
     logic [8:0] head;
     logic       chain_valid;
     logic [8:0] chain;
+    own_lines_t head_lines;
+    own_lines_t chain_lines;
   } own_t;
 
   // Tell whether position a is older than position b
@@ -74,6 +90,25 @@ module lane_hash (
   function automatic logic squashed(input logic [10:0] position_seq, input logic [10:0] resolve,
                                     input logic [10:0] bound);
     squashed = older(position_seq, resolve) || (position_seq != resolve && older(position_seq, bound));
+  endfunction
+
+  // Work out the first two lines of an own candidate, from the fields of its position's record
+  // The low line is the candidate's own line less one when its byte lies below the position's byte in the word,
+  // and that line is then left out, so both lines are the line or the line after it.
+  function automatic own_lines_t own_lines_of(input logic [8:0] source, input logic [8:0] position,
+                                              input logic [4:0] record_word, input logic [9:0] record_length);
+    own_lines_t lines;
+    logic [3:0] line;
+    logic       low_fits;
+    logic       after_fits;
+    line             = source[8:5];
+    low_fits         = {line, 5'b0} < record_length;
+    after_fits       = {5'(line) + 5'd1, 5'b0} < record_length;
+    lines.below      = source[4:0] < position[4:0];
+    lines.low_valid  = !lines.below && low_fits;
+    lines.high_valid = lines.below ? low_fits : after_fits;
+    lines.word       = record_word + 5'(line);
+    own_lines_of = lines;
   endfunction
 
   // Keep the lowest member
@@ -90,7 +125,6 @@ module lane_hash (
   logic        record_active;
   logic [4:0]  record_word;
   logic [9:0]  record_length;
-  logic        record_cut;
   logic [5:0]  record_words;
   logic [8:0]  position;
   logic [10:0] seq;
@@ -143,6 +177,7 @@ module lane_hash (
   logic        take_one;
   logic        take_any;
   logic        record_end;
+  logic        record_next_held;
 
   assign second_seq  = seq + 11'd1;
   assign first_live  = !squashed(seq, resolve_seq, bound_seq);
@@ -152,7 +187,7 @@ module lane_hash (
   assign take_one    = first_ready && !take_two && 4'(first_live) <= queue_room;
   assign take_any    = take_two || take_one;
   assign record_end  = take_two ? (first_end + 10'd1 == record_length) : (first_end == record_length);
-  assign rec_ready   = !record_active;
+  assign rec_ready   = !record_active && !record_next_held;
 
   // Fetch record words, at most two ahead
   logic fetch_more;
@@ -207,11 +242,44 @@ module lane_hash (
     end
   end
 
+  // Keep the fields of every record in flight once, in the entry that its positions name
+  // A record takes the next entry only when no queued or issued position names it any more, so that the fields
+  // of a position never change while it is in flight.
+  logic [RECORD_BITS-1:0] record_tag;
+  logic [RECORD_BITS-1:0] record_next;
+  logic [LANE_RECORDS-1:0] queue_holds;
+
+  assign record_next = RECORD_BITS'((int'(record_tag) + 1) % LANE_RECORDS);
+
+  always_comb begin
+    for (int r = 0; r < LANE_RECORDS; r++) begin
+      queue_holds[r] = 1'b0;
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        queue_holds[r] = queue_holds[r] | (queue_valid[i] && queue[i].record == RECORD_BITS'(r));
+    end
+  end
+
+  assign record_next_held = |((queue_holds | records_held) & (LANE_RECORDS'(1) << record_next));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      record_tag <= '0;
+    else if (rec_valid && rec_ready)
+      record_tag <= record_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_valid && rec_ready) begin
+      records_word[record_next]   <= rec_word;
+      records_length[record_next] <= rec_length;
+      records_cut[record_next]    <= rec_cut;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rec_valid && rec_ready) begin
       record_word     <= rec_word;
       record_length   <= rec_length;
-      record_cut      <= rec_cut;
       record_words    <= 6'(({1'b0, rec_length} + 11'd31) >> 5);
       record_last_seq <= seq + {1'b0, rec_length} - 11'd1;
     end
@@ -374,6 +442,7 @@ module lane_hash (
   logic        read_queued;
   queue_set_t  read_entry;
   logic [8:0]  read_position;
+  logic [RECORD_BITS-1:0] read_record;
   logic [8:0]  read_bucket;
   logic [4:0]  read_check;
   logic        read_first;
@@ -398,6 +467,7 @@ module lane_hash (
     read_queued       <= head_appended;
     read_entry        <= head_append_entry;
     read_position     <= head_position_now;
+    read_record       <= record_tag;
     read_bucket       <= own_bucket;
     read_check        <= own_check;
     read_first        <= head_first_of_record;
@@ -439,6 +509,10 @@ module lane_hash (
   assign read_own.head        = head_entry[8:0];
   assign read_own.chain_valid = head_taken && chain_entry[15] && chain_entry[13:9] == read_check;
   assign read_own.chain       = chain_entry[8:0];
+  assign read_own.head_lines  = own_lines_of(read_own.head, read_position, records_word[read_record],
+                                             records_length[read_record]);
+  assign read_own.chain_lines = own_lines_of(read_own.chain, read_position, records_word[read_record],
+                                             records_length[read_record]);
 
   // Write the new head, and keep the head it replaces as the bucket's chain entry
   assign head_write        = read_valid;
@@ -505,9 +579,7 @@ module lane_hash (
     first_entry.seq           = seq;
     first_entry.position      = position;
     first_entry.value         = window_bytes[7:0];
-    first_entry.record_word   = record_word;
-    first_entry.record_length = record_length;
-    first_entry.record_cut    = record_cut;
+    first_entry.record        = record_tag;
     first_entry.lookup        = first_hashed && dict_usable;
     first_entry.bucket        = first_mixed[31:19];
     first_entry.check         = first_mixed[18:10];
@@ -579,13 +651,13 @@ module lane_hash (
   assign issue_seq           = issued.seq;
   assign issue_position      = issued.position;
   assign issue_byte          = issued.value;
-  assign issue_record_word   = issued.record_word;
-  assign issue_record_length = issued.record_length;
-  assign issue_record_cut    = issued.record_cut;
+  assign issue_record        = issued.record;
   assign issue_head_valid    = issued_own.head_valid;
   assign issue_head          = issued_own.head;
   assign issue_chain_valid   = issued_own.chain_valid;
   assign issue_chain         = issued_own.chain;
+  assign issue_head_lines    = issued_own.head_lines;
+  assign issue_chain_lines   = issued_own.chain_lines;
   assign issue_lookup        = issued.lookup;
   assign issue_bucket        = issued.bucket;
   assign issue_check         = issued.check;
@@ -679,6 +751,22 @@ module lane_hash (
   always @(posedge clk) begin
     if (!rst_n)
       reset_seen <= 1'b1;
+  end
+
+  // Check that the record of every queued position keeps the fields that it had at the append
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_record_check
+    logic [15:0] appended;
+
+    always_ff @(posedge g_queue[i].entry_clock) begin
+      appended <= {records_cut[record_tag], records_length[record_tag], records_word[record_tag]};
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen && queue_valid[i])
+        assert ({records_cut[queue[i].record], records_length[queue[i].record], records_word[queue[i].record]}
+                == appended)
+          else $error("record %0d of queue entry %0d was replaced while the entry waited", queue[i].record, i);
+    end
   end
 
   // Count the head updates of the record and keep the last one written

@@ -2,7 +2,9 @@
 
 module lane_positions #(
   parameter int LANE_POSITIONS = 24,
-  parameter int LANE_LINES = 12
+  parameter int LANE_LINES = 12,
+  parameter int LANE_RECORDS = 2,
+  localparam int RECORD_BITS = $clog2(LANE_RECORDS)
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -14,9 +16,7 @@ module lane_positions #(
   input  logic [10:0]                      issue_seq,
   input  logic [8:0]                       issue_position,
   input  logic [7:0]                       issue_byte,
-  input  logic [4:0]                       issue_record_word,
-  input  logic [9:0]                       issue_record_length,
-  input  logic                             issue_record_cut,
+  input  logic [RECORD_BITS-1:0]           issue_record,
   input  logic                             issue_head_valid,
   input  logic [8:0]                       issue_head,
   input  logic                             issue_chain_valid,
@@ -24,8 +24,14 @@ module lane_positions #(
   input  logic                             issue_lookup,
   input  logic [12:0]                      issue_bucket,
   input  logic [8:0]                       issue_check,
+  input  logic [7:0]                       issue_head_lines,
+  input  logic [7:0]                       issue_chain_lines,
   output logic                             slot_free_any,
   output logic                             slot_free_last,
+  input  logic [LANE_RECORDS-1:0][4:0]     records_word,
+  input  logic [LANE_RECORDS-1:0][9:0]     records_length,
+  input  logic [LANE_RECORDS-1:0]          records_cut,
+  output logic [LANE_RECORDS-1:0]          records_held,
 
   output logic                             ireq_valid,
   output logic [12:0]                      ireq_bucket,
@@ -111,17 +117,25 @@ module lane_positions #(
   typedef logic [L-1:0] line_set_t;
   typedef logic [LINE_BITS-1:0] line_index_t;
 
+  // The first two lines of an own candidate, worked out by lane_hash
+  typedef struct packed {
+    logic       below;
+    logic       low_valid;
+    logic       high_valid;
+    logic [4:0] word;
+  } own_lines_t;
+
   typedef struct packed {
     logic [10:0] seq;
     logic [8:0]  position;
     logic [7:0]  value;
-    logic [4:0]  record_word;
-    logic [9:0]  record_length;
-    logic        record_cut;
+    logic [RECORD_BITS-1:0] record;
     logic        head_valid;
     logic [8:0]  head;
     logic        chain_valid;
     logic [8:0]  chain;
+    own_lines_t  head_lines;
+    own_lines_t  chain_lines;
     logic [8:0]  check;
     logic        a_valid;
     logic [14:0] a;
@@ -414,16 +428,18 @@ module lane_positions #(
     logic [14:0] b;
   } oldest_fields_t;
 
-  function automatic oldest_fields_t fields_of(input slot_payload_t payload, input logic index_done,
-                                               input logic response, input logic check_equal,
-                                               input logic [14:0] word_a, input logic [14:0] word_b);
+  function automatic oldest_fields_t fields_of(input slot_payload_t payload, input logic [4:0] record_word,
+                                               input logic [9:0] record_length, input logic record_cut,
+                                               input logic index_done, input logic response,
+                                               input logic check_equal, input logic [14:0] word_a,
+                                               input logic [14:0] word_b);
     oldest_fields_t fields;
     fields.ready         = index_done || response;
     fields.position      = payload.position;
     fields.value         = payload.value;
-    fields.record_word   = payload.record_word;
-    fields.record_length = payload.record_length;
-    fields.record_cut    = payload.record_cut;
+    fields.record_word   = record_word;
+    fields.record_length = record_length;
+    fields.record_cut    = record_cut;
     fields.head_valid    = payload.head_valid;
     fields.head          = payload.head;
     fields.chain_valid   = payload.chain_valid;
@@ -456,10 +472,13 @@ module lane_positions #(
     end
   end
 
-  assign at_fields     = fields_of(at_payload, at_index_done, |(index_response_now & at_pointer),
-                                   index_check_equal, index_a, index_b);
-  assign after_fields  = fields_of(after_payload, after_index_done, |(index_response_now & after_pointer),
-                                   index_check_equal, index_a, index_b);
+  assign at_fields     = fields_of(at_payload, records_word[at_payload.record], records_length[at_payload.record],
+                                   records_cut[at_payload.record], at_index_done,
+                                   |(index_response_now & at_pointer), index_check_equal, index_a, index_b);
+  assign after_fields  = fields_of(after_payload, records_word[after_payload.record],
+                                   records_length[after_payload.record], records_cut[after_payload.record],
+                                   after_index_done, |(index_response_now & after_pointer), index_check_equal,
+                                   index_a, index_b);
   assign oldest_fields = release_follows ? after_fields : at_fields;
 
   // Register the oldest position, its slot also as a one-hot set that is slot 0 when no position is oldest
@@ -559,7 +578,8 @@ module lane_positions #(
   // Work out the first two lines of every position's pending candidate before the pick
   // The low line is the candidate's own line less one when its byte lies below the position's byte in the word,
   // and that line is then left out, so both lines are the line or the line after it. The pick carries only the
-  // first line's tag, both valid flags and the choice between the two, and no arithmetic follows it.
+  // first line's tag, both valid flags and the choice between the two, and no arithmetic follows it. The lines
+  // of the own candidates come worked out from lane_hash, which alone holds the fields of their records.
   typedef struct packed {
     logic        own;
     logic        below;
@@ -570,25 +590,18 @@ module lane_positions #(
 
   function automatic pending_t pending_of(input slot_payload_t payload, input logic [1:0] candidate);
     pending_t    found;
-    logic [8:0]  own_source;
+    own_lines_t  own_lines;
     logic [14:0] dict_source;
-    logic [3:0]  own_line;
-    logic [4:0]  own_word;
-    logic        low_fits;
-    logic        after_fits;
-    own_source  = candidate[0] ? payload.chain : payload.head;
+    own_lines   = candidate[0] ? payload.chain_lines : payload.head_lines;
     dict_source = candidate[0] ? payload.b : payload.a;
-    own_line    = own_source[8:5];
-    own_word    = payload.record_word + 5'(own_line);
-    low_fits    = {own_line, 5'b0} < payload.record_length;
-    after_fits  = {5'(own_line) + 5'd1, 5'b0} < payload.record_length;
     found.own   = !candidate[1];
-    found.below = (candidate[1] ? dict_source[4:0] : own_source[4:0]) < payload.position[4:0];
     if (found.own) begin
-      found.low_valid  = !found.below && low_fits;
-      found.high_valid = found.below ? low_fits : after_fits;
-      found.tag        = {1'b1, 5'b0, own_word};
+      found.below      = own_lines.below;
+      found.low_valid  = own_lines.low_valid;
+      found.high_valid = own_lines.high_valid;
+      found.tag        = {1'b1, 5'b0, own_lines.word};
     end else begin
+      found.below      = dict_source[4:0] < payload.position[4:0];
       found.low_valid  = !found.below;
       found.high_valid = found.below || dict_source[14:5] != 10'h3FF;
       found.tag        = {1'b0, dict_source[14:5]};
@@ -1090,6 +1103,16 @@ module lane_positions #(
     end
   end
 
+  // Tell lane_hash which records positions in flight still name
+  always_comb begin
+    for (int r = 0; r < LANE_RECORDS; r++) begin
+      records_held[r] = 1'b0;
+      for (int i = 0; i < N; i++)
+        records_held[r] = records_held[r] | (slot_busy[i] && !slot_dropped[i]
+                                             && slot_payload[i].record == RECORD_BITS'(r));
+    end
+  end
+
   // Write each slot's payload through its own clock gates, one for the issue and one for the index word
   for (genvar i = 0; i < N; i++) begin : g_slot
     logic slot_clock;
@@ -1119,17 +1142,17 @@ module lane_positions #(
     logic [14:0]   b;
 
     always_ff @(posedge slot_clock) begin
-      issued.seq           <= issue_seq;
-      issued.position      <= issue_position;
-      issued.value         <= issue_byte;
-      issued.record_word   <= issue_record_word;
-      issued.record_length <= issue_record_length;
-      issued.record_cut    <= issue_record_cut;
-      issued.head_valid    <= issue_head_valid;
-      issued.head          <= issue_head;
-      issued.chain_valid   <= issue_chain_valid;
-      issued.chain         <= issue_chain;
-      issued.check         <= issue_check;
+      issued.seq         <= issue_seq;
+      issued.position    <= issue_position;
+      issued.value       <= issue_byte;
+      issued.record      <= issue_record;
+      issued.head_valid  <= issue_head_valid;
+      issued.head        <= issue_head;
+      issued.chain_valid <= issue_chain_valid;
+      issued.chain       <= issue_chain;
+      issued.head_lines  <= own_lines_t'(issue_head_lines);
+      issued.chain_lines <= own_lines_t'(issue_chain_lines);
+      issued.check       <= issue_check;
     end
 
     // Clear the candidates at issue and leave their positions as they were
@@ -1264,6 +1287,23 @@ module lane_positions #(
         slot_dropped_age[i] <= '0;
       else if (slot_dropped_age[i] != 4'd15)
         slot_dropped_age[i] <= slot_dropped_age[i] + 4'd1;
+    end
+  end
+
+  // Check that the record of every position in flight keeps the fields that it had at issue
+  for (genvar i = 0; i < N; i++) begin : g_record_check
+    logic [15:0] issued;
+
+    always_ff @(posedge g_slot[i].slot_clock) begin
+      issued <= {records_cut[issue_record], records_length[issue_record], records_word[issue_record]};
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen && slot_busy[i] && !slot_dropped[i])
+        assert ({records_cut[slot_payload[i].record], records_length[slot_payload[i].record],
+                 records_word[slot_payload[i].record]} == issued)
+          else $error("record %0d of slot %0d was replaced while the position was in flight",
+                      slot_payload[i].record, i);
     end
   end
 

@@ -45,6 +45,8 @@ module lzc_lane #(
 
   localparam int N = LANE_POSITIONS;
   localparam int L = LANE_LINES;
+  localparam int RECORDS = 2;
+  localparam int RECORD_BITS = $clog2(RECORDS);
   localparam int RECORD_SLOTS = 8;
 
   // Chains are stitched after synthesis.
@@ -235,9 +237,13 @@ module lzc_lane #(
   logic [10:0]        issue_seq;
   logic [8:0]         issue_position;
   logic [7:0]         issue_byte;
-  logic [4:0]         issue_record_word;
-  logic [9:0]         issue_record_length;
-  logic               issue_record_cut;
+  logic [RECORD_BITS-1:0] issue_record;
+  logic [7:0]         issue_head_lines;
+  logic [7:0]         issue_chain_lines;
+  logic [RECORDS-1:0][4:0] records_word;
+  logic [RECORDS-1:0][9:0] records_length;
+  logic [RECORDS-1:0]      records_cut;
+  logic [RECORDS-1:0]      records_held;
   logic               issue_head_valid;
   logic [8:0]         issue_head;
   logic               issue_chain_valid;
@@ -367,7 +373,9 @@ module lzc_lane #(
   );
 
   // Hash the record positions
-  lane_hash u_hash (
+  lane_hash #(
+    .LANE_RECORDS (RECORDS)
+  ) u_hash (
     .clk                 (clk),
     .rst_n               (reset_n),
     .scan_en             (scan_en),
@@ -391,9 +399,7 @@ module lzc_lane #(
     .issue_seq           (issue_seq),
     .issue_position      (issue_position),
     .issue_byte          (issue_byte),
-    .issue_record_word   (issue_record_word),
-    .issue_record_length (issue_record_length),
-    .issue_record_cut    (issue_record_cut),
+    .issue_record        (issue_record),
     .issue_head_valid    (issue_head_valid),
     .issue_head          (issue_head),
     .issue_chain_valid   (issue_chain_valid),
@@ -401,13 +407,20 @@ module lzc_lane #(
     .issue_lookup        (issue_lookup),
     .issue_bucket        (issue_bucket),
     .issue_check         (issue_check),
+    .issue_head_lines    (issue_head_lines),
+    .issue_chain_lines   (issue_chain_lines),
+    .records_word        (records_word),
+    .records_length      (records_length),
+    .records_cut         (records_cut),
+    .records_held        (records_held),
     .hash_idle           (hash_idle)
   );
 
   // Hold positions in flight and the line buffer
   lane_positions #(
     .LANE_POSITIONS (N),
-    .LANE_LINES     (L)
+    .LANE_LINES     (L),
+    .LANE_RECORDS   (RECORDS)
   ) u_positions (
     .clk                  (clk),
     .rst_n                (reset_n),
@@ -418,9 +431,7 @@ module lzc_lane #(
     .issue_seq            (issue_seq),
     .issue_position       (issue_position),
     .issue_byte           (issue_byte),
-    .issue_record_word    (issue_record_word),
-    .issue_record_length  (issue_record_length),
-    .issue_record_cut     (issue_record_cut),
+    .issue_record         (issue_record),
     .issue_head_valid     (issue_head_valid),
     .issue_head           (issue_head),
     .issue_chain_valid    (issue_chain_valid),
@@ -428,8 +439,14 @@ module lzc_lane #(
     .issue_lookup         (issue_lookup),
     .issue_bucket         (issue_bucket),
     .issue_check          (issue_check),
+    .issue_head_lines     (issue_head_lines),
+    .issue_chain_lines    (issue_chain_lines),
     .slot_free_any        (slot_free_any),
     .slot_free_last       (slot_free_last),
+    .records_word         (records_word),
+    .records_length       (records_length),
+    .records_cut          (records_cut),
+    .records_held         (records_held),
     .ireq_valid           (ireq_valid),
     .ireq_bucket          (ireq_bucket),
     .ireq_slot            (ireq_slot),
