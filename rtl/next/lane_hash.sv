@@ -33,9 +33,9 @@ module lane_hash #(
   output logic [7:0]   issue_byte,
   output logic [RECORD_BITS-1:0] issue_record,
   output logic         issue_head_valid,
-  output logic [8:0]   issue_head,
+  output logic [4:0]   issue_head_byte,
   output logic         issue_chain_valid,
-  output logic [8:0]   issue_chain,
+  output logic [4:0]   issue_chain_byte,
   output logic         issue_lookup,
   output logic [12:0]  issue_bucket,
   output logic [8:0]   issue_check,
@@ -72,11 +72,12 @@ module lane_hash #(
     logic [4:0] word;
   } own_lines_t;
 
+  // Own candidates keep only their byte in the word, since the word gives their line
   typedef struct packed {
     logic       head_valid;
-    logic [8:0] head;
+    logic [4:0] head_byte;
     logic       chain_valid;
-    logic [8:0] chain;
+    logic [4:0] chain_byte;
     own_lines_t head_lines;
     own_lines_t chain_lines;
   } own_t;
@@ -506,12 +507,12 @@ module lane_hash #(
   assign head_taken       = head_known && head_entry[13:9] == read_check;
 
   assign read_own.head_valid  = head_taken;
-  assign read_own.head        = head_entry[8:0];
+  assign read_own.head_byte   = head_entry[4:0];
   assign read_own.chain_valid = head_taken && chain_entry[15] && chain_entry[13:9] == read_check;
-  assign read_own.chain       = chain_entry[8:0];
-  assign read_own.head_lines  = own_lines_of(read_own.head, read_position, records_word[read_record],
+  assign read_own.chain_byte  = chain_entry[4:0];
+  assign read_own.head_lines  = own_lines_of(head_entry[8:0], read_position, records_word[read_record],
                                              records_length[read_record]);
-  assign read_own.chain_lines = own_lines_of(read_own.chain, read_position, records_word[read_record],
+  assign read_own.chain_lines = own_lines_of(chain_entry[8:0], read_position, records_word[read_record],
                                              records_length[read_record]);
 
   // Write the new head, and keep the head it replaces as the bucket's chain entry
@@ -653,9 +654,9 @@ module lane_hash #(
   assign issue_byte          = issued.value;
   assign issue_record        = issued.record;
   assign issue_head_valid    = issued_own.head_valid;
-  assign issue_head          = issued_own.head;
+  assign issue_head_byte     = issued_own.head_byte;
   assign issue_chain_valid   = issued_own.chain_valid;
-  assign issue_chain         = issued_own.chain;
+  assign issue_chain_byte    = issued_own.chain_byte;
   assign issue_head_lines    = issued_own.head_lines;
   assign issue_chain_lines   = issued_own.chain_lines;
   assign issue_lookup        = issued.lookup;

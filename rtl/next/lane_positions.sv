@@ -18,9 +18,9 @@ module lane_positions #(
   input  logic [7:0]                       issue_byte,
   input  logic [RECORD_BITS-1:0]           issue_record,
   input  logic                             issue_head_valid,
-  input  logic [8:0]                       issue_head,
+  input  logic [4:0]                       issue_head_byte,
   input  logic                             issue_chain_valid,
-  input  logic [8:0]                       issue_chain,
+  input  logic [4:0]                       issue_chain_byte,
   input  logic                             issue_lookup,
   input  logic [12:0]                      issue_bucket,
   input  logic [8:0]                       issue_check,
@@ -131,9 +131,9 @@ module lane_positions #(
     logic [7:0]  value;
     logic [RECORD_BITS-1:0] record;
     logic        head_valid;
-    logic [8:0]  head;
+    logic [4:0]  head_byte;
     logic        chain_valid;
-    logic [8:0]  chain;
+    logic [4:0]  chain_byte;
     own_lines_t  head_lines;
     own_lines_t  chain_lines;
     logic [8:0]  check;
@@ -441,9 +441,9 @@ module lane_positions #(
     fields.record_length = record_length;
     fields.record_cut    = record_cut;
     fields.head_valid    = payload.head_valid;
-    fields.head          = payload.head;
+    fields.head          = {4'(payload.head_lines.word - record_word), payload.head_byte};
     fields.chain_valid   = payload.chain_valid;
-    fields.chain         = payload.chain;
+    fields.chain         = {4'(payload.chain_lines.word - record_word), payload.chain_byte};
     fields.a_valid       = response ? check_equal : payload.a_valid;
     fields.a             = response ? word_a : payload.a;
     fields.b_valid       = response ? check_equal && word_b != word_a : payload.b_valid;
@@ -1147,9 +1147,9 @@ module lane_positions #(
       issued.value       <= issue_byte;
       issued.record      <= issue_record;
       issued.head_valid  <= issue_head_valid;
-      issued.head        <= issue_head;
+      issued.head_byte   <= issue_head_byte;
       issued.chain_valid <= issue_chain_valid;
-      issued.chain       <= issue_chain;
+      issued.chain_byte  <= issue_chain_byte;
       issued.head_lines  <= own_lines_t'(issue_head_lines);
       issued.chain_lines <= own_lines_t'(issue_chain_lines);
       issued.check       <= issue_check;

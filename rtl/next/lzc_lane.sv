@@ -245,9 +245,9 @@ module lzc_lane #(
   logic [RECORDS-1:0]      records_cut;
   logic [RECORDS-1:0]      records_held;
   logic               issue_head_valid;
-  logic [8:0]         issue_head;
+  logic [4:0]         issue_head_byte;
   logic               issue_chain_valid;
-  logic [8:0]         issue_chain;
+  logic [4:0]         issue_chain_byte;
   logic               issue_lookup;
   logic [12:0]        issue_bucket;
   logic [8:0]         issue_check;
@@ -401,9 +401,9 @@ module lzc_lane #(
     .issue_byte          (issue_byte),
     .issue_record        (issue_record),
     .issue_head_valid    (issue_head_valid),
-    .issue_head          (issue_head),
+    .issue_head_byte     (issue_head_byte),
     .issue_chain_valid   (issue_chain_valid),
-    .issue_chain         (issue_chain),
+    .issue_chain_byte    (issue_chain_byte),
     .issue_lookup        (issue_lookup),
     .issue_bucket        (issue_bucket),
     .issue_check         (issue_check),
@@ -433,9 +433,9 @@ module lzc_lane #(
     .issue_byte           (issue_byte),
     .issue_record         (issue_record),
     .issue_head_valid     (issue_head_valid),
-    .issue_head           (issue_head),
+    .issue_head_byte      (issue_head_byte),
     .issue_chain_valid    (issue_chain_valid),
-    .issue_chain          (issue_chain),
+    .issue_chain_byte     (issue_chain_byte),
     .issue_lookup         (issue_lookup),
     .issue_bucket         (issue_bucket),
     .issue_check          (issue_check),
