@@ -1345,12 +1345,16 @@ outline.
      - 3.289, 11,492 cycles
      - 1b5bb74
    * - cells, flat
-     - 77,643 cells, 10,390.5 um2, 21.4% over the outline's 8,558 um2 (74,307 cells and 16.0% at a0ad057)
-     - 7b40080
+     - 76,009 cells, 10,157.4 um2, 18.7% over the outline's 8,558 um2 (77,643 cells and 21.4% at 7b40080, 74,307
+       cells and 16.0% at a0ad057)
+     - 593b17a
    * - setup WNS at SS, synthesized netlist without wires or clock tree
-     - -194 ps against the period of 1,176 ps (-221 ps at ccd7156, -837 ps at a0ad057, -1,666 ps at branch commit
-       610c52c)
-     - 7b40080
+     - -166 ps against the period of 1,176 ps (-194 ps at 7b40080, -221 ps at ccd7156, -837 ps at a0ad057, -1,666 ps
+       at branch commit 610c52c)
+     - 593b17a
+   * - the same with the SRAM outputs' arrival given to ABC (``make synth-next``)
+     - -69 ps, 78,199 cells, 10,409.3 um2, 21.6% over the outline
+     - c1655d5
 
 The RTL of branch commit 610c52c landed as ``rtl/next`` at 8733623, and the cells of each unit are given in Cells
 above. Its worst setup path runs from the resolve pointer through the squash compares, the pick of a pending candidate
@@ -1376,12 +1380,17 @@ shortened as follows, and the changes are described in the record "Lane engine R
    * - 7b40080
      - 1.32
      - for another 251 um2
+   * - 593b17a
+     - 1.29
+     - the fields of each record held once for the positions in flight, and the lines of the own candidates worked
+       out once as their head word is read, for 233 um2 less
 
 A registered pick shortens the path by 220 ps but costs 2.9% of throughput, so the pick is not registered. The work
 that is done in the same cycle took out the reference port, the result register and the demand register, and the rest
 of it must still be split over cycles. The splits that were measured cost more throughput than the lane bound allows.
-Note that ABC maps the paths from the history SRAM without the SRAM's 240 ps, so their slack after synthesis moves by
-about 100 ps from one synthesis to the next.
+Note that ABC maps the paths from the history SRAM without the SRAM's 240 ps in the lane's synthesis, so their slack
+after synthesis moves by about 100 ps from one synthesis to the next. ``make synth-next`` gives ABC that arrival,
+with an ABC script of its own that keeps it, and the worst path is then in the pick, which no SRAM reaches.
 
 The RTL differs from the rules of this section in these points:
 
@@ -1445,10 +1454,11 @@ The following need a decision or a measurement that has not been made.
 * The model has no counter of next-step requests made and used, and the variant that requests ahead only from a
   candidate's second step has not been run.
 * The figures with 20 positions, 10 entries and the accept rule were run with the rules alone only.
-* The next lane RTL synthesizes 21.4% over the outline's budget of synthesized cells (see RTL).
+* The next lane RTL synthesizes 18.7% over the outline's budget of synthesized cells (see RTL).
 * Whether the non-owner grant order and the reject paths stay has not been decided.
-* The next lane RTL misses setup at SS by 194 ps on its synthesized netlist (see RTL). How the same-cycle work is
-  split over cycles, and what that costs in throughput, has not been decided.
+* The next lane RTL misses setup at SS by 166 ps on its synthesized netlist, and by 69 ps with the SRAM outputs'
+  arrival given to ABC (see RTL). How the same-cycle work is split over cycles, and what that costs in throughput,
+  has not been decided.
 * The model keeps cached dictionary lines while a lane holds no position. What dropping them then costs has not been
   measured.
 * The compression figures, the rows of today's rules and ``mix512`` were not checked by the review.

@@ -304,7 +304,9 @@ Checks
      - 3.191 in ``make bench-next`` at 24 positions and 12 line entries, all 12 runs passing, against 3.289 in the
        model at the same rules; 74,276 cells flat, 16.1% over the outline's budget; setup -1,666 ps at SS on the
        synthesized netlist, -837 ps at a0ad057 with 74,307 cells and 3.192, -221 ps at ccd7156 with 75,126 cells
-       and the same 3.192, -194 ps at 7b40080 with 77,643 cells and the same 3.192
+       and the same 3.192, -194 ps at 7b40080 with 77,643 cells and the same 3.192, -166 ps at 593b17a with 76,009
+       cells (18.7% over the outline) and the same 3.192, -69 ps with 78,199 cells (21.6%) in ``make synth-next`` at
+       c1655d5, which gives ABC the SRAM outputs' arrival
    * - ``signoff run`` in full, routed lane
      - f88917e
      - FAIL: 23 checks pass, every slack item met (setup +0.002 ns, hold +0.003 ns); electrical, clocks, ir, rtl and

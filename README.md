@@ -24,7 +24,7 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 | throughput, sustained workload | at least 3.0 record bytes per cycle | 1.525 (missed) | `workload` bench run, e4edd38, unchanged at 7ae987c |
 | throughput model of the frozen RTL | within 5% of the bench | 1.562 against 1.525 at 8 positions (2.4%) | `runs/engine_accounting.rst`, 407ca57 |
 | throughput model of the next engine's rules | at least 3.3 | 3.40 at 24 positions, without three of the RTL's pipeline cycles | `runs/engine_rules.rst`, 407ca57 |
-| throughput of the next engine's RTL (`rtl/next`, not the build) | at least 3.0 | 3.191 on the workload, 3.0% under the model at its rules; setup -194 ps at SS after synthesis (7b40080, 3.192) and 21.4% over the outline (missed) | `make bench-next`, `runs/engine_rtl.rst`, 4f5f8e3 |
+| throughput of the next engine's RTL (`rtl/next`, not the build) | at least 3.0 | 3.191 on the workload, 3.0% under the model at its rules; at 593b17a 3.192, setup -166 ps at SS after synthesis and 18.7% over the outline, -69 ps and 21.6% with the SRAM outputs' arrival given to ABC (c1655d5) (missed) | `make bench-next`, `make synth-next`, `runs/engine_rtl.rst`, 4f5f8e3 |
 | bank latency, every lane and bank | at most 8 cycles, equal for all | 6 cycles for all 32 pairs on the RTL and on the routed bb93246 top with the a6e43a1 lane and with its own lane | `make bank-latency`, `make bank-latency-netlist`, 037f809 |
 | cells per lane | estimate 24,000, plan 55,600 | 52,465 after synthesis (65,541 at c4748c0); 77,718 routed at a6e43a1 | `runs/lane_area.rst`, 7ae987c |
 | cells at the top | about 15,000 | 20,437 after synthesis (missed) | `runs/positions.rst`, 5712bb4 |
@@ -61,6 +61,7 @@ only, rumur.
 | `make test` | the test suite of every landing: model tests, lock, design and bench of both levels, the bank-latency bench, `make bench` with its bad inputs, the random-start runs, the lane's flow through placement with its checks, early sign-off of the top |
 | `make bench` | every run of the top-level testbench on the RTL, with the lane accounting, each lane held to the throughput model in the workload run, and the bank rules at the lane ports, all for the lane engine that `LANE_ENGINE` names (`frozen` or `next`) |
 | `make bench-next` | the same runs on the next lane engine's RTL, with the files of `rtl/next` in place of their namesakes, the cases of `tests/cases/next`, its bank rules and its lane bound |
+| `make synth-next` | synthesis and timing at SS of the next lane engine's RTL in `build/next/synth`, by the lane's script and constraints, with the SRAM outputs' arrival given to ABC |
 | `make test-lane-bound-bad`, `make test-bank-rules-bad` | the workload run with every lane held to 5% below the model, and with the next engine's bank rules on today's lane; both must fail |
 | `make reset-start` | every run of the testbench from the random start states of gate simulation, and two short runs from 29 more |
 | `make bank-latency` | the bank latency of every lane and bank |
@@ -113,8 +114,9 @@ again from that stage. Open, each with its figure in `signoff/pending` and its c
   bench within 2.4% and shows that more positions alone reach only 2.53. The rules of the next engine, specified in
   `doc/specification.rst` and reviewed before their RTL, give 3.40 at 24 positions in the model once the single
   reference port, the hash stages and the result-register decision leave the pipeline. Their RTL in `rtl/next` gives
-  3.191 in `make bench-next`, but it misses setup at SS by 194 ps and is 21.4% over the lane's outline, so the frozen
-  RTL stays the build (`runs/engine_rtl.rst`).
+  3.191 in `make bench-next` (3.192 at 593b17a), but it misses setup at SS by 166 ps and is 18.7% over the lane's
+  outline (69 ps and 21.6% in `make synth-next`, which gives ABC the SRAM outputs' arrival), so the frozen RTL stays
+  the build (`runs/engine_rtl.rst`).
 - The top's clock trunks left the crowded spine in global routing, whose congestion passes moved them round the
   dictionary banks (one net 104 ps against 14 on placement estimates), so a tree balanced on estimates spread by up to
   350 ps once routed. From commit 29fa9a6 the top routes resistance-aware and every clock net reads within 5 ps of its
