@@ -50,6 +50,31 @@ split_slow_clock_sinks 55
 # is repaired too
 unset_case_analysis [get_ports scan_en]
 eco_split_slow_nets 280 320
+
+# Put a repeater halfway along the input wire of each new split buffer that
+# lies more than 100 um from its driver. A group of loads far from the driver
+# keeps the whole wire ahead of its buffer, and the second round split four
+# such wires again, each into one buffer beside its single load, leaving 0.32
+# to 0.41 ns at SS.
+set block [ord::get_db_block]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match eco_split_* [$inst getName]] || [dict exists $before [$inst getName]]} continue
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x0 y0
+    lassign [$input getAvgXY] found x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= [ord::microns_to_dbu 100]} continue
+    set pin [sta::find_pin [$inst getName]/A]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]] \
+      -buffer_name eco_repeat_$repeaters -net_name eco_repeat_net_$repeaters
+    incr repeaters
+  }
+}
+puts "eco: $repeaters repeaters on split buffers' inputs"
 repair_design -slew_margin 10 -cap_margin 10
 
 # Repair setup with scan_en low, as in functional mode, then hold with it free
