@@ -215,6 +215,16 @@ routed lane's figures are from extracted parasitics with its built tree, at SS a
      - 27,143
      -
      - ``top_rebuild.rst``
+   * - final-39bc854 top
+     - 58c4163, grt-123aa71 routed with the ECO of 39bc854, lane views of swap-7f7dd1b
+     - top
+     - full sign-off: routing clean after 15 passes (59 minutes on 8 threads), two ECO rounds; hold +0.002 ns at
+       FF, port skew 57.6 ps at SS, IR 1.15% and 1.10%, DRC and LVS pass, 4 pins over the slew limit
+     - +0.025
+     - 0.0
+     - 27,418
+     - 60.3%
+     - ``top_final.rst``
    * - synth-7ae987c lane
      - 7ae987c, ``LANE_POSITIONS`` = 8
      - lane
@@ -411,6 +421,10 @@ Checks
      - ba356d2 on the route-bb93246 top with either lane
      - pass with ``scan_out`` left out. With it, on the eco-a6e43a1 lanes, 19 of the 20 ``scan_out`` bits stay
        unknown until the first shift, because their chains end on flip-flops without a reset
+   * - gate simulation of the top's final netlist (sign-off's gatesim in the full run of final-39bc854)
+     - 58c4163
+     - pass: all 12 runs on the synthesized and the final netlist, each from seed1, seed2, seed3 and ones
+       (``top_final.rst``)
    * - every bench run from random start states (``make reset-start``), with the reset-length and first-cycle checks
      - e8f8b6a
      - pass: 48 of 48 from seed1, seed2, seed3 and ones, and 58 of 58 from seeds 4 to 32

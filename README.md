@@ -36,16 +36,16 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 | lane DRC, LVS, router violations | none | pass (48 of 240 windows), pass, 0 | lane sign-off, 7f7dd1b |
 | lane slew, capacitance, fanout | Liberty's limits (320 ps slew) | none over (met) | lane sign-off, 7f7dd1b |
 | static IR drop, lane | 1% of 3% | 0.76% (5.3 mV) worst rail (met); 1.21% VDD before the SRAM clock leaves were moved (15c11e6) | lane sign-off, `runs/lane_routed.rst`, 7f7dd1b |
-| static IR drop, top with the first lane | 2% of 3% | 5.61% VDD, 5.18% VSS (missed) | top sign-off, `runs/top_routed.rst`, bb93246 |
-| static IR drop, top, grid of 9f2d29e | 2% of 3% | 1.19% VDD, 1.10% VSS (met in a partial sign-off of the routed top of flow ce19e85 before its ECO); 1.95% summed with the lane | partial top sign-off, `runs/top_rebuild.rst`, c5f0478 |
-| top setup and hold, routed | not negative | setup +0.008 ns at SS (met at every corner), hold -0.026 ns at FF on 26 endpoints (missed), routed top of flow ce19e85 before its ECO; setup -0.089 ns, hold -0.060 ns at bb93246 | partial top sign-off, `runs/top_rebuild.rst`, c5f0478; top sign-off, bb93246 |
-| top DRC-free routing, LVS, RTL comparison | pass | router 0 violations, LVS pass, rtl pass | top sign-off, bb93246 |
-| SLVT share | at most 35% of cells | 7.2% lane routed, 11.3% top after global routing | `make check-threshold`, lane sign-off |
+| static IR drop, top | 2% of 3% | 1.15% VDD, 1.10% VSS (met); 1.91% at most summed with the lane's 0.76% | top sign-off, `runs/top_final.rst`, 58c4163 |
+| top setup and hold, routed, both modes, SS, TT and FF | not negative | setup +0.025 ns at SS; hold +0.002 ns at FF and +0.012 ns at TT (met) | top sign-off, `runs/top_final.rst`, 58c4163 |
+| top port skew, clock slew | 58.8 ps (5%), 60 ps at TT | 57.6 ps at SS; 45.6 ps (met) | top sign-off, 58c4163 |
+| top slew and capacitance | Liberty's limits (320 ps slew) | 4 pins over at SS, worst 0.406 ns (missed); none over capacitance | top sign-off, 58c4163 |
+| top routing, DRC, LVS, RTL comparison, gate simulation | pass | router 0 violations, DRC pass, LVS pass, rtl pass, every bench run passes on the final netlist | top sign-off, 58c4163 |
+| SLVT share | at most 35% of cells | 7.2% lane routed, 15.6% top routed | `make check-threshold`, lane sign-off, the top's final stage of 39bc854 |
 | coverage | 90% of lines and branches | lane 98.6% and 97.7%; top 98.9% and 98.1% | sign-off, f88917e and CI |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 15 (flow 7f7dd1b); top 24 and 17 (missed, 96279d7) | `runs/mutants.rst`, lane sign-off |
 
-The top is routed (commit bb93246) with the lanes of the first pass, and its full `signoff run` is recorded in
-`runs/top_routed.rst`.
+The top's full `signoff run` at 58c4163 is recorded in `runs/top_final.rst` and `runs/signoff.csv`.
 
 ## Tools
 
@@ -87,28 +87,19 @@ minutes) and the two sign-off runs (27.5 minutes) set the time, which is still o
 
 ## Status
 
-The lane's engine is frozen at commit 5712bb4. Its area work (commit 7ae987c, `runs/lane_area.rst`) loads wide
-registers through clock gates and shrinks the hash unit, 52,465 cells against 65,541 before, with the workload bench
-unchanged to the cycle. The reset distribution of commit 795f8b1 (`runs/reset_start.rst`) holds every register in
-reset from the first edge. The lane of the present RTL has been routed and run through sign-off in full once (flow
-of commit 15c11e6, `runs/lane_routed.rst`). 25 checks pass, clocks among them. Hold misses by 1.7 ps on two scan
-inputs and the VDD drop reaches 1.21% against 1%. The trim stage of cfc0ad2 moves the SRAM clock leaves under the
-grid, and the second sign-off run passes 27 checks with the drop within 1%. Hold still missed by 10 ps on 21 scan
-inputs, because the trim repairs it before routing every net again. The hold stage of 7f7dd1b repairs hold on the
-trim's extraction and routes every net but the clock tree's again, and its swap stage mends the one setup miss that
-this route left by swapping 12 cells to SLVT in place. The lane's sign-off on that flow ends `SIGNOFF PASS` with all
-28 checks passing (setup +0.015 ns, hold +0.006 ns). The top's last signed-off build is that of commit bb93246
-(`runs/top_routed.rst`). The top of flow ce19e85, built on the signed-off lane's views with the specification's die,
-the scan reorder and the bank clock lead, routed clean in 26 passes (4 hours 33 minutes on 8 threads). On its
-extraction, with the constraints read after the parasitics as sign-off reads them, it gives setup +0.008 ns and hold
--0.026 ns before its ECO, and a partial sign-off of it agrees: setup passes at every corner, the drop is 1.19% on
-VDD and 1.10% on VSS against 2%, the port registers reach 68.1 ps from their mean at SS against 58.8, and 12 pins are
-over the slew limit. The ECO's detailed routing had not converged when the run was stopped, so this top has no
-final database and no sign-off run (`runs/top_rebuild.rst`). The last ten routing passes ran in one spot between the
-dictionary banks, packed with about a thousand hold buffers on the banks' write data, because the tree stage could
-not clock the banks ahead of their input registers. The tree stage of 123aa71 now feeds each bank from a chain of
-its own, which at global routing leaves 2,953 hold cells against 3,954 and setup +0.010 ns, and the next top starts
-again from that stage. Open, each with its figure in `signoff/pending` and its cause in `runs/`:
+The lane's engine is frozen at commit 5712bb4, with the area work of 7ae987c (`runs/lane_area.rst`) and the reset
+distribution of 795f8b1 (`runs/reset_start.rst`). The lane of flow 7f7dd1b passes sign-off in full (`SIGNOFF PASS`,
+28 checks, setup +0.015 ns, hold +0.006 ns, `runs/lane_routed.rst`).
+
+The top of flow 39bc854 is built on that lane's views. Its tree stage feeds each SRAM bank from a clock chain of its
+own, which halved the hold buffers between the banks, and its route was clean after 15 passes in 59 minutes on 8
+threads, where the top of ce19e85 had taken 4 hours 33 minutes. Two ECO rounds on the extracted wires then brought
+the port registers within 5% of the period, gave the three slow clock pins of lane 2's index return a leaf buffer,
+and repaired hold. Its full sign-off run at 58c4163 passes setup, hold, clocks, IR drop, DRC, LVS and gate
+simulation on the final netlist, and misses only the slew limit on 4 pins, beside the rows that were already
+pending (`runs/top_final.rst`). Those four are split buffers placed far from their drivers, and the ECO of d78edec
+puts a repeater on each such wire. A build of that ECO has not yet been judged by a full run. Open, each with its
+figure in `signoff/pending` and its cause in `runs/`:
 
 - The sustained workload gives 1.525 record bytes per cycle against 3.0. The model of the frozen RTL agrees with the
   bench within 2.4% and shows that more positions alone reach only 2.53. The rules of the next engine, specified in
@@ -117,18 +108,7 @@ again from that stage. Open, each with its figure in `signoff/pending` and its c
   3.191 in `make bench-next` (3.192 at 593b17a), but it misses setup at SS by 166 ps and is 18.7% over the lane's
   outline (69 ps and 21.6% in `make synth-next`, which gives ABC the SRAM outputs' arrival), so the frozen RTL stays
   the build (`runs/engine_rtl.rst`).
-- The top's clock trunks left the crowded spine in global routing, whose congestion passes moved them round the
-  dictionary banks (one net 104 ps against 14 on placement estimates), so a tree balanced on estimates spread by up to
-  350 ps once routed. From commit 29fa9a6 the top routes resistance-aware and every clock net reads within 5 ps of its
-  estimate. The global route stage then ends at setup -0.047 ns and hold -0.066 ns with 6,189 hold buffers. Hold padding at endpoint pins (f2fa6e5) and gate moves along their own clock path (b703056) are in the
-  flow but in no routed top yet (`runs/top_clock_tree.rst`). Port skew, setup, hold and slew at the top stay open
-  until a top is routed and signed off, and the top's ECO repaired slew and setup on the bb93246 top but its routing
-  of 3,526 nets stalled (`runs/top_eco.rst`). A trial top with both (flow 1a5c197) reached global routing at setup
-  -0.044 ns and hold -0.028 ns with 7,526 hold buffers, every branch within 26 ps of the free registers. Its detailed
-  routing stalled at the die's centre, where global placement had packed the crossbar (86% of the markers in 25 x 50
-  um). From commit c073f9c the top's placement keeps a site free beside every cell (`runs/top_route_trial.rst`).
-- The top's IR drop was 5.6% at bb93246. With the grid of commit 9f2d29e and the bumps of the specification's die,
-  a partial sign-off of the routed top of flow ce19e85 gives 1.19% and 1.10%, within the top's 2%, so it is no longer
-  open; the full run of a final top must confirm it.
+- 4 pins of the top are over the slew limit at SS, worst 0.406 ns (`runs/top_final.rst`).
+- The benches catch 24 of 30 mutants at the top against 26 (`runs/mutants.rst`).
 - The top has 20,427 cells after synthesis against an estimate of 15,000.
 
