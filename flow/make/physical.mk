@@ -98,7 +98,16 @@ $(eval $(call phys_stage,lzc_lane,final,build/lzc_lane/swap.odb $(PHYS_SDC_lzc_l
 # The final stage writes the netlist, the DEF and the parasitics beside the database
 build/lzc_lane/final.def build/lzc_lane/final.v build/lzc_lane/final.pg.v $(foreach corner,SS TT FF,build/lzc_lane/final.$(corner).spef): build/lzc_lane/final.odb
 
-build/lzc_lane/final.gds: build/lzc_lane/final.odb build/lzc_lane/final.def flow/late/gds.sh
+# A GDS is written again only when the content of its inputs changes, since
+# each writing stamps it with the time and changes its digest
+define gds_inputs
+build/$(1)/final.gds.sha256: $(2) flow/late/gds.sh phys-inputs
+	@{ sha256sum $$(filter-out phys-inputs,$$^); echo "platform $$(PLATFORM_DIR)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) gds: inputs changed"; fi
+endef
+$(eval $(call gds_inputs,lzc_lane,build/lzc_lane/final.odb build/lzc_lane/final.def))
+
+build/lzc_lane/final.gds: build/lzc_lane/final.gds.sha256
 	@echo "lzc_lane gds"
 	@PLATFORM_DIR=$(PLATFORM_DIR) bash flow/late/gds.sh lzc_lane $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(LANE_MACROS)))
 
@@ -161,7 +170,8 @@ $(eval $(call phys_stage,kinvara_lzc,final,build/kinvara_lzc/swap.odb $(PHYS_SDC
 build/kinvara_lzc/final.def build/kinvara_lzc/final.v build/kinvara_lzc/final.pg.v $(foreach corner,SS TT FF,build/kinvara_lzc/final.$(corner).spef): build/kinvara_lzc/final.odb
 
 # The top's GDS holds the lane's four times
-build/kinvara_lzc/final.gds: build/kinvara_lzc/final.odb build/kinvara_lzc/final.def build/lzc_lane/final.gds flow/late/gds.sh
+$(eval $(call gds_inputs,kinvara_lzc,build/kinvara_lzc/final.odb build/kinvara_lzc/final.def build/lzc_lane/final.gds))
+build/kinvara_lzc/final.gds: build/kinvara_lzc/final.gds.sha256
 	@echo "kinvara_lzc gds"
 	@PLATFORM_DIR=$(PLATFORM_DIR) GDS_BLOCKS=build/lzc_lane/final.gds bash flow/late/gds.sh kinvara_lzc \
 	  $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(TOP_MACROS) $(LANE_MACROS))) build/lzc_lane/views/lzc_lane.lef
