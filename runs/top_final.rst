@@ -107,3 +107,83 @@ input as a slow load and split its net again, into one buffer beside that load.
 The ECO of d78edec puts a BUFx6f halfway along the input wire of every split buffer of the round that lies more than
 100 um from its driver. On the final database 91 split buffers are that far out. The first round of that ECO placed
 88 such repeaters, and it is being run again on the routed top of this record in a build folder of its own.
+
+Repeaters on split wires
+------------------------
+
+``make final-top`` with the ECO of d78edec ran from the same routed database in a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``eco``
+     - ``eco2``
+   * - nets split for slow loads
+     - 95 nets, 123 buffers
+     - 17 nets, 20 buffers
+   * - repeaters on split buffers more than 100 um from their driver
+     - 88
+     - 10
+   * - hold repair
+     - 54 endpoints, 99 buffers
+     - 21 endpoints, 23 buffers
+   * - routing of the changes
+     - 403 cells changed, 5,317 nets ripped up; clean after 9 passes
+     - clean after 7 passes, 20 minutes
+
+The swap stage listed no pin over its slew or capacitance limit and swapped nothing. The final stage gives setup
++0.028 ns and hold +0.004 ns, with 27,510 cells.
+
+Its full sign-off run (``signoff run signoff/kinvara_lzc.toml -j 12 --record``, at c64259a with the pending rows
+of that commit, 56 minutes) finds no pin over the slew limit, and 25 checks pass:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kinvara_lzc (not signed off): 25 passed; failed: clocks, electrical; open: mutants, goals
+
+Electrical failed only because the row of the four slew pins still stood over it, and that row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - setup, func
+     - +0.029 ns at SS (``s_axis_tvalid`` to ``cfg_dict_data[185]``), +0.162 ns at TT, +0.218 ns at FF
+   * - hold, both modes
+     - +0.020 ns at SS, +0.014 ns at TT, +0.005 ns at FF
+   * - slew, capacitance
+     - none over; worst slew 0.271 ns at TT
+   * - clock slew at TT
+     - 45.9 ps against 60
+   * - port skew
+     - 59.1 ps at SS against 58.8 (missed), 50.6 at TT, 45.8 at FF
+   * - IR drop
+     - 1.15% on VDD and 1.10% on VSS
+   * - routing, DRC, LVS, gate simulation
+     - pass
+   * - power
+     - 260.5 mW
+
+Its figures replace the first run's in ``runs/signoff.csv``. The port skew miss:
+
+.. code-block:: text
+
+   FAIL  clocks       9 of 10 items passed, 674 s
+           fail port_skew/func/SS/clk: 0.059131 ns (at most 0.0588),
+           u_xbar.g_bank[0].u_index_arbiter.request_addr[36]$_DFF_P_/CLK at 0.5064, mean 0.5655; 1 of 612 port registers over
+
+The same register was the worst in the first run, 57.6 ps early. The flow's list of port registers holds 605
+registers against sign-off's 612, and this one is not in it, so the ECO neither measured nor moved it. The ECO
+advances only late registers, and this one is early.
+
+Flat timing and the other checks
+--------------------------------
+
+``make own-checks`` ran on the first top of this record (flow 39bc854). The M6 bands, outline, channels and SLVT
+share pass, scan shifts through all 20 chains of the assembled netlist, the four-state reset and the bank latency
+pass on the final netlists, and every random-start run passes. ``make check-ir`` adds the two levels' drops per rail
+to 1.83% on VDD (lane 0.68%, top 1.15%) and 1.86% on VSS (0.76% and 1.10%), against 3%. Flat timing across both levels passes in shift mode
+and at FF, but misses setup at SS in functional mode by 5.3 ps on one path, from ``rst_n`` to
+``u_lane1/reset_n$_DFF_P_/D``, the lane's first reset register, which the lane's timing view passes.

@@ -36,16 +36,17 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 | lane DRC, LVS, router violations | none | pass (48 of 240 windows), pass, 0 | lane sign-off, 7f7dd1b |
 | lane slew, capacitance, fanout | Liberty's limits (320 ps slew) | none over (met) | lane sign-off, 7f7dd1b |
 | static IR drop, lane | 1% of 3% | 0.76% (5.3 mV) worst rail (met); 1.21% VDD before the SRAM clock leaves were moved (15c11e6) | lane sign-off, `runs/lane_routed.rst`, 7f7dd1b |
-| static IR drop, top | 2% of 3% | 1.15% VDD, 1.10% VSS (met); 1.91% at most summed with the lane's 0.76% | top sign-off, `runs/top_final.rst`, 58c4163 |
-| top setup and hold, routed, both modes, SS, TT and FF | not negative | setup +0.025 ns at SS; hold +0.002 ns at FF and +0.012 ns at TT (met) | top sign-off, `runs/top_final.rst`, 58c4163 |
-| top port skew, clock slew | 58.8 ps (5%), 60 ps at TT | 57.6 ps at SS; 45.6 ps (met) | top sign-off, 58c4163 |
-| top slew and capacitance | Liberty's limits (320 ps slew) | 4 pins over at SS, worst 0.406 ns (missed); none over capacitance | top sign-off, 58c4163 |
-| top routing, DRC, LVS, RTL comparison, gate simulation | pass | router 0 violations, DRC pass, LVS pass, rtl pass, every bench run passes on the final netlist | top sign-off, 58c4163 |
+| static IR drop, top | 2% of 3% | 1.15% VDD, 1.10% VSS (met); summed with the lane, 1.83% VDD and 1.86% VSS against 3% (`make check-ir`) | top sign-off, `runs/top_final.rst`, 58c4163 |
+| top setup and hold, routed, both modes, SS, TT and FF | not negative | setup +0.029 ns at SS; hold +0.005 ns at FF and +0.014 ns at TT (met) | top sign-off of flow d78edec, `runs/top_final.rst` |
+| top port skew, clock slew | 58.8 ps (5%), 60 ps at TT | 59.1 ps at SS on one register (missed), 57.6 ps on the top of 39bc854; 45.9 ps (met) | top sign-off of flow d78edec |
+| top slew and capacitance | Liberty's limits (320 ps slew) | none over (met); 4 pins over at SS on the top of 39bc854 | top sign-off of flow d78edec |
+| top routing, DRC, LVS, RTL comparison, gate simulation | pass | router 0 violations, DRC pass, LVS pass, rtl pass, every bench run passes on the final netlist | top sign-off of flow d78edec |
+| flat timing across both levels, both modes, SS and FF | not negative | setup -5.3 ps at SS in functional mode on one path, `rst_n` to lane 1's first reset register (missed); FF and shift mode pass | `make flat-timing-final` on the top of 39bc854 |
 | SLVT share | at most 35% of cells | 7.2% lane routed, 15.6% top routed | `make check-threshold`, lane sign-off, the top's final stage of 39bc854 |
 | coverage | 90% of lines and branches | lane 98.6% and 97.7%; top 98.9% and 98.1% | sign-off, f88917e and CI |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 15 (flow 7f7dd1b); top 24 and 17 (missed, 96279d7) | `runs/mutants.rst`, lane sign-off |
 
-The top's full `signoff run` at 58c4163 is recorded in `runs/top_final.rst` and `runs/signoff.csv`.
+The top's full `signoff run` runs are recorded in `runs/top_final.rst`, and the last one's figures in `runs/signoff.csv`.
 
 ## Tools
 
@@ -91,14 +92,15 @@ The lane's engine is frozen at commit 5712bb4, with the area work of 7ae987c (`r
 distribution of 795f8b1 (`runs/reset_start.rst`). The lane of flow 7f7dd1b passes sign-off in full (`SIGNOFF PASS`,
 28 checks, setup +0.015 ns, hold +0.006 ns, `runs/lane_routed.rst`).
 
-The top of flow 39bc854 is built on that lane's views. Its tree stage feeds each SRAM bank from a clock chain of its
+The top of flow d78edec is built on that lane's views. Its tree stage feeds each SRAM bank from a clock chain of its
 own, which halved the hold buffers between the banks, and its route was clean after 15 passes in 59 minutes on 8
-threads, where the top of ce19e85 had taken 4 hours 33 minutes. Two ECO rounds on the extracted wires then brought
-the port registers within 5% of the period, gave the three slow clock pins of lane 2's index return a leaf buffer,
-and repaired hold. Its full sign-off run at 58c4163 passes setup, hold, clocks, IR drop, DRC, LVS and gate
-simulation on the final netlist, and misses only the slew limit on 4 pins, beside the rows that were already
-pending (`runs/top_final.rst`). Those four are split buffers placed far from their drivers, and the ECO of d78edec
-puts a repeater on each such wire. A build of that ECO has not yet been judged by a full run. Open, each with its
+threads, where the top of ce19e85 had taken 4 hours 33 minutes. Two ECO rounds on the extracted wires bring the
+port registers near their mean, give slow register clock pins a leaf buffer, repeat long wires ahead of split
+buffers and repair hold. Its full sign-off run passes setup, hold, slew, clock slew, IR drop, routing, LVS and gate
+simulation on the final netlist, and misses the port skew limit by 0.3 ps on one register, which the flow's list of
+port registers leaves out (`runs/top_final.rst`). The top of 39bc854, one ECO rule earlier, passed port skew and
+missed the slew limit on 4 pins. Flat timing across both levels misses setup at SS by 5.3 ps on lane 1's reset input.
+Open, each with its
 figure in `signoff/pending` and its cause in `runs/`:
 
 - The sustained workload gives 1.525 record bytes per cycle against 3.0. The model of the frozen RTL agrees with the
@@ -108,7 +110,8 @@ figure in `signoff/pending` and its cause in `runs/`:
   3.191 in `make bench-next` (3.192 at 593b17a), but it misses setup at SS by 166 ps and is 18.7% over the lane's
   outline (69 ps and 21.6% in `make synth-next`, which gives ABC the SRAM outputs' arrival), so the frozen RTL stays
   the build (`runs/engine_rtl.rst`).
-- 4 pins of the top are over the slew limit at SS, worst 0.406 ns (`runs/top_final.rst`).
+- One port register of the top lies 59.1 ps from the mean at SS against 58.8 (`runs/top_final.rst`).
+- Flat timing misses setup at SS by 5.3 ps from `rst_n` into lane 1 (`runs/top_final.rst`).
 - The benches catch 24 of 30 mutants at the top against 26 (`runs/mutants.rst`).
 - The top has 20,427 cells after synthesis against an estimate of 15,000.
 
