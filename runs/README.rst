@@ -225,6 +225,16 @@ routed lane's figures are from extracted parasitics with its built tree, at SS a
      - 27,418
      - 60.3%
      - ``top_final.rst``
+   * - final-d78edec top
+     - c64259a, final-39bc854's route with the ECO of d78edec (repeaters on long split-buffer inputs)
+     - top
+     - full sign-off: no pin over the slew limit, hold +0.005 ns at FF, DRC and LVS pass; port skew 59.1 ps at SS
+       against 58.8 on one register
+     - +0.029
+     - 0.0
+     - 27,510
+     - 60.3%
+     - ``top_final.rst``
    * - synth-7ae987c lane
      - 7ae987c, ``LANE_POSITIONS`` = 8
      - lane
