@@ -7,10 +7,10 @@ at 850 MHz as four placed instances of the lane partition `lzc_lane` and a top, 
 shared dictionary and hash index in eight SRAM banks, the bank crossbar, the record distributor and the output
 merger. The design is **not signed off**: the open items are listed below and in `signoff/pending` and `tb/pending`.
 
-![Placed top with its four lanes and eight banks, power mesh hidden](runs/kinvara_lzc_place_small.png)
+![Routed top with its four lanes and eight banks, power mesh hidden](runs/kinvara_lzc_route_small.png)
 
-The placed top of flow 115fe0b on the routed lane of a6e43a1 (`make pictures`, ca2cb8d). The full-size pictures are
-`runs/kinvara_lzc_place_layout.png` and, for the lane with its macros named and its M6 bands hatched,
+The routed top of flow d78edec on the lane of flow 7f7dd1b (`make pictures`). The full-size pictures are
+`runs/kinvara_lzc_route.png` and, for the lane with its macros named and its M6 bands hatched,
 `runs/lzc_lane_route.png`.
 
 The specification is in `doc/specification.rst`, the ports in `doc/interface.rst`, the hand-off in
