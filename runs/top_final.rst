@@ -186,4 +186,5 @@ share pass, scan shifts through all 20 chains of the assembled netlist, the four
 pass on the final netlists, and every random-start run passes. ``make check-ir`` adds the two levels' drops per rail
 to 1.83% on VDD (lane 0.68%, top 1.15%) and 1.86% on VSS (0.76% and 1.10%), against 3%. Flat timing across both levels passes in shift mode
 and at FF, but misses setup at SS in functional mode by 5.3 ps on one path, from ``rst_n`` to
-``u_lane1/reset_n$_DFF_P_/D``, the lane's first reset register, which the lane's timing view passes.
+``u_lane1/reset_n$_DFF_P_/D``, the lane's first reset register, which the lane's timing view passes. The own
+checks have not been run on the top of d78edec.
