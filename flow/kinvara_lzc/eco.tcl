@@ -45,6 +45,13 @@ global_route -allow_congestion -resistance_aware
 # leaf buffer of their own
 split_slow_clock_sinks 55
 
+# Delay the port registers more than 45 ps before their mean by one buffer,
+# against sign-off's 58.8 ps
+delay_early_port_registers 45
+
+# Give the lanes' tight inputs a sharp edge, which their views take for granted
+strengthen_lane_inputs 150 20
+
 # Split the nets whose loads come within 12% of the slew limit, then repair
 # what is left on the extracted wires, with scan_en free so that its own tree
 # is repaired too
