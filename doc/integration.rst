@@ -6,13 +6,11 @@ four placed copies of the lane partition ``lzc_lane`` and eight bank SRAMs. It i
 assembled on a silicon interposer. You receive the top's layout with the lanes merged in, the netlists, parasitics
 and constraints of both levels, the lane's abstract and timing views, and flat timing of both levels together.
 
-.. note::
-
-   The design is not signed off. The lane passes sign-off on the flow of commit 7f7dd1b, but the lane figures below
-   come from the earlier lane of commit a6e43a1 where they name it. A top on the signed-off lane's views (flow of
-   commit ce19e85) is routed but has no final database yet. Every figure of a routed top below therefore comes from
-   the first routed top (commit bb93246, with the lane of the first pass) or from the clock-tree stage of a rebuild,
-   and each figure says which.
+The design is not signed off. The lane of flow 7f7dd1b passes sign-off in full. The top of flow d78edec, built on
+that lane's views, was routed, extracted and run through a full sign-off at commit c64259a, which fails on one port
+register's clock arrival alone, beside the open rows of ``signoff/pending`` (see Open items). A top of flow 76ae4b9,
+the same layout with ECO changes at the port registers and the lanes' reset inputs, is being built. Port skew, flat
+timing and the setup and hold slacks below belong to the run that each names and will change with that top.
 
 Hand-off views
 --------------
@@ -57,44 +55,69 @@ its size and SHA-256 digest. ``make signoff`` builds the views after the sign-of
 The constraints in ``build/views`` are those of ``flow/constraints``, read on each level's final netlist with its SS
 parasitics and the built tree. The project's SDC sources a script of the sign-off tools that places each port delay
 against the register nearest the mean clock arrival. The written SDC names that register as the ``-reference_pin`` of
-every port delay, so you can read it without the sign-off tools. Times are in ps and loads in fF. Read back in OpenSTA
-on the lane's final netlist and SS parasitics (lane of commit a6e43a1, views of commit 60890e5), the lane's ``func`` SDC
-passes the constraint check and gives setup +16.4 ps and hold +28.9 ps.
+every port delay, so you can read it without the sign-off tools. Times are in ps and loads in fF.
 
 The ``shift`` SDC holds ``scan_en`` at 1. Time shift mode with that case analysis removed, as the project's flat
 timing does, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 and leaves the
-registers behind the gates untimed (6,311 endpoints of the lane).
+registers behind the gates untimed.
 
 ``flow/lzc_lane/views.tcl`` writes the lane's timing views in three sessions, each with only its own corner's
 libraries and parasitics loaded. A session with every corner loaded would give the fast view the slow
 clock-to-output and hide hold misses at the top. The views read ``flow/constraints/lzc_lane.view.sdc``, which is the
 functional SDC without any port driver, the clock port's included, because ``write_timing_model`` would add the
-driver's delay to every arc. The scripts of commit 60890e5 write the views of the trimmed lane (commit a6e43a1) byte
-for byte as the flow wrote them at commit a6e43a1.
+driver's delay to every arc. The abstract and the three timing views of the lane of flow 7f7dd1b are the ones with
+which the top of flow d78edec was built and signed off.
+
+The tables of this guide are copied from ``build/views`` by ``make integration-tables``, and the first line of each
+copy in ``doc/tables`` names the commit of the checkout that made it.
 
 Placing the lane
 ----------------
 
-Every signal pin of the lane lies on its east edge on M4, at a pitch of 0.192 um, with the record ports and the
-clock at mid-height and the bank data above and below them. The lanes of the east column (``u_lane2`` and
-``u_lane3``) are mirrored (MY), so that every lane's pins face the central column. ``u_lane0`` is placed north-west,
-``u_lane1`` south-west, ``u_lane2`` north-east and ``u_lane3`` south-east.
+The lane of flow 7f7dd1b is 149.376 x 153.6 um. Every signal pin lies on its east edge on M4, at a pitch of 0.192 um,
+with the record ports and the clock at mid-height and the bank data above and below them. The lanes of the east
+column are mirrored, so that every lane's pins face the central column. The top of flow d78edec places them as
+follows, in its final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - origin (um)
+     - orientation
+   * - ``u_lane0``
+     - north-west
+     - (9.984, 182.784)
+     - N
+   * - ``u_lane1``
+     - south-west
+     - (9.984, 19.584)
+     - N
+   * - ``u_lane2``
+     - north-east
+     - (407.952, 182.784)
+     - FN
+   * - ``u_lane3``
+     - south-east
+     - (407.952, 19.584)
+     - FN
 
 .. include:: tables/lzc_lane.pins.rst
 
-The lane routes M1 to M6. Its M6 is divided into bands of 9.6 um from its origin, whose upper 3.2 um carry no lane
+The lane routes M1 to M6. Its M6 is divided into 16 bands of 9.6 um from its origin, whose upper 3.2 um carry no lane
 wire, pin or strap, and the abstract leaves them open, so that you can route M6 across the lane there. Place the
-lanes of a column a whole number of bands apart, so that your M6 tracks meet the same bands in both.
-``make check-bands`` confirms on the routed lane that none of its 1,564 M6 signal shapes lies in a band (commit
-a6e43a1).
+lanes of a column a whole number of bands apart, so that your M6 tracks meet the same bands in both. The lanes of
+each column above are 163.2 um (17 bands) apart, with a channel of 9.6 um between them. ``make check-bands`` found
+none of the lane's 2,208 signal wire shapes and 8,714 via shapes on M6, V5 and V6 in a band, in the own checks of the
+top of flow 39bc854, which use the same lane.
 
 Top pins
 --------
 
 The record input enters on the west edge and the compressed output leaves on the east edge, both on M4 at the
 channel between the lanes. The clock, reset, scan and status pins are on the south edge on M5, with ``clk`` below
-the spine. The table comes from the database of the top's clock tree, since its pins are placed at the floorplan and
-do not move later.
+the spine. The top's pins are placed at the floorplan and do not move in later stages.
 
 .. include:: tables/kinvara_lzc.pins.rst
 
@@ -109,34 +132,41 @@ by the lane's own insertion delay, so that the top's registers on lane paths are
 (59 ps) of the lanes' registers.
 
 Each lane builds its own tree from its ``clk`` pin, to 300 ps at SS from the pin to its registers with the BUFx4
-driver of the port budget. The timing views carry that delay as the clock pin's tree-path arcs. The routed lane of
-commit a6e43a1 measured 317 ps at SS, with 57 ps between its registers. The views give these ranges, with the
-derates and without a driver on the clock pin:
+driver of the port budget. The timing views carry that delay as the clock pin's tree-path arcs. In the lane's
+sign-off (flow 7f7dd1b), the mean arrival at its 480 port registers is 314.9 ps at SS, 237.1 ps at TT and 193.4 ps at
+FF, every port register lies within 16.0 ps of that mean, and the worst clock slew is 37.8 ps at TT against 60. The
+views give these ranges, with the derates and without a driver on the clock pin:
 
 .. include:: tables/lzc_lane.clock.rst
 
-The clock reaches each lane through the top's tree as follows, at SS on estimated wires in the top's clock-tree stage
-of the rebuild on the lane of commit a6e43a1 (flow of commit 115fe0b). The lane's registers are counted from the
-top's ``clk`` pin with the lane's insertion delay and its 5% derate. That stage put the top's own free registers at
-527.9 to 657.9 ps (mean 610.8 ps).
+The clock reaches each lane's registers through the top's tree as follows. The figures are from ``make
+clock-figures`` on the extracted wires of both levels, in the own checks of the top of flow 39bc854. That top was built
+from the same tree stage and routed database as the top of flow d78edec, whose own clock figures have not been
+measured. The offset is the mean of the lane's
+registers less the mean of the top's registers on that lane's paths.
 
 .. list-table::
    :header-rows: 1
 
    * - lane
-     - lane registers after ``clk`` (ps)
+     - mean of lane registers after ``clk``, SS, TT, FF (ps)
+     - offset from the top's boundary registers, SS, TT, FF (ps)
    * - ``u_lane0``
-     - 615.9
+     - 609.9, 476.7, 399.0
+     - 33.2, 30.5, 25.6
    * - ``u_lane1``
-     - 596.0
+     - 589.5, 451.1, 371.7
+     - 8.3, 1.6, -4.5
    * - ``u_lane2``
-     - 613.4
+     - 586.0, 455.1, 379.1
+     - 7.8, 12.8, 13.3
    * - ``u_lane3``
-     - 617.0
+     - 569.9, 434.0, 356.1
+     - 18.8, 12.7, 7.5
 
-On the routed top these arrivals are not yet measured. ``make clock-figures`` gives them, at every corner, once the
-top is routed. On the first routed top (commit bb93246) the lanes' registers were 52 to 134 ps ahead of the top's
-boundary registers at SS, against the 59 ps allowed.
+Every offset lies within the 59 ps allowed. The same run put the top's own 5,191 registers at a mean of 566.7 ps at SS.
+The sign-off of the top of flow d78edec puts the mean of its 612 port registers at 565.5 ps at SS, 433.1 ps at TT and
+359.0 ps at FF. One of them lies 59.1 ps from that mean at SS, over the limit of 58.8 ps (Open items).
 
 Reset
 -----
@@ -149,9 +179,13 @@ the tables stay loaded, but their loaded flags are cleared and must be set again
 The top registers ``rst_n`` twice and gives each lane a registered copy, which the lane registers once more. Each stage
 loads its input ANDed with ``rst_n``, and each lane's ``rst_n`` pin takes its copy ANDed with ``rst_n`` again, so every
 stage is low from the first edge at which ``rst_n`` is low, whatever its state at power-up. After ``rst_n`` rises, the
-top's registers leave reset at the third rising edge of ``clk`` and the lanes' registers at the fourth. The lane's
-``rst_n`` pin is therefore driven through a gate from the top's port, and that path is timed against the lane's input
-budget. On the synthesized top without wires it arrives at 593.5 ps against 823 ps (commit 795f8b1).
+top's registers leave reset at the third rising edge of ``clk`` and the lanes' registers at the fourth.
+
+The lane's ``rst_n`` pin is therefore driven through a gate from the top's port, and that path is timed against the
+lane's input budget. It is the tightest setup path into every lane. In flat timing of the top of flow 39bc854 it leaves
+3.5, -5.3, 21.0 and 2.9 ps of setup slack at SS into ``u_lane0`` to ``u_lane3``, and lane 1's first reset register
+misses by 5.3 ps although the lane's timing view passes the path. Gate simulation on the top's final netlist in the
+sign-off of flow d78edec passes both reset runs (``reset_idle`` and ``reset_traffic``) from all four start states.
 
 Scan
 ----
@@ -167,18 +201,18 @@ a chain starts and ends at that edge. ``SDFH`` has only an inverted output, so a
 ``scan_out`` inverted. The tables are traced from the netlists by ``tests/scan/chains.py``, through the ``SI`` pins,
 buffers and inverters, which fails when a flop lies on no chain or on two.
 
-The lane's four chains, from its final netlist (commit a6e43a1):
+The lane of flow 7f7dd1b holds 10,563 scan flops in chains of 2,640, 2,641, 2,641 and 2,641, and the top of flow
+d78edec holds 5,191 of its own in chains of 1,297, 1,298, 1,298 and 1,298. The 20 chains therefore hold 47,443 flops,
+and a full load takes 2,641 shift cycles. The chains of odd length are inverted, which are chain 0 of the top and
+chains 1 to 3 of each lane.
 
 .. include:: tables/lzc_lane.scan.rst
-
-The top's 20 chains, from the lane's final netlist and the top's netlist after its clock tree (the rebuild on the lane
-of commit a6e43a1). The top's final netlist has not been built yet. Its chains cannot change after placement, since
-the later stages add no flop.
 
 .. include:: tables/kinvara_lzc.scan.rst
 
 ``make scan`` shifts a pattern through every chain of the final netlists in Icarus and compares ``scan_out`` with the
-bit driven one chain length earlier.
+bit driven one chain length earlier. It passed through all 20 chains of the top of flow 39bc854 with four copies of
+the lane's final netlist.
 
 Supply and bumps
 ----------------
@@ -203,13 +237,14 @@ feeds it:
    * - pad
      - 25 um, covering 13 crossings of its own net's M9 and M8 straps (676 for each net)
 
-Each lane's supply pins are 17 ``VDD`` and 17 ``VSS`` straps on M6, one pair in the lower 6.4 um of every 9.6 um band.
+Each lane's supply pins are 16 ``VDD`` and 16 ``VSS`` straps on M6, one pair in the lower 6.4 um of every 9.6 um band.
 The top joins them through M7 to its mesh.
 
 Static IR drop is limited to 3% of the supply on each rail, shared as 1% inside a lane and 2% at the top, because
-the two drops add. Sign-off computes each level's drop at the power of the workload run, with 2 mW for each lane SRAM
-and 6 mW for each bank, and feeds the top only at the bump crossings (``[power]`` of ``signoff/kinvara_lzc.toml``,
-written by ``make bumps``).
+the two drops add. Sign-off computes each level's drop at the power of the workload run at TT, with 2 mW for each
+lane SRAM and 6 mW for each bank, and feeds the top only at the bump crossings (``[power]`` of
+``signoff/kinvara_lzc.toml``, written by ``make bumps``). The top draws 260.5 mW in that run, each lane counted at
+the 45.5 mW of its own run, an average of about 7.2 mA for each ``VDD`` bump at 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -221,19 +256,21 @@ written by ``make bumps``).
      - run
    * - ``lzc_lane``
      - 1%
-     - 0.88%
-     - 0.82%
-     - trimmed lane, commit a6e43a1
-   * - ``kinvara_lzc``, the lane's drop included
+     - 0.68%
+     - 0.76%
+     - lane sign-off, flow 7f7dd1b
+   * - ``kinvara_lzc``
+     - 2%
+     - 1.15%
+     - 1.10%
+     - sign-off of the top of flow d78edec, at c64259a
+   * - both added
      - 3%
-     - 5.61%
-     - 5.18%
-     - first routed top, commit bb93246, with the lane of the first pass
-   * - ``kinvara_lzc`` on the lane of commit a6e43a1
-     - 3%
-     - not yet measured
-     - not yet measured
-     - routed top of this flow
+     - 1.83%
+     - 1.86%
+     - ``make check-ir`` in the own checks of the top of flow 39bc854, whose drops are the same to 0.01%
+
+The SRAM power is what the specification assumes, not a measurement, so both drops are estimates.
 
 Port budgets
 ------------
@@ -245,7 +282,7 @@ constraints and fails when a port disagrees with ``signoff/lzc_lane.toml``:
 
 .. include:: tables/lzc_lane.budgets.rst
 
-The top's own ports have these delays outside, against its mean clock arrival:
+The top's own ports have these delays outside, against its mean clock arrival, with a BUFx4 driver and 10 fF:
 
 .. list-table::
    :header-rows: 1
@@ -266,34 +303,61 @@ The top's own ports have these delays outside, against its mean clock arrival:
      - 470
      - 4,000
 
-Whether the top meets the lane's budgets is judged by flat timing of both levels on their extracted wires
-(``make flat-timing``, and ``build/views/timing`` from ``make views``). Each session loads one corner, and the sessions
-cover both modes at SS and FF, setup at SS and hold at both. Each report gives the worst paths of the design and the
-worst path into and out of every lane. Flat timing has not yet been measured on the current top. The first routed
-top (commit bb93246, lanes of commit f88917e, flat timing of commit 88f63a1) missed the budgets as follows.
+The lane meets its side of the budgets in its own sign-off (flow 7f7dd1b), with setup +0.015 ns at SS and hold
++0.006 ns at FF. The sign-off of the top of flow d78edec times the lanes through their timing views, in which the
+budgets are built in, and its own ports against the delays above:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
-     - check
-     - SS (ps)
-     - FF (ps)
-   * - ``func``
-     - setup
-     - -88.8 on 306 endpoints
-     -
-   * - ``func``
-     - hold
-     - -33.5
-     - -59.2 on 328 endpoints
-   * - ``shift``
-     - hold
-     - -172.7
-     - -104.5
+   * - check
+     - worst slack (ns)
+     - path
+   * - setup, ``func``
+     - +0.029 at SS, +0.162 at TT, +0.218 at FF
+     - ``s_axis_tvalid`` to ``cfg_dict_data[185]`` at SS
+   * - output setup, ``func``
+     - +0.057 at SS
+     - ``u_lane0/scan_out[3]`` to ``scan_out[7]``
+   * - hold, both modes
+     - +0.020 at SS, +0.014 at TT, +0.005 at FF
+     - ``u_xbar.index_lane_valid[3]`` to bank 2's index arbiter at FF
+   * - setup, ``shift``
+     - +5.337 at SS
+     - ``m_axis_tready`` to ``m_axis_tdata[20]``
 
-The worst of these paths run from the lanes' outputs into the merger, whose registers the top's tree clocked late.
-The current top balances its boundary registers to the lanes' arrival, as described under Clock.
+Whether the budgets hold on the real wires of both levels is judged by flat timing (``make flat-timing``, and
+``build/views/timing`` from ``make views``). Each session loads one corner, and the sessions cover both modes at SS
+and FF, setup at SS and hold at both. Each report gives the worst paths of the design and the worst path into and out
+of every lane. Flat timing has not been run on the top of flow d78edec. On the top of flow 39bc854, with the lane of
+flow 7f7dd1b, it gave these worst slacks across the boundary in mode ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - setup at SS, into and out of (ps)
+     - hold at SS, into and out of (ps)
+     - hold at FF, into and out of (ps)
+   * - ``u_lane0``
+     - 3.5, 92.7
+     - 67.4, 73.6
+     - 5.7, 44.6
+   * - ``u_lane1``
+     - -5.3, 216.9
+     - 92.5, 61.3
+     - 39.7, 22.4
+   * - ``u_lane2``
+     - 21.0, 92.3
+     - 75.1, 43.5
+     - 10.1, 28.9
+   * - ``u_lane3``
+     - 2.9, 259.1
+     - 91.8, 55.7
+     - 27.4, 31.3
+
+The worst setup path into every lane is its reset input (Reset). The hold figures of mode ``shift`` are the same, and
+its worst setup slack is 2,586.7 ps, from ``scan_en`` into ``u_lane2``.
 
 Checks of each view
 -------------------
@@ -329,17 +393,53 @@ Checks of each view
 ``make test-views-bad`` shows that the budget and clock tables fail on spoiled input: a port delay below its budget,
 a port without a delay, a weaker input driver, and the slow view given as the fast one.
 
+In the sign-off of the top of flow d78edec every check of this table passes, and so does each of the lane's in its
+sign-off of flow 7f7dd1b. Three limits of the checks matter to you. The kit has no LVS deck, so LVS traces the metal
+of the GDS to the cells' pins and extracts no device, and at the top it traces each lane to its pins without looking
+inside. The DRC deck runs on a sample of windows (411 of the top's 2,052, and 48 of the lane's 240). The SRAMs are
+black boxes taken as their LEF pins in both.
+
+The project's checks ran in the own checks of the top of flow 39bc854. The M6 bands, outline, channels and SLVT share
+pass, scan shifts through all 20 chains, the four-state reset and the bank latency pass on the final netlists, and
+flat timing fails on the reset path above. They have not yet been run to the end on the top of flow d78edec, and
+``make views`` has not yet built the top's files in ``build/views`` from it.
+
 Open items
 ----------
 
-The following items are open. The misses of the routed levels stand with their figures in ``signoff/pending``.
+The following items are open. Each stands with its figure in ``signoff/pending`` or in the record named.
 
-- The top has not been routed on the lane after its ECO, so its GDS, netlist, parasitics and SDC in ``build/views``,
-  its flat timing, its clock arrivals at the lanes and its IR drop are not yet measured.
-- The first routed top (commit bb93246) missed setup by 89 ps and hold by 60 ps, had 455 pins over the slew limit,
-  had port registers up to 93 ps from their mean against 59, and dropped 5.6% against its 2% share.
-- One register clock pin of the lane is at 65.2 ps of slew at TT against 60 (commit a6e43a1).
-- The fixed reset distribution (commit 795f8b1) has passed gate simulation of the synthesized top only.
-- The sustained workload gives 1.525 record bytes per cycle against 3.0.
-- The top has no abstract or timing view of its own. ``make views`` hands it off only as a layout with netlists,
-  parasitics and constraints.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - measured
+     - required
+     - run
+   * - sustained workload
+     - 1.525 record bytes per cycle
+     - at least 3.0
+     - ``workload`` bench run at e4edd38, unchanged at 7ae987c, and again in both sign-off runs named here
+   * - mutants caught at the top
+     - 24 of 30 (80%)
+     - at least 26 (85%)
+     - sign-off of the top of flow d78edec, as in the runs of 84545f3, 9ff26a9, 96279d7 and 58c4163
+   * - cells of the top after synthesis
+     - 20,437
+     - about 15,000
+     - ``make synth-top`` at 5712bb4 (20,392 in the sign-off of the top of flow d78edec)
+   * - port skew of the top's port registers
+     - 59.1 ps at SS on ``u_xbar.g_bank[0].u_index_arbiter.request_addr[36]``, 1 of 612 over
+     - at most 58.8 ps
+     - sign-off of the top of flow d78edec (57.6 ps, passing, on the top of flow 39bc854)
+   * - flat timing across both levels
+     - setup -5.3 ps at SS from ``rst_n`` to ``u_lane1/reset_n``
+     - not negative
+     - own checks of the top of flow 39bc854, not run on the top of flow d78edec
+
+The port register over the limit was left out of the flow's list of port registers, which held 605 of the 612 that
+sign-off counts, so the ECO of flow d78edec neither measured nor moved it. The top of flow 76ae4b9 counts them as
+sign-off does and gives the lanes' reset inputs sharp edges, and has yet to be measured.
+
+The top has no abstract or timing view of its own. ``make views`` hands it off only as a layout with netlists,
+parasitics and constraints.
