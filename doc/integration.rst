@@ -140,10 +140,9 @@ views give these ranges, with the derates and without a driver on the clock pin:
 .. include:: tables/lzc_lane.clock.rst
 
 The clock reaches each lane's registers through the top's tree as follows. The figures are from ``make
-clock-figures`` on the extracted wires of both levels, in the own checks of the top of flow 39bc854. That top was built
-from the same tree stage and routed database as the top of flow d78edec, whose own clock figures have not been
-measured. The offset is the mean of the lane's
-registers less the mean of the top's registers on that lane's paths.
+clock-figures`` on the extracted wires of both levels, in the own checks of the top of flow 39bc854. That top was
+built from the same tree stage and routed database as the top of flow d78edec, whose own clock figures have not been
+measured. The offset is the mean of the lane's registers less the mean of the top's registers on that lane's paths.
 
 .. list-table::
    :header-rows: 1
@@ -393,13 +392,13 @@ Checks of each view
 ``make test-views-bad`` shows that the budget and clock tables fail on spoiled input: a port delay below its budget,
 a port without a delay, a weaker input driver, and the slow view given as the fast one.
 
-In the sign-off of the top of flow d78edec every check of this table passes, and so does each of the lane's in its
-sign-off of flow 7f7dd1b. Three limits of the checks matter to you. The kit has no LVS deck, so LVS traces the metal
+In the sign-off of the top of flow d78edec every sign-off check of this table passes but clocks, which fails on the
+port register under Open items. The lane's sign-off of flow 7f7dd1b passes every check that applies to it. Three limits of the checks matter to you. The kit has no LVS deck, so LVS traces the metal
 of the GDS to the cells' pins and extracts no device, and at the top it traces each lane to its pins without looking
 inside. The DRC deck runs on a sample of windows (411 of the top's 2,052, and 48 of the lane's 240). The SRAMs are
 black boxes taken as their LEF pins in both.
 
-The project's checks ran in the own checks of the top of flow 39bc854. The M6 bands, outline, channels and SLVT share
+The project's own checks (``make own-checks``) ran on the top of flow 39bc854. The M6 bands, outline, channels and SLVT share
 pass, scan shifts through all 20 chains, the four-state reset and the bank latency pass on the final netlists, and
 flat timing fails on the reset path above. They have not yet been run to the end on the top of flow d78edec, and
 ``make views`` has not yet built the top's files in ``build/views`` from it.
