@@ -243,7 +243,7 @@ Static IR drop is limited to 3% of the supply on each rail, shared as 1% inside 
 the two drops add. Sign-off computes each level's drop at the power of the workload run at TT, with 2 mW for each
 lane SRAM and 6 mW for each bank, and feeds the top only at the bump crossings (``[power]`` of
 ``signoff/kinvara_lzc.toml``, written by ``make bumps``). The top draws 260.5 mW in that run, each lane counted at
-the 45.5 mW of its own run, an average of about 7.2 mA for each ``VDD`` bump at 0.7 V.
+the 45.5 mW of its own run, which is an average of about 7.2 mA for each ``VDD`` bump at 0.7 V.
 
 .. list-table::
    :header-rows: 1
