@@ -604,6 +604,104 @@ last one it credited in that lane, and gives it exactly ``rout_head_beats`` cred
 lane while the current frame's last beats are in flight. Beats are packed in pairs into ``m_axis`` beats, and each
 frame starts a new beat.
 
+Size
+~~~~
+
+The top is planned at about 24,460 cells, without the lanes, in the same way as the lane (Lanes, Size). Each unit's
+registers are counted at the widths and depths of this specification and its logic at the rates of the plan. A
+register bit that holds its value or takes one of k other inputs is counted as 2 cells plus the select of k + 1
+inputs, so a port register's output word, which holds, takes the skid word or takes the input, costs 4.5 cells a bit.
+The SRAM macros add no cells, and neither do the top's four scan chains, which are stitched after synthesis.
+
+.. list-table:: Cells per unit of the top
+   :header-rows: 1
+
+   * - unit
+     - registers of the function
+     - register bits
+     - planned cells
+     - synthesized cells
+   * - ``u_xbar.u_dict_return`` (four)
+     - for each lane, the bank select and the spine and return words of 256 bits
+     - 2,072
+     - 8,000
+     - 6,684
+   * - ``u_merger``
+     - four registered lane beats and frame heads, eight slots of 68 bits, the low half of the output beat, the
+       credit count
+     - 995
+     - 6,000
+     - 5,480
+   * - ``u_distributor``
+     - the packet state and beat count, the dictionary's low half, the ``rin`` beat, four lanes' credits and queued
+       bytes
+     - 333
+     - 2,600
+     - 2,668
+   * - ``u_xbar``
+     - the request registers beside the lanes, the bank ownership, the configuration write of 295 bits
+     - 428
+     - 1,700
+     - 1,595
+   * - ``u_record_port``
+     - output and skid words of 149 bits
+     - 301
+     - 1,400
+     - 1,493
+   * - ``u_frame_port``
+     - output and skid words of 145 bits
+     - 293
+     - 1,400
+     - 1,451
+   * - ``u_xbar.u_index_return`` (four)
+     - for each lane, the bank select and the spine and return words of 39 bits
+     - 336
+     - 1,300
+     - 1,092
+   * - ``u_xbar.u_index_arbiter`` (four)
+     - for each bank, four held requests of 11 bits and the owner
+     - 200
+     - 830
+     - 764
+   * - ``u_xbar.u_dict_arbiter`` (four)
+     - for each bank, four held requests of 8 bits and the owner
+     - 152
+     - 670
+     - 616
+   * - ``u_distributor.u_order_fifo``
+     - 32 lane numbers and two pointers
+     - 76
+     - 450
+     - 408
+   * - ``kinvara_lzc``
+     - the reset stages, the port opening delay, the status
+     - 16
+     - 90
+     - 55
+   * - ``u_xbar.u_index_bank``, ``u_xbar.u_dict_bank`` (eight)
+     - none
+     - 0
+     - 20
+     - 24
+   * - total
+     -
+     - 5,202
+     - 24,460
+     - 22,330
+
+The synthesized cells come from ``make top-units`` at commit 02c8f71, which runs the top's synthesis script with the
+hierarchy kept and the lanes as black boxes. Their sum is 8.7% under the plan. Only the return paths lie more than
+10% under their plans (16%), because their bank select is one-hot and maps onto the library's AO222 cell at 2 cells a
+bit, where the plan's rate gives 3. The flat synthesis at that commit (20,392 cells, 5,191 flip-flops), in which logic
+is optimized across the units' boundaries, is the top's figure.
+
+The requirements' estimate of 15,000 cells is 61% of this plan. The top's function needs 5,202 register bits, which
+cost about 15,700 cells before any logic, because the library's flip-flop has only an inverted output and no load
+enable. Most of them are data registers that the interfaces fix. The bank protocol holds each 32-byte dictionary line
+in a spine register and in a return register beside the lane, for each of the four lanes (2,048 bits). Both AXI ports
+hold an output word and a skid word, so that ``s_axis_tready`` is driven from a flip-flop (594 bits). The merger's
+eight slots are each loaded from any of the four lanes' registered beats. These three take 16,800 of the planned cells.
+
 Clock, reset and test
 ---------------------
 
