@@ -280,6 +280,15 @@ routed lane's figures are from extracted parasitics with its built tree, at SS a
      - 72,807
      - 56.6%
      - ``lane_routed.rst``
+   * - synth-02c8f71 top
+     - 02c8f71 (RTL of 76ae4b9), lanes as black boxes
+     - top
+     - synthesis, no wires; 22,330 cells with the hierarchy kept (``make top-units``)
+     - +0.392
+     - 0.0
+     - 20,392
+     -
+     - ``top_area.rst``
 
 Checks
 ------
@@ -438,3 +447,7 @@ Checks
    * - every bench run from random start states (``make reset-start``), with the reset-length and first-cycle checks
      - e8f8b6a
      - pass: 48 of 48 from seed1, seed2, seed3 and ones, and 58 of 58 from seeds 4 to 32
+   * - the top's cells per unit on bad statistics (``make test-top-units-bad``)
+     - 3c6b416
+     - every bad file fails as it must: missing, unparsable, without modules, truncated before the design hierarchy,
+       and one cell short of the design's total (``top_area.rst``)

@@ -54,3 +54,7 @@ one whose logic cells (60,151) stay within 1.5 times the specification's planned
 in ``lane_positions`` (the line buffer of ``LANE_POSITIONS`` 256-bit entries with its two read ports, and the slots)
 and ``lane_match`` (the candidate alignment and the 32-byte compare). The throughput that 8 positions give is in
 ``runs/README.rst``, and the planned cell count is corrected in the specification's floorplan section.
+
+The top's 20,437 cells are also over the requirements' estimate of 15,000, but within its plan of 24,460 cells, which
+is derived from the top's function in the specification (Top, Size). At commit 02c8f71 the flat top has 20,392 cells
+and the top with its hierarchy kept 22,330 (``top_area.rst``).

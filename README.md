@@ -27,7 +27,7 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 | throughput of the next engine's RTL (`rtl/next`, not the build) | at least 3.0 | 3.191 on the workload, 3.0% under the model at its rules; at 593b17a 3.192, setup -166 ps at SS after synthesis and 18.7% over the outline, -69 ps and 21.6% with the SRAM outputs' arrival given to ABC (c1655d5) (missed) | `make bench-next`, `make synth-next`, `runs/engine_rtl.rst`, 4f5f8e3 |
 | bank latency, every lane and bank | at most 8 cycles, equal for all | 6 cycles for all 32 pairs on the RTL and on the routed bb93246 top with the a6e43a1 lane and with its own lane | `make bank-latency`, `make bank-latency-netlist`, 037f809 |
 | cells per lane | estimate 24,000, plan 55,600 | 52,465 after synthesis (65,541 at c4748c0); 77,718 routed at a6e43a1 | `runs/lane_area.rst`, 7ae987c |
-| cells at the top | about 15,000 | 20,437 after synthesis (missed) | `runs/positions.rst`, 5712bb4 |
+| cells at the top | estimate 15,000, plan 24,460 | 20,392 after synthesis (20,437 at 5712bb4), 22,330 with the hierarchy kept; 27,510 routed in flow d78edec | `runs/top_area.rst`, 02c8f71 |
 | lane setup and hold, routed, both modes, SS, TT and FF | not negative | setup +0.015 ns at SS; hold +0.006 ns at FF and +0.014 ns at TT (met) | lane sign-off, `SIGNOFF PASS`, `runs/lane_routed.rst`, flow 7f7dd1b |
 | lane outline | 52% after hold repair, at most 1.4:1 | 149.376 x 153.6 um (22,944 um2), 56.9% routed, over the 52% of the sizing; 0.97:1; 159.744 x 163.2 um at RTL freeze | lane sign-off, 7f7dd1b; `runs/lane_names.rst`, 155003c |
 | lane clock insertion delay | 300 ps at SS | 315 ps mean at the port registers at SS | lane sign-off, 7f7dd1b |
@@ -70,7 +70,7 @@ only, rumur.
 | `make model-test`, `make cases` | the reference model's tests, and the test cases it writes, with the workload's cycles per record for `LANE_ENGINE` |
 | `make throughput` | the cycle-level throughput model |
 | `make model` | the Murphi models of the bank protocol and the line buffer (outside CI) |
-| `make synth`, `make positions-table`, `make lane-units` | synthesis of both levels, the lane at each `LANE_POSITIONS`, and the lane's cells per unit |
+| `make synth`, `make positions-table`, `make lane-units`, `make top-units`, `make test-top-units-bad` | synthesis of both levels, the lane at each `LANE_POSITIONS`, the cells per unit of the lane and of the top, and the top's table on bad statistics, which must fail |
 | `make place`, `make check-place` | floorplan, grid and placement of both levels, and their checks |
 | `make final` | both levels to GDS: clock trees, routing, extraction, the lane's views and the top's merged GDS |
 | `make eco-lane`, `make eco-top`, `make eco2-top`, `make swap-top` | each level's ECO on its routed database: slew, setup and hold repair on the extracted wires, then routing of the changes. The top runs it twice, the second time on the first round's extraction, and then swaps thresholds in place on the last setup and hold misses, as the lane's swap stage does. All are in the chain to their level's final database |
@@ -113,5 +113,4 @@ figure in `signoff/pending` and its cause in `runs/`:
 - One port register of the top lies 59.1 ps from the mean at SS against 58.8 (`runs/top_final.rst`).
 - Flat timing misses setup at SS by 5.3 ps from `rst_n` into lane 1 (`runs/top_final.rst`).
 - The benches catch 24 of 30 mutants at the top against 26 (`runs/mutants.rst`).
-- The top has 20,427 cells after synthesis against an estimate of 15,000.
 
