@@ -607,7 +607,7 @@ frame starts a new beat.
 Size
 ~~~~
 
-The top is planned at about 24,460 cells, without the lanes, in the same way as the lane (Lanes, Size). Each unit's
+The top is planned at 24,460 cells, without the lanes, in the same way as the lane (Lanes, Size). Each unit's
 registers are counted at the widths and depths of this specification and its logic at the rates of the plan. A
 register bit that holds its value or takes one of k other inputs is counted as 2 cells plus the select of k + 1
 inputs, so a port register's output word, which holds, takes the skid word or takes the input, costs 4.5 cells a bit.

@@ -256,8 +256,8 @@ The flat synthesis at the same commit (``make synth-top``) is the top's figure:
 Its setup WNS is +0.392 ns at SS in mode ``func`` (``timing.func.txt``, with the port budgets and no wires). It has
 1,938 cells fewer than the units together, because logic and buffers are optimized across the units' boundaries, and
 10 fewer flip-flops. The hierarchical netlist takes SLVT cells for 51.7% of its cells against 29.6%, so it serves for
-counts only. At commit 5712bb4 the flat top had 20,437 cells and 5,194
-flip-flops (``positions.rst``). The reset distribution of 795f8b1 changed it since.
+counts only. At commit 5712bb4 the flat top had 20,437 cells and 5,194 flip-flops (``positions.rst``). The synthesis
+script of 155003c and the reset distribution of 795f8b1 and 7f28e8a changed it since.
 
 Estimate
 --------
