@@ -7,10 +7,10 @@ source flow/eco/swap.tcl
 
 set ::scan_en_free 1
 set ::clock_tree_built 1
-open_design_corners eco2
+open_design_corners eco3
 
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco2.spef
+  read_spef -corner $corner $build_dir/eco3.spef
 }
 
 # Read the constraints again on the extracted wires, so that the port budgets

@@ -9,6 +9,7 @@ PHYS_THREADS_lzc_lane_route ?= 4
 PHYS_THREADS_eco ?= 6
 PHYS_THREADS_kinvara_lzc_eco ?= 8
 PHYS_THREADS_kinvara_lzc_eco2 ?= 8
+PHYS_THREADS_kinvara_lzc_eco3 ?= 8
 PHYS_THREADS_trim ?= 6
 PHYS_THREADS_hold ?= 6
 PHYS_NETLIST_lzc_lane ?= build/lzc_lane/synth/synth.v
@@ -25,7 +26,7 @@ LANE_VIEWS := $(addprefix $(LANE_VIEW_DIR)/,lzc_lane.lef lzc_lane_slow.lib lzc_l
 # with the early abstract kept that abstract's implant and metal obstructions,
 # which sign-off found to differ from the routed lane's LEF
 
-.PHONY: phys-inputs floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane final-lane views-lane views-lane-early floorplan-top place-top cts-top grt-top route-top eco-top eco2-top swap-top final-top final place check-place check-place-lane check-place-top test-check test-gates early-lane early-top ci-place
+.PHONY: phys-inputs floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane final-lane views-lane views-lane-early floorplan-top place-top cts-top grt-top route-top eco-top eco2-top eco3-top swap-top final-top final place check-place check-place-lane check-place-top test-check test-gates early-lane early-top ci-place
 .PRECIOUS: build/%.sha256 build/%.odb build/%.spef
 
 # One stage of one level: $(1) level, $(2) stage, $(3) files it reads besides its scripts.
@@ -164,7 +165,9 @@ $(eval $(call phys_stage,kinvara_lzc,eco,build/kinvara_lzc/route.odb build/kinva
 $(eval $(call eco_extract,kinvara_lzc,eco))
 $(eval $(call phys_stage,kinvara_lzc,eco2,build/kinvara_lzc/eco.odb build/kinvara_lzc/eco.spef $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE) flow/kinvara_lzc/eco.tcl flow/eco/eco.tcl flow/eco/hold.tcl flow/eco/swap.tcl flow/kinvara_lzc/hold.tcl flow/kinvara_lzc/clock_balance.tcl flow/kinvara_lzc/port_clock.tcl))
 $(eval $(call eco_extract,kinvara_lzc,eco2))
-$(eval $(call phys_stage,kinvara_lzc,swap,build/kinvara_lzc/eco2.odb build/kinvara_lzc/eco2.spef $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE) flow/eco/eco.tcl flow/eco/swap.tcl))
+$(eval $(call phys_stage,kinvara_lzc,eco3,build/kinvara_lzc/eco2.odb build/kinvara_lzc/eco2.spef $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE) flow/kinvara_lzc/eco.tcl flow/eco/eco.tcl flow/eco/hold.tcl flow/eco/swap.tcl flow/kinvara_lzc/hold.tcl flow/kinvara_lzc/clock_balance.tcl flow/kinvara_lzc/port_clock.tcl))
+$(eval $(call eco_extract,kinvara_lzc,eco3))
+$(eval $(call phys_stage,kinvara_lzc,swap,build/kinvara_lzc/eco3.odb build/kinvara_lzc/eco3.spef $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE) flow/eco/eco.tcl flow/eco/swap.tcl))
 $(eval $(call phys_stage,kinvara_lzc,final,build/kinvara_lzc/swap.odb $(PHYS_SDC_kinvara_lzc) $(LANE_VIEWS),$(PHYS_LATE)))
 
 build/kinvara_lzc/final.def build/kinvara_lzc/final.v build/kinvara_lzc/final.pg.v $(foreach corner,SS TT FF,build/kinvara_lzc/final.$(corner).spef): build/kinvara_lzc/final.odb
@@ -181,6 +184,7 @@ grt-top: build/kinvara_lzc/grt.odb
 route-top: build/kinvara_lzc/route.odb
 eco-top: build/kinvara_lzc/eco.odb
 eco2-top: build/kinvara_lzc/eco2.odb
+eco3-top: build/kinvara_lzc/eco3.odb
 swap-top: build/kinvara_lzc/swap.odb
 final-top: build/kinvara_lzc/final.gds
 final: final-lane final-top
