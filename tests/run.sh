@@ -13,6 +13,11 @@ PLACE_JOBS=${PLACE_JOBS:-6}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-4}
 OTHER_JOBS=${OTHER_JOBS:-4}
 
+# Targets of the placement step that make runs at once. The flow's gates need
+# only the grid, so they run beside global placement, and the checks of the
+# placed lane run side by side, each on one thread.
+PLACE_TARGETS=${PLACE_TARGETS:-4}
+
 # Run one step, keep its log and its verdict
 step() {
   local name=$1
@@ -31,7 +36,7 @@ step() {
 
 # Place the lane, then check its chains and layout, each on its bad inputs too
 placement() {
-  step lane-placement make ci-place PHYS_THREADS="$PLACE_JOBS" SYNTH_THREADS="$PLACE_JOBS"
+  step lane-placement make -j "$PLACE_TARGETS" -O ci-place PHYS_THREADS="$PLACE_JOBS" SYNTH_THREADS="$PLACE_JOBS"
   step scan-standin make scan-standin SCAN_STANDIN_LEVELS=lzc_lane
   step scan-lane make scan-lane SCAN_LANE_NETLIST=build/scan/lzc_lane.place.v
   step scan-broken make test-scan-broken SCAN_LANE_NETLIST=build/scan/lzc_lane.place.v
