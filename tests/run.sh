@@ -6,6 +6,7 @@ PYTHON=${PYTHON:-python3}
 LOGS=build/test
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
+touch "$LOGS/start"
 
 # Thread counts of the three groups, which run side by side: the lane's
 # placement and the checks on it, the two sign-off runs, and the rest
@@ -34,13 +35,26 @@ step() {
   fi
 }
 
-# Place the lane, then check its chains and layout, each on its bad inputs too
+# Wait until the lane is placed. Make starts the placement check only once
+# place.odb is built in full, so a check log newer than this run marks a
+# complete database. The end of the placement step ends the wait too.
+wait_for_place() {
+  until [ -f "$LOGS/lane-placement.verdict" ] || [ build/lzc_lane/check.log -nt "$LOGS/start" ]; do
+    sleep 5
+  done
+  echo "test: lane placed after $SECONDS s"
+}
+
+# Place the lane and check it. The scan and layout checks read the placed
+# lane only, so they start beside the placement step's own checks.
 placement() {
-  step lane-placement make -j "$PLACE_TARGETS" -O ci-place PHYS_THREADS="$PLACE_JOBS" SYNTH_THREADS="$PLACE_JOBS"
+  step lane-placement make -j "$PLACE_TARGETS" -O ci-place PHYS_THREADS="$PLACE_JOBS" SYNTH_THREADS="$PLACE_JOBS" &
+  wait_for_place
   step scan-standin make scan-standin SCAN_STANDIN_LEVELS=lzc_lane
-  step scan-lane make scan-lane SCAN_LANE_NETLIST=build/scan/lzc_lane.place.v
-  step scan-broken make test-scan-broken SCAN_LANE_NETLIST=build/scan/lzc_lane.place.v
-  step layout-checks-lane make test-layout-checks-lane CHECK_TEST_LANE_DB=build/lzc_lane/place.odb
+  step scan-lane make scan-lane SCAN_LANE_NETLIST=build/scan/lzc_lane.place.v &
+  step scan-broken make test-scan-broken SCAN_LANE_NETLIST=build/scan/lzc_lane.place.v &
+  step layout-checks-lane make test-layout-checks-lane CHECK_TEST_LANE_DB=build/lzc_lane/place.odb &
+  wait
 }
 
 signoff_runs() {
