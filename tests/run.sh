@@ -9,7 +9,8 @@ mkdir -p "$LOGS"
 touch "$LOGS/start"
 
 # Thread counts of the three groups, which run side by side: the lane's
-# placement and the checks on it, the two sign-off runs, and the rest
+# placement and the checks on it, the top's sign-off run, and the short steps
+# followed by the lane's sign-off run
 PLACE_JOBS=${PLACE_JOBS:-6}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-4}
 OTHER_JOBS=${OTHER_JOBS:-4}
@@ -57,9 +58,8 @@ placement() {
   wait
 }
 
-signoff_runs() {
-  step signoff-lane signoff run signoff/lzc_lane.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_JOBS" \
-    --out build/signoff/ci_lane
+# The top's mutants take longest of all the sign-off work, so its run starts at once
+signoff_top() {
   step signoff-top signoff run signoff/kinvara_lzc.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_JOBS" \
     --out build/signoff/ci_top
 }
@@ -77,10 +77,12 @@ others() {
   step fourstate make fourstate
   step fourstate-bad make test-fourstate-bad
   step early-top make early-top-synth SYNTH_THREADS="$OTHER_JOBS"
+  step signoff-lane signoff run signoff/lzc_lane.toml --only lock,design,bench,coverage,mutants -j "$OTHER_JOBS" \
+    --out build/signoff/ci_lane
 }
 
 placement &
-signoff_runs &
+signoff_top &
 others &
 wait
 
