@@ -20,6 +20,10 @@ OTHER_JOBS=${OTHER_JOBS:-4}
 # placed lane run side by side, each on one thread.
 PLACE_TARGETS=${PLACE_TARGETS:-4}
 
+# Global placement of the lane runs on two threads. It spends most of its time
+# in the resizer on one thread and took no less time on four or six.
+GLOBAL_JOBS=${GLOBAL_JOBS:-2}
+
 # Run one step, keep its log and its verdict
 step() {
   local name=$1
@@ -49,7 +53,8 @@ wait_for_place() {
 # Place the lane and check it. The scan and layout checks read the placed
 # lane only, so they start beside the placement step's own checks.
 placement() {
-  step lane-placement make -j "$PLACE_TARGETS" -O ci-place PHYS_THREADS="$PLACE_JOBS" SYNTH_THREADS="$PLACE_JOBS" &
+  step lane-placement make -j "$PLACE_TARGETS" -O ci-place PHYS_THREADS="$PLACE_JOBS" SYNTH_THREADS="$PLACE_JOBS" \
+    PHYS_THREADS_lzc_lane_global="$GLOBAL_JOBS" &
   wait_for_place
   step scan-standin make scan-standin SCAN_STANDIN_LEVELS=lzc_lane
   step scan-lane make scan-lane SCAN_LANE_NETLIST=build/scan/lzc_lane.place.v &
@@ -58,7 +63,7 @@ placement() {
   wait
 }
 
-# The top's mutants take longest of all the sign-off work, so its run starts at once
+# Start the top's sign-off run at once, since its mutants take longest
 signoff_top() {
   step signoff-top signoff run signoff/kinvara_lzc.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_JOBS" \
     --out build/signoff/ci_top
