@@ -81,13 +81,15 @@ only, rumur.
 | `make check-layout`, `make check-ir`, `make flat-timing`, `make clock-figures`, `make scan`, `make fourstate` | the project's own checks: M6 bands, outline, channels and SLVT; IR drop of both levels added per rail from their sign-off reports; flat timing across both levels; clock figures; scan shift; four-state reset. `make signoff` runs them on the final layouts with the bank latency on the RTL and the netlists and the random-start bench runs |
 
 `make test` is what CI runs. Generated files are written under `build/`. It runs three groups side by side, each
-with a pinned thread count: the lane's placement and the checks on it (6 threads), the top's sign-off run with
-coverage and mutants (4), and the rest followed by the lane's sign-off run (4). Make builds the placement step four
-targets at once, so the flow's gates run beside global placement, and the scan and layout checks start as soon as the
-lane is placed. At commit 3526fdd its 16 steps took 29 minutes with the whole run held to 6 of this machine's 15 cores
-while other runs used the rest. Commit 76ae4b9 took 37 minutes on the same 6 cores (28 at f471899 on all 15). The
-lane's placement sets the time. Its global placement took 18 of the 26 minutes before the lane was placed, most of
-them in the resizer's buffer repair on one thread, so the run stays over the 20 minutes aimed at.
+with a pinned thread count: the lane's placement and the checks on it (6 threads, 2 for global placement), the top's
+sign-off run with coverage and mutants (4), and the rest followed by the lane's sign-off run (4). Make builds the
+placement step four targets at once, so the flow's gates run beside global placement, and the scan and layout checks
+start as soon as the lane is placed. At commit fae2f7c its 16 steps took 39 minutes with the whole run held to 6 of
+this machine's 15 cores, while other runs kept the load average between 21 and 29. On the same 6 cores under a lighter
+load, commit 3526fdd took 29 minutes and commit 76ae4b9, before the steps were regrouped, took 37 (28 at f471899 on
+all 15 cores). The lane's placement sets the time. Run alone on 6 cores at a265f2c, it placed the lane after 19
+minutes and ended its checks at 22.5. Global placement took 12 of those minutes, about half of it in the resizer's
+buffer repair on one thread, so the run stays over the 20 minutes aimed at.
 
 ## Status
 
