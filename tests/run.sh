@@ -6,12 +6,23 @@ PYTHON=${PYTHON:-python3}
 LOGS=build/test
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
+touch "$LOGS/start"
 
 # Thread counts of the three groups, which run side by side: the lane's
-# placement and the checks on it, the two sign-off runs, and the rest
+# placement and the checks on it, the top's sign-off run, and the short steps
+# followed by the lane's sign-off run
 PLACE_JOBS=${PLACE_JOBS:-6}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-4}
 OTHER_JOBS=${OTHER_JOBS:-4}
+
+# Targets of the placement step that make runs at once. The flow's gates need
+# only the grid, so they run beside global placement, and the checks of the
+# placed lane run side by side, each on one thread.
+PLACE_TARGETS=${PLACE_TARGETS:-4}
+
+# Global placement of the lane runs on two threads. It spends most of its time
+# in the resizer on one thread and took no less time on four or six.
+GLOBAL_JOBS=${GLOBAL_JOBS:-2}
 
 # Run one step, keep its log and its verdict
 step() {
@@ -29,18 +40,31 @@ step() {
   fi
 }
 
-# Place the lane, then check its chains and layout, each on its bad inputs too
-placement() {
-  step lane-placement make ci-place PHYS_THREADS="$PLACE_JOBS" SYNTH_THREADS="$PLACE_JOBS"
-  step scan-standin make scan-standin SCAN_STANDIN_LEVELS=lzc_lane
-  step scan-lane make scan-lane SCAN_LANE_NETLIST=build/scan/lzc_lane.place.v
-  step scan-broken make test-scan-broken SCAN_LANE_NETLIST=build/scan/lzc_lane.place.v
-  step layout-checks-lane make test-layout-checks-lane CHECK_TEST_LANE_DB=build/lzc_lane/place.odb
+# Wait until the lane is placed. Make starts the placement check only once
+# place.odb is built in full, so a check log newer than this run marks a
+# complete database. The end of the placement step ends the wait too.
+wait_for_place() {
+  until [ -f "$LOGS/lane-placement.verdict" ] || [ build/lzc_lane/check.log -nt "$LOGS/start" ]; do
+    sleep 5
+  done
+  echo "test: lane placed after $SECONDS s"
 }
 
-signoff_runs() {
-  step signoff-lane signoff run signoff/lzc_lane.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_JOBS" \
-    --out build/signoff/ci_lane
+# Place the lane and check it. The scan and layout checks read the placed
+# lane only, so they start beside the placement step's own checks.
+placement() {
+  step lane-placement make -j "$PLACE_TARGETS" -O ci-place PHYS_THREADS="$PLACE_JOBS" SYNTH_THREADS="$PLACE_JOBS" \
+    PHYS_THREADS_lzc_lane_global="$GLOBAL_JOBS" &
+  wait_for_place
+  step scan-standin make scan-standin SCAN_STANDIN_LEVELS=lzc_lane
+  step scan-lane make scan-lane SCAN_LANE_NETLIST=build/scan/lzc_lane.place.v &
+  step scan-broken make test-scan-broken SCAN_LANE_NETLIST=build/scan/lzc_lane.place.v &
+  step layout-checks-lane make test-layout-checks-lane CHECK_TEST_LANE_DB=build/lzc_lane/place.odb &
+  wait
+}
+
+# Start the top's sign-off run at once, since its mutants take longest
+signoff_top() {
   step signoff-top signoff run signoff/kinvara_lzc.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_JOBS" \
     --out build/signoff/ci_top
 }
@@ -58,10 +82,12 @@ others() {
   step fourstate make fourstate
   step fourstate-bad make test-fourstate-bad
   step early-top make early-top-synth SYNTH_THREADS="$OTHER_JOBS"
+  step signoff-lane signoff run signoff/lzc_lane.toml --only lock,design,bench,coverage,mutants -j "$OTHER_JOBS" \
+    --out build/signoff/ci_lane
 }
 
 placement &
-signoff_runs &
+signoff_top &
 others &
 wait
 
