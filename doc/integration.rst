@@ -6,11 +6,11 @@ four placed copies of the lane partition ``lzc_lane`` and eight bank SRAMs. It i
 assembled on a silicon interposer. You receive the top's layout with the lanes merged in, the netlists, parasitics
 and constraints of both levels, the lane's abstract and timing views, and flat timing of both levels together.
 
-The design is not signed off. The lane of flow 7f7dd1b passes sign-off in full. The top of flow d78edec, built on
-that lane's views, was routed, extracted and run through a full sign-off at commit c64259a, which fails on one port
-register's clock arrival alone, beside the open rows of ``signoff/pending`` (see Open items). A top of flow 76ae4b9,
-the same layout with ECO changes at the port registers and the lanes' reset inputs, is being built. Port skew, flat
-timing and the setup and hold slacks below belong to the run that each names and will change with that top.
+The design is not signed off. The lane of flow 7f7dd1b passes sign-off in full. Release 1.0 (commit 1abd8f0) carries
+the top of flow f532030, built on that lane's views, whose ``make signoff`` run is described in the release notes
+(:doc:`release_notes`). The top keeps the sustained throughput and the mutant score open (see Open items). Figures
+below that name the top of flow d78edec come from the previous routed top, which differs from the released one only
+by the ECO at the port registers and the lanes' reset inputs and by a third ECO round.
 
 Hand-off views
 --------------
@@ -181,10 +181,12 @@ stage is low from the first edge at which ``rst_n`` is low, whatever its state a
 top's registers leave reset at the third rising edge of ``clk`` and the lanes' registers at the fourth.
 
 The lane's ``rst_n`` pin is therefore driven through a gate from the top's port, and that path is timed against the
-lane's input budget. It is the tightest setup path into every lane. In flat timing of the top of flow 39bc854 it leaves
-3.5, -5.3, 21.0 and 2.9 ps of setup slack at SS into ``u_lane0`` to ``u_lane3``, and lane 1's first reset register
-misses by 5.3 ps although the lane's timing view passes the path. Gate simulation on the top's final netlist in the
-sign-off of flow d78edec passes both reset runs (``reset_idle`` and ``reset_traffic``) from all four start states.
+lane's input budget. It is the tightest setup path into every lane. The lane's timing view holds the pin's setup as one
+number, written with a sharp edge at the pin, so the top must keep that edge sharp. In flat timing of the top of flow
+39bc854, where a BUFx2 drove lane 1's pin over 18 fF of wire, the path missed by 5.3 ps although the view passed it.
+The ECO of the released top upsizes the gates of that path and puts a BUFx6f beside each lane's pin, and flat timing
+of the top after its second ECO round gives the path into lane 1 42.5 ps of slack. Gate simulation on the top's final
+netlist passes both reset runs (``reset_idle`` and ``reset_traffic``) from all four start states.
 
 Scan
 ----
@@ -422,23 +424,7 @@ The following items are open. Each stands with its figure in ``signoff/pending``
    * - mutants caught at the top
      - 24 of 30 (80%)
      - at least 26 (85%)
-     - sign-off of the top of flow d78edec, as in the runs of 84545f3, 9ff26a9, 96279d7 and 58c4163
-   * - cells of the top after synthesis
-     - 20,437
-     - about 15,000
-     - ``make synth-top`` at 5712bb4 (20,392 in the sign-off of the top of flow d78edec)
-   * - port skew of the top's port registers
-     - 59.1 ps at SS on ``u_xbar.g_bank[0].u_index_arbiter.request_addr[36]``, 1 of 612 over
-     - at most 58.8 ps
-     - sign-off of the top of flow d78edec (57.6 ps, passing, on the top of flow 39bc854)
-   * - flat timing across both levels
-     - setup -5.3 ps at SS from ``rst_n`` to ``u_lane1/reset_n``
-     - not negative
-     - own checks of the top of flow 39bc854, not run on the top of flow d78edec
-
-The port register over the limit was left out of the flow's list of port registers, which held 605 of the 612 that
-sign-off counts, so the ECO of flow d78edec neither measured nor moved it. The top of flow 76ae4b9 counts them as
-sign-off does and gives the lanes' reset inputs sharp edges, and has yet to be measured.
+     - ``make signoff`` of release 1.0 (1abd8f0), as in the runs of 84545f3, 9ff26a9, 96279d7, 58c4163 and c64259a
 
 The top has no abstract or timing view of its own. ``make views`` hands it off only as a layout with netlists,
 parasitics and constraints.

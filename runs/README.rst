@@ -235,6 +235,17 @@ routed lane's figures are from extracted parasitics with its built tree, at SS a
      - 27,510
      - 60.3%
      - ``top_final.rst``
+   * - final-f532030 top
+     - 1abd8f0, final-d78edec's route with the ECO of 76ae4b9 (port registers as sign-off counts them, lane inputs)
+       and a third round (f532030)
+     - top
+     - release sign-off (``make signoff``): 26 checks pass; port skew 39.9 ps, hold +0.004 ns at FF, DRC and LVS pass; fails only
+       on the stale pending row of clocks; open: goals, mutants
+     - +0.029
+     - 0.0
+     - 27,578
+     - 60.3%
+     - ``top_final.rst``
    * - synth-7ae987c lane
      - 7ae987c, ``LANE_POSITIONS`` = 8
      - lane

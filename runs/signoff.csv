@@ -1,18 +1,18 @@
 name,figure,value
 kinvara_lzc,bench_bytes_per_cycle,1.525
 kinvara_lzc,bench_cycles,24785
-kinvara_lzc,cell_area_um2,4146.73
+kinvara_lzc,cell_area_um2,4154.4
 kinvara_lzc,core_area_um2,200873
 kinvara_lzc,die_area_um2,201945
 kinvara_lzc,excepted_endpoints,0
 kinvara_lzc,exceptions,2
-kinvara_lzc,hold_slack_ns,0.004555
+kinvara_lzc,hold_slack_ns,0.004142
 kinvara_lzc,period_ns,1.176
-kinvara_lzc,power_mw,260.462
-kinvara_lzc,setup_slack_ns,0.029421
+kinvara_lzc,power_mw,260.477
+kinvara_lzc,setup_slack_ns,0.028686
 kinvara_lzc,synth_cells,20392
 kinvara_lzc,timed_endpoints,26662
-kinvara_lzc,wire_length_um,736995
+kinvara_lzc,wire_length_um,738866
 lzc_lane,bench_bytes_per_cycle,1.525
 lzc_lane,bench_cycles,24785
 lzc_lane,cell_area_um2,10022.2

@@ -188,3 +188,158 @@ to 1.83% on VDD (lane 0.68%, top 1.15%) and 1.86% on VSS (0.76% and 1.10%), agai
 and at FF, but misses setup at SS in functional mode by 5.3 ps on one path, from ``rst_n`` to
 ``u_lane1/reset_n$_DFF_P_/D``, the lane's first reset register, which the lane's timing view passes. The own
 checks have not been run on the top of d78edec.
+
+Port registers as sign-off counts them
+--------------------------------------
+
+Sign-off counts the registers at the scan data ports among the port registers in functional mode, where
+``scan_en`` is held low. The flow's list left out ``scan_in*`` and ``scan_out*`` and held 605 of the 612, and the
+register over the limit, ``u_xbar.g_bank[0].u_index_arbiter.request_addr[36]``, launches ``scan_out[2]`` as the last
+register of its chain. Read on the final database of d78edec, the list of 76ae4b9 holds the same 612 registers as
+sign-off, and that register is the only one more than 45 ps before their mean (56.0 ps in the flow's figures).
+
+Flat timing of the 39bc854 top had missed setup by 5.3 ps on lane 1's reset input, at 70 ps of slack in the top's own
+timing. The lane's timing view gives each input's setup as one number, written with a sharp edge at the pin. The top
+drove the pin from a BUFx2 over 18 fF of wire, and the 94 ps edge made the lane's first hold buffer take 70 ps where
+the view allows for 23:
+
+.. code-block:: text
+
+       1   18.0   93.5   55.2 1494.8 v place7874/Y (BUFx2_ASAP7_75t_L)
+       1    1.0   15.7   70.1 1564.9 v u_lane1/hold20687/Y (BUFx2_ASAP7_75t_L)
+   ...
+                              -5.3   slack (VIOLATED)
+
+The ECO of 76ae4b9 adds two steps to each round, both in the top's own scripts:
+
+- A port register more than 45 ps before the mean gets a clock buffer of its own beside it, which delays its clock
+  by one stage.
+- On the worst path into each lane input with less than 150 ps of setup slack at SS and more than 20 ps of slew,
+  buffers up to BUFx5 become BUFx6f, and small inverters, NOR2 and NAND2 gates their larger sizes. A pin that stays
+  slow gets a BUFx6f beside it.
+
+Tried on the final database of d78edec without saving, the two steps brought ``request_addr[36]`` from -56.0 to
+-37.4 ps of the mean and the four reset inputs from 58 to 93 ps of slack to 110 to 141 ps, at 9 to 17 ps of slew.
+
+``make final-top`` then ran from the routed database of the top of this record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``eco``
+     - ``eco2``
+     - ``eco3``
+   * - port registers, flow's figures at SS
+     - -57.7 to +50.0 ps of the mean; 20 SLVT swaps; ``request_addr[36]`` delayed from -51.6 ps, then -33.5 to
+       +43.9 ps
+     - -30.9 to +34.6 ps
+     - -31.5 to +34.6 ps
+   * - lane inputs
+     - 6 pins, 11 cells upsized, 5 buffers at the pins
+     - 1 buffer (``u_lane2/scan_in[2]``)
+     - 1 buffer (``u_lane2/scan_in[3]``)
+   * - nets split for slow loads
+     - 93 nets, 121 buffers
+     - 17 nets, 17 buffers
+     - 13 nets, 19 buffers
+   * - repeaters on split buffers more than 100 um from their driver
+     - 86
+     - 8
+     - 6
+   * - hold buffers
+     - 99
+     - 58
+     - 8
+   * - routing of the changes
+     - 414 cells changed, 5,508 nets ripped up, 45 minutes
+     - 93 cells, 1,634 nets, 27 minutes
+     - 47 cells, 1,128 nets, 42 minutes
+
+The swap stage after the second round listed 8 pins over the 320 ps slew limit at SS, which its report had matched
+pin for pin with sign-off's electrical check on the top of 39bc854:
+
+.. code-block:: text
+
+   u_xbar.g_lane[1].u_dict_return.u_clock_gate.u_cell/SE  320.00  450.40 -130.40 (VIOLATED)
+   u_xbar.g_lane[2].u_index_return.u_clock_gate.u_cell/SE  320.00  388.26  -68.26 (VIOLATED)
+   lane_input_413662/A                   320.00  361.42  -41.42 (VIOLATED)
+   ...
+   _24532_/A1                            320.00  325.17   -5.17 (VIOLATED)
+
+The second round's reroute had lengthened these nets after its split had run, and one of them is the input of the
+buffer that the lane-input step placed beside ``u_lane2/scan_in[2]``, so the wire from its driver ended on a single
+BUFx6f input. A third round (``eco3``, f532030) runs the same ECO on the second round's extraction, ahead of the
+swaps. It split all eight nets, and the swap stage then listed no pin over a limit and swapped nothing. The final
+stage gives setup +0.028 ns and hold +0.004 ns on the flow's extraction, with 27,578 cells.
+
+Flat timing of the top after two rounds (before ``eco3``) passed in both modes at SS and FF: setup +2.3 ps at SS
+(``s_axis_tvalid`` to ``cfg_dict_data[185]``, inside the top), +42.5 ps on the worst path into a lane (``rst_n`` to
+lane 1's first reset register, -5.3 ps before), and hold +4.6 ps at FF (``irsp_data[23]`` into lane 0).
+
+The lane-input step has a weakness that these rounds show. Its threshold of 20 ps of slew also takes in the lane's
+scan inputs, which have about 120 to 150 ps of setup slack in functional mode, and each round placed one more buffer
+beside such a pin. The buffer's input then ends a long wire, which the next round must split again. The last round
+placed one beside ``u_lane2/scan_in[3]``, and no round follows it; the swap stage's report shows that pin's wire
+within the limit.
+
+Release sign-off
+----------------
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran from a clean clone of 1abd8f0 (the flow of f532030 with
+the scripts of the test suite), with the build folder of the main checkout carried over, so that no stage of the
+flow ran again. Its lane part was taken from ``make signoff`` at ba5c738, whose lane inputs are the same, and which
+gave ``SIGNOFF PASS`` for the lane in 46 minutes. The project's own checks of the same commit ran in a second clone
+beside it, on a copy of the same build folder, because they would otherwise have waited for the top's DRC.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kinvara_lzc (not signed off): 26 passed; failed: clocks; open: mutants, goals;
+   not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  clocks       10 of 11 items passed, 1061 s
+           fail pending/*: nothing fails under the pending row kinvara_lzc:clocks: remove the row
+
+The top's run took 81 minutes, 79 of them in DRC, whose 411 windows shared the machine with the own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - setup, func
+     - +0.029 ns at SS (``s_axis_tvalid`` to ``cfg_dict_data[181]``), +0.143 ns at TT, +0.199 ns at FF
+   * - hold, both modes
+     - +0.028 ns at SS, +0.020 ns at TT, +0.004 ns at FF (bank 0's index write data into bank 1's SRAM)
+   * - setup, shift
+     - +5.339 ns at SS
+   * - slew, capacitance
+     - none over
+   * - port skew
+     - 39.9 ps at SS (``reset_lane_n[3]``, 0 of 612 over), 35.4 at TT, 33.4 at FF, against 58.8
+   * - clock slew at TT
+     - 45.9 ps against 60
+   * - IR drop
+     - 1.15% on VDD and 1.10% on VSS; with the lane's, 1.83% and 1.86% against 3% (``make check-ir``)
+   * - routing, DRC, LVS, gate simulation, RTL comparison
+     - 0 router violations; DRC pass (411 of 2,052 windows); LVS pass; every bench run passes on the final netlist
+   * - power
+     - 260.5 mW
+   * - cells
+     - 27,578 placed, 60.3% utilization
+
+The port register of the earlier miss now lies within the limit, and the clocks check fails only because the row
+``kinvara_lzc:clocks`` still stood over it in that commit; the row is removed.
+
+Own checks
+~~~~~~~~~~
+
+The project's own checks of 1abd8f0 all pass. Flat timing across both levels passes in both modes at SS and FF: setup
++6.4 ps at SS (``s_axis_tvalid`` to ``cfg_dict_data[181]``, inside the top), +34.5 ps on the worst path into a lane
+(``rst_n`` into lane 1), and hold +4.1 ps at FF (bank 0's index write data into bank 1's SRAM) and +9.6 ps into a
+lane. The M6 bands, outline, channels and SLVT share (15.5% at the top) pass, scan shifts through all 20 chains of
+the assembled netlist, the four-state reset passes on the RTL and the final netlists, the bank latency is 6 cycles
+for all 32 pairs on the RTL and the final netlists, all 58 random-start runs pass, and the clock figures pass at SS,
+TT and FF. ``make check-ir`` sums 1.83% on VDD and 1.86% on VSS.
+
+``make signoff`` stopped after the top's verdict, so ``make views`` did not write its manifest in that run. Every
+view but the manifest had been built by then under the clone's ``build/views``, flat timing included.

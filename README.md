@@ -9,7 +9,7 @@ merger. The design is **not signed off**: the open items are listed below and in
 
 ![Routed top with its four lanes and eight banks, power mesh hidden](runs/kinvara_lzc_route_small.png)
 
-The routed top of flow d78edec on the lane of flow 7f7dd1b (`make pictures`). The full-size pictures are
+The routed top of flow f532030 on the lane of flow 7f7dd1b (`make pictures`). The full-size pictures are
 `runs/kinvara_lzc_route.png` and, for the lane with its macros named and its M6 bands hatched,
 `runs/lzc_lane_route.png`.
 
@@ -27,7 +27,7 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 | throughput of the next engine's RTL (`rtl/next`, not the build) | at least 3.0 | 3.191 on the workload, 3.0% under the model at its rules; at 593b17a 3.192, setup -166 ps at SS after synthesis and 18.7% over the outline, -69 ps and 21.6% with the SRAM outputs' arrival given to ABC (c1655d5) (missed) | `make bench-next`, `make synth-next`, `runs/engine_rtl.rst`, 4f5f8e3 |
 | bank latency, every lane and bank | at most 8 cycles, equal for all | 6 cycles for all 32 pairs on the RTL and on the routed bb93246 top with the a6e43a1 lane and with its own lane | `make bank-latency`, `make bank-latency-netlist`, 037f809 |
 | cells per lane | estimate 24,000, plan 55,600 | 52,465 after synthesis (65,541 at c4748c0); 77,718 routed at a6e43a1 | `runs/lane_area.rst`, 7ae987c |
-| cells at the top | estimate 15,000, plan 24,460 | 20,392 after synthesis (20,437 at 5712bb4), 22,330 with the hierarchy kept; 27,510 routed in flow d78edec | `runs/top_area.rst`, 02c8f71 |
+| cells at the top | estimate 15,000, plan 24,460 | 20,392 after synthesis (20,437 at 5712bb4), 22,330 with the hierarchy kept; 27,578 routed in flow f532030 | `runs/top_area.rst`, 02c8f71 |
 | lane setup and hold, routed, both modes, SS, TT and FF | not negative | setup +0.015 ns at SS; hold +0.006 ns at FF and +0.014 ns at TT (met) | lane sign-off, `SIGNOFF PASS`, `runs/lane_routed.rst`, flow 7f7dd1b |
 | lane outline | 52% after hold repair, at most 1.4:1 | 149.376 x 153.6 um (22,944 um2), 56.9% routed, over the 52% of the sizing; 0.97:1; 159.744 x 163.2 um at RTL freeze | lane sign-off, 7f7dd1b; `runs/lane_names.rst`, 155003c |
 | lane clock insertion delay | 300 ps at SS | 315 ps mean at the port registers at SS | lane sign-off, 7f7dd1b |
@@ -36,15 +36,15 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 | lane DRC, LVS, router violations | none | pass (48 of 240 windows), pass, 0 | lane sign-off, 7f7dd1b |
 | lane slew, capacitance, fanout | Liberty's limits (320 ps slew) | none over (met) | lane sign-off, 7f7dd1b |
 | static IR drop, lane | 1% of 3% | 0.76% (5.3 mV) worst rail (met); 1.21% VDD before the SRAM clock leaves were moved (15c11e6) | lane sign-off, `runs/lane_routed.rst`, 7f7dd1b |
-| static IR drop, top | 2% of 3% | 1.15% VDD, 1.10% VSS (met); summed with the lane, 1.83% VDD and 1.86% VSS against 3% (`make check-ir`) | top sign-off, `runs/top_final.rst`, 58c4163 |
-| top setup and hold, routed, both modes, SS, TT and FF | not negative | setup +0.029 ns at SS; hold +0.005 ns at FF and +0.014 ns at TT (met) | top sign-off of flow d78edec, `runs/top_final.rst` |
-| top port skew, clock slew | 58.8 ps (5%), 60 ps at TT | 59.1 ps at SS on one register (missed), 57.6 ps on the top of 39bc854; 45.9 ps (met) | top sign-off of flow d78edec |
-| top slew and capacitance | Liberty's limits (320 ps slew) | none over (met); 4 pins over at SS on the top of 39bc854 | top sign-off of flow d78edec |
-| top routing, DRC, LVS, RTL comparison, gate simulation | pass | router 0 violations, DRC pass, LVS pass, rtl pass, every bench run passes on the final netlist | top sign-off of flow d78edec |
-| flat timing across both levels, both modes, SS and FF | not negative | setup -5.3 ps at SS in functional mode on one path, `rst_n` to lane 1's first reset register (missed); FF and shift mode pass | `make flat-timing-final` on the top of 39bc854 |
-| SLVT share | at most 35% of cells | 7.2% lane routed, 15.6% top routed | `make check-threshold`, lane sign-off, the top's final stage of 39bc854 |
+| static IR drop, top | 2% of 3% | 1.15% VDD, 1.10% VSS (met); summed with the lane, 1.83% VDD and 1.86% VSS against 3% (`make check-ir`) | `make signoff` of release 1.0, 1abd8f0, `runs/top_final.rst` |
+| top setup and hold, routed, both modes, SS, TT and FF | not negative | setup +0.029 ns at SS; hold +0.004 ns at FF, +0.020 ns at TT and +0.028 ns at SS (met) | `make signoff` of release 1.0, 1abd8f0 (flow f532030) |
+| top port skew, clock slew | 58.8 ps (5%), 60 ps at TT | 39.9 ps at SS, 0 of 612 port registers over (met); 45.9 ps (met) | `make signoff` of release 1.0, 1abd8f0 |
+| top slew and capacitance | Liberty's limits (320 ps slew) | none over (met) | `make signoff` of release 1.0, 1abd8f0 |
+| top routing, DRC, LVS, RTL comparison, gate simulation | pass | router 0 violations, DRC pass (411 of 2,052 windows), LVS pass, rtl pass, every bench run passes on the final netlist | `make signoff` of release 1.0, 1abd8f0 |
+| flat timing across both levels, both modes, SS and FF | not negative | setup +6.4 ps at SS, +34.5 ps on the worst path into a lane; hold +4.1 ps at FF (met) | `make flat-timing-final` in `make signoff` of release 1.0, 1abd8f0 |
+| SLVT share | at most 35% of cells | 7.2% lane routed, 15.5% top routed | `make check-layout`, lane sign-off, release 1.0 |
 | coverage | 90% of lines and branches | lane 98.6% and 97.7%; top 98.9% and 98.1% | sign-off, f88917e and CI |
-| mutants | 26 of 30, 14 of 20 in control | lane 27 and 15 (flow 7f7dd1b); top 24 and 17 (missed, 96279d7) | `runs/mutants.rst`, lane sign-off |
+| mutants | 26 of 30, 14 of 20 in control | lane 27 and 15 (flow 7f7dd1b); top 24 and 17 (missed, again in release 1.0, 1abd8f0) | `runs/mutants.rst`, lane sign-off |
 
 The top's full `signoff run` runs are recorded in `runs/top_final.rst`, and the last one's figures in `runs/signoff.csv`.
 
@@ -95,18 +95,15 @@ buffer repair on one thread, so the run stays over the 20 minutes aimed at.
 
 The lane's engine is frozen at commit 5712bb4, with the area work of 7ae987c (`runs/lane_area.rst`) and the reset
 distribution of 795f8b1 (`runs/reset_start.rst`). The lane of flow 7f7dd1b passes sign-off in full (`SIGNOFF PASS`,
-28 checks, setup +0.015 ns, hold +0.006 ns, `runs/lane_routed.rst`).
+28 checks, setup +0.015 ns, hold +0.006 ns, `runs/lane_routed.rst`), again in `make signoff` at ba5c738.
 
-The top of flow d78edec is built on that lane's views. Its tree stage feeds each SRAM bank from a clock chain of its
-own, which halved the hold buffers between the banks, and its route was clean after 15 passes in 59 minutes on 8
-threads, where the top of ce19e85 had taken 4 hours 33 minutes. Two ECO rounds on the extracted wires bring the
-port registers near their mean, give slow register clock pins a leaf buffer, repeat long wires ahead of split
-buffers and repair hold. Its full sign-off run passes setup, hold, slew, clock slew, IR drop, routing, LVS and gate
-simulation on the final netlist, and misses the port skew limit by 0.3 ps on one register, which the flow's list of
-port registers leaves out (`runs/top_final.rst`). The top of 39bc854, one ECO rule earlier, passed port skew and
-missed the slew limit on 4 pins. Flat timing across both levels misses setup at SS by 5.3 ps on lane 1's reset input.
-Open, each with its
-figure in `signoff/pending` and its cause in `runs/`:
+Release 1.0 is commit 1abd8f0 (`doc/release_notes.rst`). Its top, of flow f532030, is built on that lane's views. Its
+tree stage feeds each SRAM bank from a clock chain of its own, and its route was clean after 15 passes in 59 minutes
+on 8 threads. Three ECO rounds on the extracted wires bring the port registers near their mean, as sign-off counts
+them, give slow register clock pins and the lanes' tight inputs a buffer of their own, repeat long wires ahead of
+split buffers and repair hold (`runs/top_final.rst`). Its `make signoff` run gives 26 passing checks at the top, with setup +0.029 ns, hold +0.004 ns, port skew 39.9 ps, DRC and LVS passing, and fails only on a stale pending row of clocks, since removed. The project's own checks all pass, flat timing across both levels included. The top is therefore open only on the two rows below, and the design is **not signed off**.
+
+Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
 - The sustained workload gives 1.525 record bytes per cycle against 3.0. The model of the frozen RTL agrees with the
   bench within 2.4% and shows that more positions alone reach only 2.53. The rules of the next engine, specified in
@@ -115,7 +112,5 @@ figure in `signoff/pending` and its cause in `runs/`:
   3.191 in `make bench-next` (3.192 at 593b17a), but it misses setup at SS by 166 ps and is 18.7% over the lane's
   outline (69 ps and 21.6% in `make synth-next`, which gives ABC the SRAM outputs' arrival), so the frozen RTL stays
   the build (`runs/engine_rtl.rst`).
-- One port register of the top lies 59.1 ps from the mean at SS against 58.8 (`runs/top_final.rst`).
-- Flat timing misses setup at SS by 5.3 ps from `rst_n` into lane 1 (`runs/top_final.rst`).
-- The benches catch 24 of 30 mutants at the top against 26 (`runs/mutants.rst`).
-
+- The benches catch 24 of 30 mutants at the top against 26, with the same six survivors in every run since 84545f3
+  (`runs/mutants.rst`).
