@@ -762,8 +762,10 @@ module lzc_lane #(
                        - ($clog2(RECORD_SLOTS)+1)'(frame_done);
   end
 
-  assign idle_next = (records_uncoded == '0) & ~rin_valid_q & coder_idle & hash_idle & positions_idle
-                   & select_idle & bank_idle;
+  // A record is held from its first beat at the pin register: the beat covers
+  // its own cycle, record_start the next, and the count every later cycle.
+  assign idle_next = (records_uncoded == '0) & ~rin_valid_q & ~record_start & coder_idle & hash_idle
+                   & positions_idle & select_idle & bank_idle;
 
   // Register the outputs at the pins
   always_ff @(posedge clk) begin
