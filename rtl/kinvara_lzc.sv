@@ -448,15 +448,21 @@ module kinvara_lzc (
   );
 
   // Report status
+  // A beat sent to a lane shows in lane_idle_held three cycles later, so the
+  // beats of the last two cycles hold st_idle low until then.
+  logic [1:0] rin_sent;
+
   always_ff @(posedge clk) begin
     if (!reset_top_n) begin
       lane_idle_held <= '0;
+      rin_sent <= '0;
       st_idle <= 1'b0;
       st_error <= 1'b0;
     end else begin
       lane_idle_held <= lane_idle;
+      rin_sent <= {rin_sent[0], |rin_valid};
       st_idle <= (&lane_idle_held) & distributor_idle & merger_idle & xbar_idle
-               & ~record_valid & ~m_axis_tvalid;
+               & ~record_valid & ~m_axis_tvalid & ~(|rin_sent);
       st_error <= distributor_error;
     end
   end
