@@ -82,6 +82,8 @@ others() {
   step bench make bench BENCH_JOBS="$OTHER_JOBS"
   step bench-bad make test-lane-bound-bad test-bank-rules-bad BENCH_JOBS="$OTHER_JOBS"
   step record-hold make record-hold BENCH_JOBS="$OTHER_JOBS"
+  step top-idle make top-idle BENCH_JOBS="$OTHER_JOBS"
+  step top-idle-bad make test-top-idle-bad BENCH_JOBS="$OTHER_JOBS"
   step reset-start make reset-start RESET_START_JOBS="$OTHER_JOBS" BENCH_JOBS="$OTHER_JOBS"
   step fourstate make fourstate
   step fourstate-bad make test-fourstate-bad
@@ -97,7 +99,7 @@ wait
 
 # Every step must have left a verdict
 steps="lane-placement scan-standin scan-lane scan-broken layout-checks-lane signoff-lane signoff-top model
-       bank-latency bench bench-bad record-hold reset-start fourstate fourstate-bad early-top"
+       bank-latency bench bench-bad record-hold top-idle top-idle-bad reset-start fourstate fourstate-bad early-top"
 passed=0
 failures=()
 for name in $steps; do
