@@ -240,8 +240,10 @@ Record input (``rin``)
 
 The distributor sends a record only to a lane from which it holds an unused ``rin_credit``, and each record uses one
 credit. The beats of a record may have gaps between them, as the host's beats have. A lane gives two credits after
-reset and one more each time a record's input words are freed. Table beats need no credit, because they are sent only
-during a configuration barrier, when the lane codes nothing. The lane writes one entry per table beat.
+reset, in the fourth and fifth cycles in which its ``rst_n`` pin is high. It gives another each time its input ring has
+room for a record of 512 bytes and it holds fewer than eight records, counting its outstanding credits (specification,
+History). Table beats need no credit, because they are sent only during a configuration barrier, when the lane codes
+nothing. The lane writes one entry per table beat.
 
 Frame output (``rout``)
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -459,9 +459,11 @@ History
 Each lane has one 64-word history SRAM of 32 bytes a word. Words 0 to 31 form the input ring and words 32 to 63 the
 frame ring. Both are word-granular and free in order. A record takes ``ceil(n / 32)`` input words, its last word
 zero-filled beyond the record. A frame's payload takes ``ceil(bytes / 32)`` frame words. A lane returns a record credit
-on ``rin_credit`` each time at least 16 input words are free beyond those that its outstanding credits reserve, so it
-holds at most two credits and accepts records of up to 512 bytes at any time. A compressed payload is shorter than its
-record, so it never needs more than 16 frame words, and the oldest record of a lane can always finish.
+on ``rin_credit`` each time at least 16 input words are free beyond the 16 that each outstanding credit and a record
+still arriving reserve, and its records held plus its outstanding credits are fewer than eight. A record is held from
+its first beat until its frame has been sent. The lane therefore holds at most two credits and accepts records of up to
+512 bytes at any time. A compressed payload is shorter than its record, so it never needs more than 16 frame words, and
+the oldest record of a lane can always finish.
 
 The history port makes one access per cycle. Its users, in priority order:
 
