@@ -104,7 +104,8 @@ Top ports
      - out
      - 1
      - south
-     - high when no packet, record, frame or bank request is held anywhere
+     - high when no packet (a packet that is being discarded included), record, frame or bank request is held
+       anywhere
    * - ``st_error``
      - out
      - 1
@@ -233,7 +234,8 @@ which is east in the lane's own frame.
    * - ``st_idle``
      - out
      - 1
-     - no record held that is not yet coded, and no bank request in flight
+     - no record held that is not yet coded and no bank request in flight, and low in the second cycle after every
+       ``rin`` beat
 
 Record input (``rin``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -272,6 +274,21 @@ Status
 
 You cannot read any register through the ports, and ``st_idle`` and ``st_error`` are the only status. You write the
 tables, the dictionary and the index only through configuration packets.
+
+At the top, a beat accepted on ``s_axis`` in cycle t makes ``st_idle`` low from cycle t + 2. After a run of records
+whose last frame beat is taken in cycle t, it rises in cycle t + 2, or 2 cycles after the last lane's ``st_idle`` rises
+if that is later.
+
+At a lane, a ``rin`` beat at the pins in cycle t makes ``st_idle`` low in cycle t + 2, and a record's first beat keeps
+it low from then until the record is coded. With no later ``rin`` beat, it rises at the latest in the later of two
+cycles: the cycle before the frame of the lane's last record becomes the head (``rout_head_tag`` toggles), and the
+eighth cycle after the last one in which ``bk_ireq_valid`` or ``bk_dreq_valid`` is high.
+
+Note that the top's ``st_idle`` can be high for up to two cycles at the end of a configuration packet and then low for
+one cycle before it rises for good, because a lane's ``st_idle`` reaches it two cycles after the distributor's state.
+This happens after every dictionary or index packet, whose status beat is the last ``rin`` beat, and after a table
+packet whose last beat follows a gap. In the first of those cycles a lane may still be writing the last table entry, so
+you should treat the block as idle only once ``st_idle`` has been high for three cycles in a row.
 
 Where requests meet
 -------------------
