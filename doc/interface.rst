@@ -290,6 +290,11 @@ This happens after every dictionary or index packet, whose status beat is the la
 packet whose last beat follows a gap. In the first of those cycles a lane may still be writing the last table entry, so
 you should treat the block as idle only once ``st_idle`` has been high for three cycles in a row.
 
+``st_error`` rises 3 or 4 cycles after the cycle in which the beat that shows the error is accepted. That beat is the
+first beat of an unknown packet, the 32nd beat of a record that does not end there, or the last beat of a configuration
+packet. It rises later if that beat waits in the port register, and at the latest in the cycle in which ``st_idle`` next
+rises.
+
 Where requests meet
 -------------------
 
