@@ -177,9 +177,10 @@ Reset
 -----
 
 ``rst_n`` is active low and synchronous to ``clk``. Hold it low for at least 16 cycles, which covers the reset
-distribution, the bank pipeline and every handshake. While it is low and for 4 cycles after it rises,
-``s_axis_tready`` and ``m_axis_tvalid`` are low. The SRAM contents survive a reset, so the dictionary, the index and
-the tables stay loaded, but their loaded flags are cleared and must be set again by configuration packets.
+distribution, the bank pipeline and every handshake. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first edge
+at which it is low through the first 5 cycles in which it is high (specification, Clock, reset and test). The SRAM
+contents survive a reset, so the dictionary, the index and the tables stay loaded, but their loaded flags are cleared
+and must be set again by configuration packets.
 
 The top registers ``rst_n`` twice and gives each lane a registered copy, which the lane registers once more. Each stage
 loads its input ANDed with ``rst_n``, and each lane's ``rst_n`` pin takes its copy ANDed with ``rst_n`` again, so every

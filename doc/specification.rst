@@ -717,9 +717,9 @@ Clock, reset and test
 
 ``rst_n`` is active low and synchronous to ``clk``. A reset must be held for at least 16 cycles, which covers the bank
 pipeline and every handshake. From any start state, no register leaves reset before ``rst_n`` has been low for that
-long. While reset is asserted and for 4 cycles after it ends, ``s_axis_tready`` and ``m_axis_tvalid`` are low. Reset
-clears every record, frame, credit, position, queue and pipeline register, the loaded flags and ``st_error``. The SRAM
-contents survive.
+long. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first edge at which ``rst_n`` is low through the first 5
+cycles in which it is high, and ``s_axis_tready`` rises in the sixth. Reset clears every record, frame, credit,
+position, queue and pipeline register, the loaded flags and ``st_error``. The SRAM contents survive.
 
 The top registers ``rst_n`` twice and gives each lane its own registered copy, which the lane registers once more.
 Each of the top's stages loads its input ANDed with ``rst_n``, and each lane's copy is ANDed with ``rst_n`` again on
