@@ -136,11 +136,11 @@ which is east in the lane's own frame.
    * - ``rin_data``
      - in
      - 64
-     - record bytes (byte j in bits 8j+7:8j) or one table entry (bits 31:0)
+     - record bytes (byte j in bits 8j+7:8j), or one table entry in bits 31:0 with bits 63:32 ignored
    * - ``rin_last``
      - in
      - 1
-     - last beat of a record or table
+     - last beat of a record or table, ignored on a dictionary status beat
    * - ``rin_bytes``
      - in
      - 3
@@ -245,7 +245,8 @@ credit. The beats of a record may have gaps between them, as the host's beats ha
 reset, in the fourth and fifth cycles in which its ``rst_n`` pin is high. It gives another each time its input ring has
 room for a record of 512 bytes and it holds fewer than eight records, counting its outstanding credits (specification,
 History). Table beats need no credit, because they are sent only during a configuration barrier, when the lane codes
-nothing. The lane writes one entry per table beat.
+nothing. The lane writes one entry per table beat, up to the table's size. At the table's last beat it sets the table's
+loaded flag if exactly 256 (literal) or 64 (FSE) beats came, and clears it otherwise.
 
 Frame output (``rout``)
 ~~~~~~~~~~~~~~~~~~~~~~~

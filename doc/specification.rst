@@ -105,10 +105,10 @@ Packets on the record input
      - any
      - discarded
 
-The unused high bits of a table beat are ignored. ``tkeep`` is read only on the last beat of a record, where the count
-of its set bits gives the number of valid bytes, taken from byte 0 upwards. A last beat whose ``tkeep`` has no set bit
-counts as 16 bytes. Every other beat of a record counts as 16 bytes, and ``tkeep`` is not read on configuration
-packets.
+The lanes ignore bits 127:32 of a literal table beat and bits 127:28 of an FSE table beat. ``tkeep`` is read only on the
+last beat of a record, where the count of its set bits gives the number of valid bytes, taken from byte 0 upwards. A
+last beat whose ``tkeep`` has no set bit counts as 16 bytes. Every other beat of a record counts as 16 bytes, and
+``tkeep`` is not read on configuration packets.
 
 A record of more than 512 bytes is cut after byte 512. The rest of the packet is accepted and discarded, and both the
 frame's ``cut`` bit and ``st_error`` are set.
@@ -216,10 +216,10 @@ record, so a dictionary match from dictionary position d has ``of = p + 32768 - 
 Literal codes
 ~~~~~~~~~~~~~
 
-Entry b of the literal code table gives the code of byte value b, with its length in bits 20:16 (1 to 16) and its
-value right-aligned in bits 15:0. The code is written as a field of that length, so its most significant bit is
-written last.
-The table builder makes a canonical, length-limited (12 bits) Huffman code in which every byte value has a code.
+Entry b of the literal code table gives the code of byte value b, with its length in bits 20:16 (1 to 16) and its value
+right-aligned in bits 15:0. Bits 31:21 of an entry are ignored. The code is written as a field of that length, so its
+most significant bit is written last. The table builder makes a canonical, length-limited (12 bits) Huffman code in
+which every byte value has a code.
 
 FSE coding
 ~~~~~~~~~~
@@ -238,7 +238,7 @@ Each FSE table codes 16 symbols with a table log of 6 (64 states, written here a
    * - 23:17
      - ``delta_find[s]`` for symbol s = k (k < 16), two's complement
    * - 27:24
-     - zero
+     - ignored
 
 Every table starts a frame in state x = 64. A symbol s is coded as:
 
