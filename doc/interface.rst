@@ -182,7 +182,7 @@ which is east in the lane's own frame.
    * - ``rout_head_tag``
      - out
      - 1
-     - toggles each time a new frame becomes the head
+     - toggles each time a new frame becomes the head, 0 after reset
    * - ``rout_credit``
      - in
      - 1

@@ -607,9 +607,9 @@ Merger
 ~~~~~~
 
 The merger pops the order FIFO, waits for that lane's ``rout_head_valid`` with a ``rout_head_tag`` different from the
-last one it credited in that lane, and gives it exactly ``rout_head_beats`` credits. It may credit the next frame's
-lane while the current frame's last beats are in flight. Beats are packed in pairs into ``m_axis`` beats, and each
-frame starts a new beat.
+last one it credited in that lane (0 after reset), and gives it exactly ``rout_head_beats`` credits. It may credit the
+next frame's lane while the current frame's last beats are in flight. Beats are packed in pairs into ``m_axis`` beats,
+and each frame starts a new beat.
 
 Size
 ~~~~
