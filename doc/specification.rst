@@ -940,11 +940,17 @@ back to the record. Its generator trains the dictionary, the hash index and the 
 writes the test cases from seed 2, so no case record was seen in training. The cases are in ``tests/cases``, with the
 command that made them.
 
-The top-level testbench (``tb/kinvara_lzc_tb.sv``) sends the cases on ``s_axis`` and compares every ``m_axis`` beat
-with the model's. Its runs are listed in ``design.json``. The ``workload`` run sends 160 records of 64 to 512 bytes with
-``m_axis_tready`` high and prints ``FIGURE bytes_per_cycle``, the record bytes over the cycles from the first record
-beat accepted to the last frame beat sent. The lane is tested where it stands, as ``u_lane0`` to ``u_lane3`` of this
-bench.
+The top-level testbench (``tb/kinvara_lzc_tb.sv``) sends the cases on ``s_axis`` and compares every ``m_axis`` beat with
+the model's. Its runs are listed in ``design.json``. The lane is tested where it stands, as ``u_lane0`` to ``u_lane3``
+of this bench.
+
+The ``workload`` run is the sustained workload, on which the throughput target is measured. After a reset it loads
+``tests/cases/config.in.hex``, which holds the dictionary, the hash index, the literal code table and the three FSE
+tables trained on 2,000 records. It then sends the 160 records of ``tests/cases/workload.in.hex`` without gaps, with
+``m_axis_tready`` held high. They are key-value store log entries from the model's record generator
+(``model/records.py``), whose values are JSON-like profiles, orders and events, binary sessions and counters. The
+records are 67 to 512 bytes long, 37,796 bytes in all. The run prints ``FIGURE bytes_per_cycle``, the record bytes over
+the cycles from the first record beat accepted to the last frame beat sent.
 
 ``make bench`` binds two monitors of its own into every lane (``tb/lane_account.sv`` and ``tb/lane_bank_rules.sv``).
 The sign-off bench leaves them out, because it may not reach inside ``dut``, so the runs of sign-off and of its

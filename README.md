@@ -25,7 +25,7 @@ routed yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained workload | at least 3.0 record bytes per cycle | 3.076 in 12,286 cycles (met), every lane within -1.3% to +0.9% of the throughput model of the same rules against the bench's bound of 2.5%; 12 of 12 bench runs pass | `make bench` and sign-off's bench, `runs/engine_rtl.rst`, cda6906, unchanged to the cycle at 1b81833 |
+| throughput on the sustained workload (the `workload` bench run of 160 key-value records of 67 to 512 bytes with the trained dictionary, index and tables, all in `tests/cases`) | at least 3.0 record bytes per cycle | 3.076 in 12,286 cycles (met), every lane within -1.3% to +0.9% of the throughput model of the same rules against the bench's bound of 2.5%; 12 of 12 bench runs pass | `make bench` and sign-off's bench, `runs/engine_rtl.rst`, cda6906, unchanged to the cycle at 1b81833 |
 | compression of the workload | | 2.547 with frame headers (2.788 payload alone), tables trained on the lane engine's parse | `make cases`, e82fab0 |
 | bank latency, every lane and bank | at most 8 cycles, equal for all | 6 cycles for all 32 pairs (met) | `make bank-latency`, 1b81833 |
 | cells per lane | plan 69,100 | 77,321 after synthesis (13,297 flops, 10,274.3 um2); 87,055 with the hierarchy kept (26% over the plan); 80,792 placed | `make synth-lane`, `make lane-units`, `make place-lane`, RTL 1b81833 and ec14c13, flow 9a1f9b7 |
