@@ -104,7 +104,8 @@ Top ports
      - out
      - 1
      - south
-     - high when no packet, record, frame or bank request is held anywhere
+     - high when no packet (a packet that is being discarded included), record, frame or bank request is held
+       anywhere
    * - ``st_error``
      - out
      - 1
@@ -135,11 +136,11 @@ which is east in the lane's own frame.
    * - ``rin_data``
      - in
      - 64
-     - record bytes (byte j in bits 8j+7:8j) or one table entry (bits 31:0)
+     - record bytes (byte j in bits 8j+7:8j), or one table entry in bits 31:0 with bits 63:32 ignored
    * - ``rin_last``
      - in
      - 1
-     - last beat of a record or table
+     - last beat of a record or table, ignored on a dictionary status beat
    * - ``rin_bytes``
      - in
      - 3
@@ -181,7 +182,7 @@ which is east in the lane's own frame.
    * - ``rout_head_tag``
      - out
      - 1
-     - toggles each time a new frame becomes the head
+     - toggles each time a new frame becomes the head, 0 after reset
    * - ``rout_credit``
      - in
      - 1
@@ -233,15 +234,19 @@ which is east in the lane's own frame.
    * - ``st_idle``
      - out
      - 1
-     - no record held that is not yet coded, and no bank request in flight
+     - no record held that is not yet coded and no bank request in flight, and low in the second cycle after every
+       ``rin`` beat
 
 Record input (``rin``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The distributor sends a record only to a lane from which it holds an unused ``rin_credit``, and each record uses one
 credit. The beats of a record may have gaps between them, as the host's beats have. A lane gives two credits after
-reset and one more each time a record's input words are freed. Table beats need no credit, because they are sent only
-during a configuration barrier, when the lane codes nothing. The lane writes one entry per table beat.
+reset, in the fourth and fifth cycles in which its ``rst_n`` pin is high. It gives another each time its input ring has
+room for a record of 512 bytes and it holds fewer than eight records, counting its outstanding credits (specification,
+History). Table beats need no credit, because they are sent only during a configuration barrier, when the lane codes
+nothing. The lane writes one entry per table beat, up to the table's size. At the table's last beat it sets the table's
+loaded flag if exactly 256 (literal) or 64 (FSE) beats came, and clears it otherwise.
 
 Frame output (``rout``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,6 +275,26 @@ Status
 
 You cannot read any register through the ports, and ``st_idle`` and ``st_error`` are the only status. You write the
 tables, the dictionary and the index only through configuration packets.
+
+At the top, a beat accepted on ``s_axis`` in cycle t makes ``st_idle`` low from cycle t + 2. After a run of records
+whose last frame beat is taken in cycle t, it rises in cycle t + 2, or 2 cycles after the last lane's ``st_idle`` rises
+if that is later.
+
+At a lane, a ``rin`` beat at the pins in cycle t makes ``st_idle`` low in cycle t + 2, and a record's first beat keeps
+it low from then until the record is coded. With no later ``rin`` beat, it rises at the latest in the later of two
+cycles: the cycle before the frame of the lane's last record becomes the head (``rout_head_tag`` toggles), and the
+eighth cycle after the last one in which ``bk_ireq_valid`` or ``bk_dreq_valid`` is high.
+
+Note that the top's ``st_idle`` can be high for up to two cycles at the end of a configuration packet and then low for
+one cycle before it rises for good, because a lane's ``st_idle`` reaches it two cycles after the distributor's state.
+This happens after every dictionary or index packet, whose status beat is the last ``rin`` beat, and after a table
+packet whose last beat follows a gap. In the first of those cycles a lane may still be writing the last table entry, so
+you should treat the block as idle only once ``st_idle`` has been high for three cycles in a row.
+
+``st_error`` rises 3 or 4 cycles after the cycle in which the beat that shows the error is accepted. That beat is the
+first beat of an unknown packet, the 32nd beat of a record that does not end there, or the last beat of a configuration
+packet. It rises later if that beat waits in the port register, and at the latest in the cycle in which ``st_idle`` next
+rises.
 
 Where requests meet
 -------------------
