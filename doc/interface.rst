@@ -278,18 +278,13 @@ tables, the dictionary and the index only through configuration packets.
 
 At the top, a beat accepted on ``s_axis`` in cycle t makes ``st_idle`` low from cycle t + 2. After a run of records
 whose last frame beat is taken in cycle t, it rises in cycle t + 2, or 2 cycles after the last lane's ``st_idle`` rises
-if that is later.
+if that is later. At the end of a configuration packet it stays low until every lane has taken the packet's last
+beat, and once it rises it stays high until the next beat is accepted.
 
 At a lane, a ``rin`` beat at the pins in cycle t makes ``st_idle`` low in cycle t + 2, and a record's first beat keeps
 it low from then until the record is coded. With no later ``rin`` beat, it rises at the latest in the later of two
 cycles: the cycle before the frame of the lane's last record becomes the head (``rout_head_tag`` toggles), and the
 eighth cycle after the last one in which ``bk_ireq_valid`` or ``bk_dreq_valid`` is high.
-
-Note that the top's ``st_idle`` can be high for up to two cycles at the end of a configuration packet and then low for
-one cycle before it rises for good, because a lane's ``st_idle`` reaches it two cycles after the distributor's state.
-This happens after every dictionary or index packet, whose status beat is the last ``rin`` beat, and after a table
-packet whose last beat follows a gap. In the first of those cycles a lane may still be writing the last table entry, so
-you should treat the block as idle only once ``st_idle`` has been high for three cycles in a row.
 
 ``st_error`` rises 3 or 4 cycles after the cycle in which the beat that shows the error is accepted. That beat is the
 first beat of an unknown packet, the 32nd beat of a record that does not end there, or the last beat of a configuration

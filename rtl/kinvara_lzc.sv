@@ -116,7 +116,7 @@ module kinvara_lzc (
 
   assign lane_reset_n = reset_lane_n & {4{rst_n}};
 
-  // Keep both ports closed from the first reset edge until 4 cycles after reset ends
+  // Keep both ports closed from the first edge at which rst_n is low through its first 5 high cycles
   // The port registers take rst_n itself, so they close one edge after rst_n falls rather than after the
   // two reset stages.
   always_ff @(posedge clk) begin
