@@ -1,6 +1,6 @@
 # Test suite of every landing
 
-.PHONY: test early-top-synth record-hold test-record-hold-bad
+.PHONY: test early-top-synth record-hold test-record-hold-bad lane-idle
 test:
 	@bash tests/run.sh
 
@@ -43,3 +43,10 @@ test-record-hold-bad:
 	  else \
 	    echo "record-hold-bad: FAIL, the case passed without the hold rule"; exit 1; \
 	  fi
+
+# st_idle of a lane on its own, around records with and without gaps between beats
+LANE_IDLE_DIR ?= build/lane_idle
+
+lane-idle:
+	@bash tests/lane_idle/run.sh $(LANE_IDLE_DIR)/rtl rtl
+
