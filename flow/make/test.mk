@@ -1,6 +1,6 @@
 # Test suite of every landing
 
-.PHONY: test early-top-synth record-hold test-record-hold-bad lane-idle
+.PHONY: test early-top-synth record-hold test-record-hold-bad lane-idle test-lane-idle-bad
 test:
 	@bash tests/run.sh
 
@@ -50,3 +50,7 @@ LANE_IDLE_DIR ?= build/lane_idle
 lane-idle:
 	@bash tests/lane_idle/run.sh $(LANE_IDLE_DIR)/rtl rtl
 
+# The gap and single-beat cases must fail on a copy of the lane whose idle_next leaves out record_start, and every
+# case must fail on a planted st_idle or when no frame can leave
+test-lane-idle-bad:
+	@bash tests/lane_idle/bad.sh $(LANE_IDLE_DIR)/bad $(LANE_IDLE_DIR)/rtl
