@@ -85,6 +85,8 @@ others() {
   step reset-start make reset-start RESET_START_JOBS="$OTHER_JOBS" BENCH_JOBS="$OTHER_JOBS"
   step fourstate make fourstate
   step fourstate-bad make test-fourstate-bad
+  step lane-idle make lane-idle
+  step lane-idle-bad make test-lane-idle-bad
   step early-top make early-top-synth SYNTH_THREADS="$OTHER_JOBS"
   step signoff-lane signoff run signoff/lzc_lane.toml --only lock,design,bench,coverage,mutants -j "$OTHER_JOBS" \
     --out build/signoff/ci_lane
@@ -97,7 +99,7 @@ wait
 
 # Every step must have left a verdict
 steps="lane-placement scan-standin scan-lane scan-broken layout-checks-lane signoff-lane signoff-top model
-       bank-latency bench bench-bad record-hold reset-start fourstate fourstate-bad early-top"
+       bank-latency bench bench-bad record-hold reset-start fourstate fourstate-bad lane-idle lane-idle-bad early-top"
 passed=0
 failures=()
 for name in $steps; do
