@@ -105,10 +105,10 @@ Packets on the record input
      - any
      - discarded
 
-The unused high bits of a table beat are ignored. ``tkeep`` is read only on the last beat of a record, where the count
-of its set bits gives the number of valid bytes, taken from byte 0 upwards. A last beat whose ``tkeep`` has no set bit
-counts as 16 bytes. Every other beat of a record counts as 16 bytes, and ``tkeep`` is not read on configuration
-packets.
+The lanes ignore bits 127:32 of a literal table beat and bits 127:28 of an FSE table beat. ``tkeep`` is read only on the
+last beat of a record, where the count of its set bits gives the number of valid bytes, taken from byte 0 upwards. A
+last beat whose ``tkeep`` has no set bit counts as 16 bytes. Every other beat of a record counts as 16 bytes, and
+``tkeep`` is not read on configuration packets.
 
 A record of more than 512 bytes is cut after byte 512. The rest of the packet is accepted and discarded, and both the
 frame's ``cut`` bit and ``st_error`` are set.
@@ -216,10 +216,10 @@ record, so a dictionary match from dictionary position d has ``of = p + 32768 - 
 Literal codes
 ~~~~~~~~~~~~~
 
-Entry b of the literal code table gives the code of byte value b, with its length in bits 20:16 (1 to 16) and its
-value right-aligned in bits 15:0. The code is written as a field of that length, so its most significant bit is
-written last.
-The table builder makes a canonical, length-limited (12 bits) Huffman code in which every byte value has a code.
+Entry b of the literal code table gives the code of byte value b, with its length in bits 20:16 (1 to 16) and its value
+right-aligned in bits 15:0. Bits 31:21 of an entry are ignored. The code is written as a field of that length, so its
+most significant bit is written last. The table builder makes a canonical, length-limited (12 bits) Huffman code in
+which every byte value has a code.
 
 FSE coding
 ~~~~~~~~~~
@@ -238,7 +238,7 @@ Each FSE table codes 16 symbols with a table log of 6 (64 states, written here a
    * - 23:17
      - ``delta_find[s]`` for symbol s = k (k < 16), two's complement
    * - 27:24
-     - zero
+     - ignored
 
 Every table starts a frame in state x = 64. A symbol s is coded as:
 
@@ -459,9 +459,11 @@ History
 Each lane has one 64-word history SRAM of 32 bytes a word. Words 0 to 31 form the input ring and words 32 to 63 the
 frame ring. Both are word-granular and free in order. A record takes ``ceil(n / 32)`` input words, its last word
 zero-filled beyond the record. A frame's payload takes ``ceil(bytes / 32)`` frame words. A lane returns a record credit
-on ``rin_credit`` each time at least 16 input words are free beyond those that its outstanding credits reserve, so it
-holds at most two credits and accepts records of up to 512 bytes at any time. A compressed payload is shorter than its
-record, so it never needs more than 16 frame words, and the oldest record of a lane can always finish.
+on ``rin_credit`` each time at least 16 input words are free beyond the 16 that each outstanding credit and a record
+still arriving reserve, and its records held plus its outstanding credits are fewer than eight. A record is held from
+its first beat until its frame has been sent. The lane therefore holds at most two credits and accepts records of up to
+512 bytes at any time. A compressed payload is shorter than its record, so it never needs more than 16 frame words, and
+the oldest record of a lane can always finish.
 
 The history port makes one access per cycle. Its users, in priority order:
 
@@ -605,9 +607,9 @@ Merger
 ~~~~~~
 
 The merger pops the order FIFO, waits for that lane's ``rout_head_valid`` with a ``rout_head_tag`` different from the
-last one it credited in that lane, and gives it exactly ``rout_head_beats`` credits. It may credit the next frame's
-lane while the current frame's last beats are in flight. Beats are packed in pairs into ``m_axis`` beats, and each
-frame starts a new beat.
+last one it credited in that lane (0 after reset), and gives it exactly ``rout_head_beats`` credits. It may credit the
+next frame's lane while the current frame's last beats are in flight. Beats are packed in pairs into ``m_axis`` beats,
+and each frame starts a new beat.
 
 Size
 ~~~~
@@ -715,9 +717,9 @@ Clock, reset and test
 
 ``rst_n`` is active low and synchronous to ``clk``. A reset must be held for at least 16 cycles, which covers the bank
 pipeline and every handshake. From any start state, no register leaves reset before ``rst_n`` has been low for that
-long. While reset is asserted and for 4 cycles after it ends, ``s_axis_tready`` and ``m_axis_tvalid`` are low. Reset
-clears every record, frame, credit, position, queue and pipeline register, the loaded flags and ``st_error``. The SRAM
-contents survive.
+long. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first edge at which ``rst_n`` is low through the first 5
+cycles in which it is high, and ``s_axis_tready`` rises in the sixth. Reset clears every record, frame, credit,
+position, queue and pipeline register, the loaded flags and ``st_error``. The SRAM contents survive.
 
 The top registers ``rst_n`` twice and gives each lane its own registered copy, which the lane registers once more.
 Each of the top's stages loads its input ANDed with ``rst_n``, and each lane's copy is ANDed with ``rst_n`` again on
@@ -938,11 +940,17 @@ back to the record. Its generator trains the dictionary, the hash index and the 
 writes the test cases from seed 2, so no case record was seen in training. The cases are in ``tests/cases``, with the
 command that made them.
 
-The top-level testbench (``tb/kinvara_lzc_tb.sv``) sends the cases on ``s_axis`` and compares every ``m_axis`` beat
-with the model's. Its runs are listed in ``design.json``. The ``workload`` run sends 160 records of 64 to 512 bytes with
-``m_axis_tready`` high and prints ``FIGURE bytes_per_cycle``, the record bytes over the cycles from the first record
-beat accepted to the last frame beat sent. The lane is tested where it stands, as ``u_lane0`` to ``u_lane3`` of this
-bench.
+The top-level testbench (``tb/kinvara_lzc_tb.sv``) sends the cases on ``s_axis`` and compares every ``m_axis`` beat with
+the model's. Its runs are listed in ``design.json``. The lane is tested where it stands, as ``u_lane0`` to ``u_lane3``
+of this bench.
+
+The ``workload`` run is the sustained workload, on which the throughput target is measured. After a reset it loads
+``tests/cases/config.in.hex``, which holds the dictionary, the hash index, the literal code table and the three FSE
+tables trained on 2,000 records. It then sends the 160 records of ``tests/cases/workload.in.hex`` without gaps, with
+``m_axis_tready`` held high. They are key-value store log entries from the model's record generator
+(``model/records.py``), whose values are JSON-like profiles, orders and events, binary sessions and counters. The
+records are 67 to 512 bytes long, 37,796 bytes in all. The run prints ``FIGURE bytes_per_cycle``, the record bytes over
+the cycles from the first record beat accepted to the last frame beat sent.
 
 ``make bench`` binds two monitors of its own into every lane (``tb/lane_account.sv`` and ``tb/lane_bank_rules.sv``).
 The sign-off bench leaves them out, because it may not reach inside ``dut``, so the runs of sign-off and of its

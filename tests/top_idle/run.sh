@@ -14,7 +14,8 @@ for file in $sources $bench; do
   [ -f "$file" ] || { echo "top-idle: FAIL, no source $file"; exit 1; }
 done
 command -v "$verilator" > /dev/null || { echo "top-idle: FAIL, no $verilator"; exit 1; }
-digest=$( { echo "$flags $sources" | sed 's/--build-jobs [0-9]*//'; "$verilator" --version; cat $sources $bench; } | sha256sum | cut -d' ' -f1)
+digest=$( { echo "$flags $sources" | sed 's/--build-jobs [0-9]*//'; "$verilator" --version; cat $sources $bench; } |
+  sha256sum | cut -d' ' -f1)
 if [ ! -x "$work/obj/top_idle_tb" ] || [ "$(cat "$work/inputs.sha256" 2> /dev/null)" != "$digest" ]; then
   rm -rf "$work/obj" "$work/inputs.sha256"
   echo "top-idle: building top_idle_tb with verilator"
