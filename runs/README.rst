@@ -365,6 +365,25 @@ routed lane's figures are from extracted parasitics with its built tree, at SS a
      - 23,237
      - 66.1%
      - ``top_place.rst``
+   * - place-r3 lane
+     - 1e66efb, the st_idle mend, outline 167.568 x 182.4 um, build of 9a2d030
+     - lane
+     - placement with the SLVT swap after repair; 2,890 cells swapped
+     - -0.075
+     - -17.2
+     - 81,413
+     - 48.6%
+     - ``status_mend.rst``
+   * - place-r3 top
+     - 9a2d030, placed views of the lane of place-r3
+     - top
+     - placement; die 582.96 x 394.368 um, worst path into a lane +192 ps; early sign-off PARTIAL, every judged item
+       passing
+     - +0.032
+     - 0.0
+     - 23,370
+     - 66.1%
+     - ``status_mend.rst``
 
 Checks
 ------

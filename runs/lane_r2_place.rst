@@ -366,7 +366,7 @@ with estimated wires (77 endpoints below zero):
 The worst path runs from ``resolve_seq`` through the distances of the slots to the index request's valid flag. The
 lane is within the 59 ps (5% of the period) that RTL freeze asks for. Global placement read -551 ps here against
 -333 ps on cda6906 with nearly the same netlist, so its figure moves by 200 ps between runs and is not a measure of
-the RTL. The placed picture ``lane_r2_place.png`` is of this run.
+the RTL. The placed picture ``lane_r2_place.png`` is now of the later run of 1e66efb (``status_mend.rst``).
 
 Clock tree
 ----------

@@ -582,12 +582,47 @@ from seed1, seed2, seed3 and ones (48 runs) and the two short reset runs from se
 passes all 12 runs with 3.076 record bytes per cycle (12,286 cycles), and ``make test-lane-bound-bad``,
 ``make test-bank-rules-bad``, ``make fourstate`` and ``make test-fourstate-bad`` pass.
 
+Mutants at the st_idle mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mends of ``st_idle`` (1e66efb in the lane, 5e0c70b at the top) added the term ``~record_start`` to the lane's
+``idle_next`` and the term ``~(|rin_sent)`` to the top's status. Both levels were run again.
+
+The lane, in ``signoff run signoff/lzc_lane.toml --only lock,design,bench,coverage,mutants,gatesim,size`` on the lane
+RTL of 1e66efb (4 cores, 921 s for mutants), keeps its draw and its survivors: 23 of 30 (0, 1, 6, 21, 25, 26 and 28)
+and 15 of 20 in control logic (95, 100, 101, 103 and 104). The same run passes the bench (3.076 record bytes per
+cycle, 12,286 cycles), coverage, size, and gate simulation of every run on the synthesized netlist from the four start
+states. The same figures came from CI's run of 93f00a2.
+
+The top, in CI's ``signoff run signoff/kinvara_lzc.toml --only lock,design,bench,coverage,mutants`` of 93f00a2
+(1,551 s for mutants on 4 cores), catches 25 of 30 and 16 of 20 in control logic:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1551 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+
+The draw moved onto the new text. Mutant 8 is the lane's new term stuck at 1:
+
+.. code-block:: text
+
+   8,all,survived,,"rtl/lzc_lane.sv:767: '~record_start' stuck at 1 in '(records_uncoded == '0) & ~rin_valid_q & ~record_start', in the logic of u_lane3.idle_next"
+
+That is the fault that the mend removed, and at the top it cannot be seen. The lane's ``st_idle`` rises wrongly in one
+cycle soon after a record's first beat, while the top's distributor and merger hold the top's ``st_idle`` low from that
+beat until the frame is sent, and a barrier reads the lanes' status only 16 cycles after the last record beat. The
+lane-level bench catches it: the bad copy of ``make test-lane-idle-bad`` is this mutant, and it fails the ``gap`` and
+``single`` cases at cycle 59. The benches of the top's sign-off configuration must be benches of the top, so that bench
+cannot count there. The other survivors are those of cda6906 under the same numbers, with 12 for 11: 2, 12, 16 and
+26, and 90, 94, 104 and 106 in control logic, whose causes are in the table of "Mutants of the top" above. The top's
+row ``kinvara_lzc:mutants`` is back in ``signoff/pending``.
+
 Open
 ~~~~
 
-* The lane catches 23 of 30 mutants against 26 on ec14c13 (22 on cda6906, 23 on 1997bab), and its row stays in
-  ``signoff/pending``. The top passes with 26 of 30 on cda6906, after 25 of 30 on 1997bab, and was not run on
-  ec14c13.
+* The lane catches 23 of 30 mutants against 26 on 1e66efb and ec14c13 (22 on cda6906, 23 on 1997bab), and its row
+  stays in ``signoff/pending``. The top catches 25 of 30 on 93f00a2, after 26 on cda6906, and its row is back in
+  ``signoff/pending``.
 * Gate simulation, ``make reset-start`` and ``make bank-latency`` were run on 1997bab, the last two also on cda6906,
   and none of them on ec14c13.
 * Survivor 90 of the top can change a frame, and no case reaches it.

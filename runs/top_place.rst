@@ -232,7 +232,7 @@ leaves at -213.4 ps), so the paths from the lanes are read early by about the la
 300 ps added, the worst of them keeps about 1,000 ps of slack. The worst path into a lane runs from ``rst_n`` to
 ``u_lane2`` and arrives with a slew of 406 ps behind a BUFx2, which the top's ECO rounds of release 1.0 also had to
 mend at the lanes' inputs. The bank protocol's paths keep more than half the period, so the bank latency stays at
-6 cycles for every lane and bank. The picture ``top_place.png`` is of this run (``make picture-place-top``).
+6 cycles for every lane and bank. The picture ``top_place.png`` is now of the later run of 9a2d030 (``status_mend.rst``).
 
 Not run or open
 ---------------
