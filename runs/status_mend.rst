@@ -131,6 +131,15 @@ this run (``make picture-place-top``).
 gives ``SIGNOFF PARTIAL`` with every judged check passing: lock, placement (taps, 23,370 of 23,370 cells on a row),
 exceptions, constrained and sdc, 26,670 timed endpoints (26,662 at ec14c13, before the status flops).
 
+Function
+--------
+
+``signoff run --only lock,design,bench,coverage,mutants,gatesim,size`` of the lane on the RTL of 1e66efb, and
+``--only gatesim`` of the top on 9a2d030 with the placed lane's views for the lane's pins, pass every run of the bench
+(3.076 record bytes per cycle in 12,286 cycles) and every run on each synthesized netlist from the four start states
+(48 runs a level). Their halves on the final netlists fail with ``files.odb: there is no file``, since neither level is
+routed. Coverage and mutants are in the record "Mutants on the RTL as Yosys reads it".
+
 Not run or open
 ---------------
 

@@ -25,19 +25,19 @@ routed yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput on the sustained workload (the `workload` bench run of 160 key-value records of 67 to 512 bytes with the trained dictionary, index and tables, all in `tests/cases`) | at least 3.0 record bytes per cycle | 3.076 in 12,286 cycles (met), every lane within -1.3% to +0.9% of the throughput model of the same rules against the bench's bound of 2.5%; 12 of 12 bench runs pass | `make bench` and sign-off's bench, `runs/engine_rtl.rst`, cda6906, unchanged to the cycle at 1b81833 |
+| throughput on the sustained workload (the `workload` bench run of 160 key-value records of 67 to 512 bytes with the trained dictionary, index and tables, all in `tests/cases`) | at least 3.0 record bytes per cycle | 3.076 in 12,286 cycles (met), every lane within -1.3% to +0.9% of the throughput model of the same rules against the bench's bound of 2.5%; 12 of 12 bench runs pass | `make bench` and sign-off's bench, `runs/engine_rtl.rst`, cda6906, unchanged to the cycle at 9a2d030 (`runs/status_mend.rst`) |
 | compression of the workload | | 2.547 with frame headers (2.788 payload alone), tables trained on the lane engine's parse | `make cases`, e82fab0 |
-| bank latency, every lane and bank | at most 8 cycles, equal for all | 6 cycles for all 32 pairs (met) | `make bank-latency`, 1b81833 |
-| cells per lane | plan 69,100 | 77,321 after synthesis (13,297 flops, 10,274.3 um2); 87,055 with the hierarchy kept (26% over the plan); 80,792 placed | `make synth-lane`, `make lane-units`, `make place-lane`, RTL 1b81833 and ec14c13, flow 9a1f9b7 |
-| cells at the top | plan 24,460 | 20,451 after synthesis; 23,384 placed | `make synth-top`, `make place-top`, RTL ec14c13, flow f1c65ce |
+| bank latency, every lane and bank | at most 8 cycles, equal for all | 6 cycles for all 32 pairs (met) | `make bank-latency`, 9a2d030 |
+| cells per lane | plan 69,100 | 77,386 after synthesis (13,297 flops, 10,273.8 um2); 87,055 with the hierarchy kept at ec14c13 (26% over the plan); 81,413 placed | `make synth-lane`, `make place-lane`, `runs/status_mend.rst`, lane RTL 1e66efb; `make lane-units`, ec14c13 |
+| cells at the top | plan 24,460 | 20,223 after synthesis; 23,370 placed | `make synth-top`, `make place-top`, `runs/status_mend.rst`, 9a2d030 |
 | lane outline | 52% after hold repair, at most 1.4:1 | 167.568 x 182.4 um (30,564 um2), 19 M6 bands, 1.09:1, from the synthesized area with release 1.0's factor of 1.262 (not measured again, see Status) | `make floorplan-lane`, 1b81833 |
-| lane setup at SS, placed, scan flops, ideal clock | within 5% of 1,176 ps (-59 ps) | WNS -13 ps, TNS -0.22 ns (met); 48.5% utilization, 11.7% SLVT | `make place-lane`, `runs/lane_r2_place.rst`, RTL 1b81833, flow 9a1f9b7 |
-| top setup at SS, placed on the placed lane's views | within 5% of 1,176 ps (-59 ps) | WNS +36 ps, TNS 0 (met); worst path into a lane +193 ps, bank protocol paths over 430 ps; the placed lane's views read its clock-to-output arcs early (`runs/top_place.rst`) | `make views-lane-place`, `make place-top`, RTL ec14c13, flow f1c65ce |
+| lane setup at SS, placed, scan flops, ideal clock | within 5% of 1,176 ps (-59 ps) | WNS -75 ps, TNS -17.2 ns (missed by 16 ps; -13 ps on the RTL of 1b81833 with the same flow); 48.6% utilization, 16.8% SLVT | `make place-lane`, `runs/status_mend.rst`, lane RTL 1e66efb, build of 9a2d030 |
+| top setup at SS, placed on the placed lane's views | within 5% of 1,176 ps (-59 ps) | WNS +32 ps, TNS 0 (met); worst path into a lane +192 ps, bank protocol paths over 450 ps; the placed lane's views read its clock-to-output arcs early (`runs/top_place.rst`) | `make views-lane-place`, `make place-top`, `runs/status_mend.rst`, 9a2d030 |
 | top die | from the lane's outline | 582.96 x 394.368 um, lanes 9.6 um apart in each column, 13 x 9 supply bumps at 43.2 um; top IR drop estimated at 1.14% VDD and 1.44% VSS against 2% on a scaled lane | `make floorplan-top`, `make bumps`, `runs/top_place.rst`, flow f1c65ce |
-| early sign-off, both levels | no unconstrained endpoint, no constraint that matches nothing | `SIGNOFF PARTIAL` with every judged check passing on both placed levels: lane 55,104 endpoints, top 26,662 on the placed lane's views (met) | `signoff run --early` on the placed databases, RTL 1b81833 and ec14c13 |
-| gate simulation | every bench run on the netlists | every one of the 12 runs passes on the lane's synthesized netlist from four start states (48 runs); the final netlist does not exist yet | sign-off's gatesim, RTL 1b81833 |
-| coverage | 90% of lines and branches | lane 99.94% and 99.19% | sign-off's coverage, ec14c13, `runs/mutants.rst` |
-| mutants | 26 of 30, 14 of 20 in control | lane 22 and 15 (missed); top 26 and 16 (met) | sign-off's mutants, cda6906, `runs/mutants.rst` |
+| early sign-off, both levels | no unconstrained endpoint, no constraint that matches nothing | `SIGNOFF PARTIAL` with every judged check passing on both placed levels: lane 55,104 endpoints, top 26,670 on the placed lane's views (met) | `signoff run --early` on the placed databases, `runs/status_mend.rst`, lane 1e66efb, top 9a2d030 |
+| gate simulation | every bench run on the netlists | every one of the 12 runs passes on the lane's synthesized netlist from four start states (48 runs), and on the top's synthesized netlist with the lanes as RTL (48 runs); the final netlists do not exist yet | sign-off's gatesim, lane 1e66efb, top 9a2d030 |
+| coverage | 90% of lines and branches | lane 99.94% and 99.19%; top 99.68% and 98.91% | sign-off's coverage, lane 1e66efb, top 93f00a2 |
+| mutants | 26 of 30, 14 of 20 in control | lane 23 and 15, top 25 and 16 (both missed on all modules; the top's draw took the lane's new status term, which no output of the top shows and `make lane-idle` catches) | sign-off's mutants, lane 1e66efb, top 93f00a2, `runs/mutants.rst` |
 
 Release 1.0 (commit 1abd8f0), routed and signed off at the lane, with its lane engine of 1.525 record bytes per cycle:
 
@@ -71,9 +71,11 @@ only, rumur.
 
 | command | what it does |
 |---|---|
-| `make test` | the test suite of every landing: model tests, lock, design and bench of both levels, the bank-latency bench, `make bench` with its bad inputs, the random-start runs, the lane's flow through placement with its checks, early sign-off of the top |
+| `make test` | the test suite of every landing: model tests, lock, design and bench of both levels, the bank-latency bench, `make bench` with its bad inputs, the status tests of both levels with their bad inputs, the random-start runs, the lane's flow through placement with its checks, early sign-off of the top |
 | `make bench` | every run of the top-level testbench on the RTL, with the lane accounting, each lane held to the throughput model in the workload run, and the bank rules at the lane ports |
 | `make record-hold`, `make test-record-hold-bad` | the case in which every lane waits for its record table's entry, and the same case on a lane without that rule, which must fail |
+| `make lane-idle`, `make test-lane-idle-bad` | a lane on its own, with `st_idle` checked in every cycle around a record of one beat, of three beats back to back and with gaps after the first or second beat; and the same on a lane without the hold of `st_idle` in the cycle of `record_start`, which must fail |
+| `make top-idle`, `make test-top-idle-bad` | the top with `st_idle` and `st_error` checked in every cycle around each configuration packet, back to back and with a gap before the last beat, and one record; and the same on a top without the hold of `st_idle` for beats just sent to a lane, which must fail |
 | `make test-lane-bound-bad`, `make test-bank-rules-bad` | the workload run with every lane held to 5% below the model, and the bank rules on a lane that launches to the next bank; both must fail |
 | `make reset-start` | every run of the testbench from the random start states of gate simulation, and two short runs from 29 more |
 | `make bank-latency` | the bank latency of every lane and bank |
@@ -116,7 +118,9 @@ stays within 2.5% of the model. The match step stays one cycle. Since the freeze
 the design review (`doc/design_review.rst`, Review of the release 2.0 lane engine), without changing a cycle of the
 workload: the line preload of `lane_match` that never fired was taken out (L11, 6540e2c), the lane's owned-bank
 assertions that could not fail gave way to a check of every lane request at the top (L5, 3cc922d and ec14c13), and
-the record table's size is checked at elaboration (L7, 1b81833).
+the record table's size is checked at elaboration (L7, 1b81833). The status output `st_idle` was then brought to the interface's
+definition at both levels (lane 1e66efb, top 5e0c70b; `make lane-idle` and `make top-idle`), again without changing
+a cycle of the workload.
 
 The lane synthesizes with its own ABC script, which maps for delay and is given the SRAM outputs' arrival
 (specification, Synthesis). Its outline is derived at 52% from the frozen RTL's area and grows from 26,071 to
@@ -128,11 +132,14 @@ Not yet done for release 2.0, and the next work:
 - The lane's clock tree stage did not finish. Before its repair, setup missed by 159 ps at the slots' clock gate
   enables, whose gates take their clock about 190 ps before the registers that drive the enables, and setup repair
   made no progress in an hour (`runs/lane_r2_place.rst`). The growth factor of 1.262 from cells after synthesis to
-  cells after hold repair is therefore not measured again. At placement the cells are 1.157 times their synthesized
-  area, against 1.106 in release 1.0, which projects about 1.31 and 53.8% after hold repair.
+  cells after hold repair is therefore not measured again. At placement the cells are 1.161 times their synthesized
+  area (1e66efb), against 1.106 in release 1.0, which projects about 1.31 and 53.8% after hold repair.
 - The top was placed on views of the placed lane, with an ideal clock at both levels. Neither level has a tree,
   routing, ECO or a full sign-off run.
-- The lane's mutants score 22 of 30 against 26, with survivors that the locked bench cannot catch
-  (`runs/mutants.rst`). The lane's die area goal still holds release 1.0's outline. Both stand in `signoff/pending`.
+- The placed lane of 1e66efb misses the 5% placement figure by 16 ps (-75 ps), where the same flow gave -13 ps on
+  1b81833, on paths that the status mend does not touch (`runs/status_mend.rst`).
+- The lane's mutants score 23 of 30 and the top's 25 of 30 against 26, with survivors that no bench of that level
+  can catch (`runs/mutants.rst`). The lane's die area goal still holds release 1.0's outline. All three stand in
+  `signoff/pending`.
 - `make test` takes 71 minutes (see Use), well inside the 180 allowed but over the 20 aimed at, because the lane's
   global placement and placement take about an hour of it.
