@@ -71,10 +71,16 @@ The worst endpoints of each group, from ``report_checks`` on the placed database
 
 The worst path runs through 40 cells, every gate SLVT, from a slot's prefetch flag in ``u_positions`` to the
 dictionary request's address, the same group of endpoints that was worst in the earlier runs. The mend adds
-one gate to the status logic and touches none of these paths, so the 62 ps between the two runs is the spread of
-synthesis and placement on a lane whose worst paths are as deep as these, not an effect of the mend. The earlier
-record already saw 200 ps between global placements of nearly the same netlist. No setting was changed to win the
-62 ps back, because the mend is the only change to the RTL, constraints and flow for this layout.
+one gate to the status logic and touches none of these paths. CI's build of 93f00a2, with 6 threads and 2 for global
+placement, repeats this placement to the cell (global placement -426 ps, the same repair rows, 2,890 cells swapped,
+-75 ps and 81,413 cells), so the 62 ps between the two runs is not noise of a run. It is the response of synthesis and
+placement to a changed netlist: ABC maps the whole lane again (65 more cells here), and placement and repair then
+work on another netlist, on a lane whose worst paths are 40 cells deep. The earlier record saw 200 ps between global
+placements of nearly the same netlist. No setting was changed to win the 62 ps back, because the mend is the only
+change to the RTL, constraints and flow for this layout.
+
+The placement stage took 54 minutes on 4 threads, against 21 to 27 before, most of it in the second setup repair,
+which started from 825 failing endpoints and printed one progress row in half an hour.
 
 ``signoff run signoff/lzc_lane.toml --early build/lzc_lane/place.odb`` gives ``SIGNOFF PARTIAL`` with every judged
 check passing: lock, placement (taps, 81,413 of 81,413 cells on a row), exceptions, constrained and sdc, 55,104 timed
