@@ -79,8 +79,8 @@ work on another netlist, on a lane whose worst paths are 40 cells deep. The earl
 placements of nearly the same netlist. No setting was changed to win the 62 ps back, because the mend is the only
 change to the RTL, constraints and flow for this layout.
 
-The placement stage took 54 minutes on 4 threads, against 21 to 27 before, most of it in the second setup repair,
-which started from 825 failing endpoints.
+The placement stage took 54 minutes on 4 threads, against 21 to 27 before. Its second setup repair, which started
+from 825 failing endpoints, ran for at least 20 of them.
 
 ``signoff run signoff/lzc_lane.toml --early build/lzc_lane/place.odb`` gives ``SIGNOFF PARTIAL`` with every judged
 check passing: lock, placement (taps, 81,413 of 81,413 cells on a row), exceptions, constrained and sdc, 55,104 timed
