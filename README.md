@@ -97,12 +97,12 @@ only, rumur.
 with a pinned thread count: the lane's placement and the checks on it (6 threads, 2 for global placement), the top's
 sign-off run with coverage and mutants (4), and the rest followed by the lane's sign-off run (4). Make builds the
 placement step four targets at once, so the flow's gates run beside global placement, and the scan and layout checks
-start as soon as the lane is placed. At commit af0e0e9 `.ci/run` passed all 16 steps in 71 minutes on a clean
-clone with an empty HOME, held to 10 of this machine's 15 cores while other runs used the rest. The lane's placement
-sets the time. It placed the lane after 67 minutes: synthesis took 9, global placement 33 on two threads, most of it in
-the timing-driven rebuffering, and the placement stage with its repair 21. The top's sign-off run with
-coverage and mutants took 32 minutes and the lane's 17 beside it. The run is therefore well over the 20 minutes aimed
-at, and the lane's placement is where it must be cut.
+start as soon as the lane is placed. At commit 9db7d89 `.ci/run` passed all 20 steps in 75 minutes on a clean
+clone with an empty HOME, held to 10 of this machine's 15 cores. The lane's placement sets the time. It placed the
+lane after 72 minutes: synthesis took 6, global placement 18 on two threads and the placement stage with its repair
+45. The top's sign-off run with coverage and mutants took 26 minutes and the
+lane's 12 beside it. The run is therefore well over the 20 minutes aimed at, and the lane's placement is where it
+must be cut.
 
 ## Status
 
@@ -141,5 +141,5 @@ Not yet done for release 2.0, and the next work:
 - The lane's mutants score 23 of 30 and the top's 25 of 30 against 26, with survivors that no bench of that level
   can catch (`runs/mutants.rst`). The lane's die area goal still holds release 1.0's outline. All three stand in
   `signoff/pending`.
-- `make test` takes 71 minutes (see Use), well inside the 180 allowed but over the 20 aimed at, because the lane's
-  global placement and placement take about an hour of it.
+- `make test` takes 75 minutes (see Use), well inside the 180 allowed but over the 20 aimed at, because the lane's
+  global placement and placement take over an hour of it.
