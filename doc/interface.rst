@@ -279,8 +279,9 @@ tables, the dictionary and the index only through configuration packets.
 At the top, a beat accepted on ``s_axis`` in cycle t makes ``st_idle`` low from cycle t + 2, and ``st_idle`` falls
 only in the second cycle after a beat is accepted. After a run of records whose last frame beat is taken in cycle t,
 it rises in cycle t + 2, or 2 cycles after the last lane's ``st_idle`` rises if that is later. After a configuration
-packet whose last beat is accepted in cycle t, with nothing waiting ahead of it, it rises in cycle t + 7 for a table
-packet and t + 8 for a dictionary or index packet.
+packet of three beats or more whose last beat is accepted in cycle t, with nothing waiting ahead of it, it rises in
+cycle t + 7 for a table packet and t + 8 for a dictionary or index packet. After a packet of one or two beats, which has
+the wrong length, it can rise up to 17 cycles later.
 
 At a lane, a ``rin`` beat at the pins in cycle t makes ``st_idle`` low in cycle t + 2, and a record's first beat keeps
 it low from then until the record is coded. With no later ``rin`` beat, it rises at the latest in the later of two
