@@ -13,8 +13,8 @@ kinvara_lzc,setup_slack_ns,0.028686
 kinvara_lzc,synth_cells,20392
 kinvara_lzc,timed_endpoints,26662
 kinvara_lzc,wire_length_um,738866
-lzc_lane,bench_bytes_per_cycle,1.525
-lzc_lane,bench_cycles,24785
+lzc_lane,bench_bytes_per_cycle,3.076
+lzc_lane,bench_cycles,12286
 lzc_lane,cell_area_um2,10022.2
 lzc_lane,core_area_um2,22580.7
 lzc_lane,die_area_um2,22944.2
