@@ -576,3 +576,12 @@ Checks
      - 3c6b416
      - every bad file fails as it must: missing, unparsable, without modules, truncated before the design hierarchy,
        and one cell short of the design's total (``top_area.rst``)
+   * - ``signoff run signoff/lzc_lane.toml --only bench --record``
+     - 1f5f8f5
+     - pass: 12 runs; 3.076 record bytes per cycle in 12,286 cycles written to ``signoff.csv`` in place of release
+       1.0's 1.525 in 24,785; that file's other rows are still release 1.0's
+   * - lane sign-off in ``make signoff``
+     - 1f5f8f5
+     - fails beyond ``signoff/pending`` on setup at SS in functional mode, -24 ps (25 of 27,498 endpoints, TNS
+       -0.319 ns, worst from ``irsp_fresh[5]`` to ``bk_dreq_addr[7]``), and on the record's cell area, 14,141 um2
+       against release 1.0's 10,022; both are now pending rows

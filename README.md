@@ -20,8 +20,8 @@ The specification is in `doc/specification.rst`, the ports in `doc/interface.rst
 
 ## Targets and results
 
-Release 2.0 on this branch, with the lane engine at its RTL freeze. Both levels are placed; nothing of release 2.0 is
-routed yet.
+Release 2.0 on this branch, with the lane engine at its RTL freeze. Both levels are placed. `make signoff` on 1f5f8f5
+builds the lane to its final layout, which misses setup at SS; the top of release 2.0 is not routed.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -30,12 +30,14 @@ routed yet.
 | bank latency, every lane and bank | at most 8 cycles, equal for all | 6 cycles for all 32 pairs (met) | `make bank-latency`, a7f3d64 |
 | cells per lane | plan 69,100 | 78,044 after synthesis (13,321 flops, 10,378.7 um2); 87,055 with the hierarchy kept at ec14c13 (26% over the plan); 81,638 placed | `make synth-lane`, `make place-lane`, `runs/lane_setup.rst`, a7f3d64; `make lane-units`, ec14c13 |
 | cells at the top | plan 24,460 | 20,223 after synthesis; 23,430 placed | `make synth-top`, `make place-top`, `runs/lane_setup.rst`, a7f3d64 |
-| lane outline | 52% after hold repair, at most 1.4:1 | 169.056 x 182.4 um (30,836 um2), 19 M6 bands, 1.08:1, from the synthesized area with release 1.0's factor of 1.262 (not measured again, see Status) | `make floorplan-lane`, `runs/lane_setup.rst`, a7f3d64 |
+| lane outline | 52% after hold repair, at most 1.4:1 | 169.056 x 182.4 um (30,836 um2), 19 M6 bands, 1.08:1, from the synthesized area with release 1.0's factor of 1.262, where the final lane of 1f5f8f5 takes 1.36 (see Status) | `make floorplan-lane`, `runs/lane_setup.rst`, a7f3d64 |
 | lane setup at SS, placed, scan flops, ideal clock | within 5% of 1,176 ps (-58.8 ps), held by `make check-place-lane` in CI | WNS -6 ps, TNS -0.11 ns (met); no endpoint fails after the first setup repair and no cell is swapped to SLVT; 48.5% utilization, 10.6% SLVT | `make place-lane`, `make check-place-lane`, `runs/lane_setup.rst`, a7f3d64 |
 | top setup at SS, placed on the placed lane's views | within 5% of 1,176 ps (-58.8 ps) | WNS -1 ps, TNS -0.004 ns (met), in the distributor's configuration data; worst path into a lane +332 ps, bank protocol paths over 450 ps; the placed lane's views read its clock-to-output arcs early (`runs/top_place.rst`) | `make views-lane-place`, `make place-top`, `runs/lane_setup.rst`, a7f3d64 |
 | top die | from the lane's outline | 585.936 x 394.368 um, lanes 9.6 um apart in each column, 13 x 9 supply bumps at 43.2 um (`make floorplan-top`, `make bumps`, `runs/lane_setup.rst`, a7f3d64); top IR drop estimated at 1.14% VDD and 1.44% VSS against 2% on a scaled lane of the 582.96 um die, not run again | `make ir-top`, `runs/top_place.rst`, flow f1c65ce |
+| lane setup at SS, routed, functional mode | not negative | -24 ps, 25 of 27,498 endpoints, TNS -0.319 ns, worst from `irsp_fresh[5]` to `bk_dreq_addr[7]` (missed, in `signoff/pending`); every other slack item passes | lane sign-off in `make signoff`, 1f5f8f5 |
+| lane cell area, routed | | 14,141 um2, 1.36 times the synthesized area (the outline assumes 1.262) | lane sign-off in `make signoff`, 1f5f8f5 |
 | early sign-off, both levels | no unconstrained endpoint, no constraint that matches nothing | `SIGNOFF PARTIAL` with every judged check passing on both placed levels: lane 55,200 endpoints, top 26,670 on the placed lane's views (met) | `signoff run --early` on the placed databases, `runs/lane_setup.rst`, a7f3d64 |
-| gate simulation | every bench run on the netlists | every one of the 12 runs passes on the lane's synthesized netlist from four start states (48 runs), and on the top's synthesized netlist with the lanes as RTL (48 runs); the final netlists do not exist yet | sign-off's gatesim, a7f3d64 |
+| gate simulation | every bench run on the netlists | every one of the 12 runs passes on the lane's synthesized netlist from four start states (48 runs), and on the top's synthesized netlist with the lanes as RTL (48 runs); the lane's sign-off in `make signoff` on 1f5f8f5 passes it on the final netlist too, and the top's final netlist does not exist yet | sign-off's gatesim, a7f3d64; 1f5f8f5 |
 | coverage | 90% of lines and branches | lane 99.94% and 99.19%; top 99.68% and 98.91% | sign-off's coverage, a7f3d64 (CI's trial) |
 | mutants | 26 of 30, 14 of 20 in control | lane 25 and 15, top 25 and 16 (both missed on all modules; the lane's two more are the draw's, which moved with the changed `lane_positions`; the top's draw took the lane's status term, which no output of the top shows and `make lane-idle` catches) | sign-off's mutants, a7f3d64 (CI's trial), `runs/mutants.rst` |
 
@@ -58,7 +60,9 @@ Release 1.0 (commit 1abd8f0), routed and signed off at the lane, with its lane e
 | flat timing across both levels, both modes, SS and FF | not negative | setup +6.4 ps at SS, +34.5 ps on the worst path into a lane; hold +4.1 ps at FF (met) | `make flat-timing-final` in `make signoff` of release 1.0, 1abd8f0 |
 | SLVT share | at most 35% of cells | 7.2% lane routed, 15.5% top routed | `make check-layout`, lane sign-off, release 1.0 |
 
-The top's full `signoff run` runs are recorded in `runs/top_final.rst`, and the last one's figures in `runs/signoff.csv`.
+Release 1.0's full `signoff run` runs of the top are recorded in `runs/top_final.rst`. `runs/signoff.csv` holds release
+1.0's figures of both levels, but for the lane's bench figures, which are release 2.0's (3.076 in 12,286 cycles,
+`signoff run --only bench --record` on 1f5f8f5).
 
 ## Tools
 
@@ -132,13 +136,13 @@ placement now spreads the cells over the whole outline at their density after ho
 
 Not yet done for release 2.0, and the next work:
 
-- The lane's clock tree stage did not finish. Before its repair, setup missed by 159 ps at the slots' clock gate
-  enables, whose gates take their clock about 190 ps before the registers that drive the enables, and setup repair
-  made no progress in an hour (`runs/lane_r2_place.rst`). The growth factor of 1.262 from cells after synthesis to
-  cells after hold repair is therefore not measured again. At placement the cells are 1.158 times their synthesized
-  area (a7f3d64), against 1.106 in release 1.0, which projects about 1.31 and 53.8% after hold repair.
-- The top was placed on views of the placed lane, with an ideal clock at both levels. Neither level has a tree,
-  routing, ECO or a full sign-off run.
+- The lane's final layout misses setup at SS by 24 ps (see the table), and its cells take 14,141 um2, against
+  10,022 in the record of release 1.0; both stand in `signoff/pending` (`make signoff`, 1f5f8f5). The clock tree
+  stage costs the margin of placement: before its repair the lane reads setup -92 ps, TNS -36.1 ns, at the slots'
+  clock gate enables, whose gates take their clock early in the tree (`make final-lane` on 1f5f8f5). That repair is
+  slow: it printed no second progress row in 20 minutes, and the run was stopped there.
+- The top was placed on views of the placed lane, with an ideal clock at both levels. It has no tree, routing, ECO or
+  full sign-off run, and its rows in `runs/signoff.csv` are release 1.0's.
 - The lane's mutants score 25 of 30 and the top's 25 of 30 against 26, with survivors that no bench of that level
   can catch (`runs/mutants.rst`). The lane's die area goal still holds release 1.0's outline. All three stand in
   `signoff/pending`.
