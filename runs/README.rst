@@ -585,3 +585,8 @@ Checks
      - fails beyond ``signoff/pending`` on setup at SS in functional mode, -24 ps (25 of 27,498 endpoints, TNS
        -0.319 ns, worst from ``irsp_fresh[5]`` to ``bk_dreq_addr[7]``), and on the record's cell area, 14,141 um2
        against release 1.0's 10,022; both are now pending rows
+   * - lane clock tree stage (``make cts-lane``)
+     - adf34bc
+     - before repair setup -92 ps (TNS -36.1 ns) at the slots' clock gate enables and hold -69 ps; after 129 minutes
+       on four threads setup -19 ps (TNS -0.253 ns, worst into ``bk_dreq_addr[0]``), hold -47 ps (TNS -9.9 ns), 96,312
+       cells, 53.5% of the core

@@ -139,8 +139,9 @@ Not yet done for release 2.0, and the next work:
 - The lane's final layout misses setup at SS by 24 ps (see the table), and its cells take 14,141 um2, against
   10,022 in the record of release 1.0; both stand in `signoff/pending` (`make signoff`, 1f5f8f5). The clock tree
   stage costs the margin of placement: before its repair the lane reads setup -92 ps, TNS -36.1 ns, at the slots'
-  clock gate enables, whose gates take their clock early in the tree (`make final-lane` on 1f5f8f5). That repair is
-  slow: it printed no second progress row in 20 minutes, and the run was stopped there.
+  clock gate enables, whose gates take their clock early in the tree. The stage takes 129 minutes on four threads,
+  most of it in that repair, and ends at setup -19 ps (TNS -0.253 ns) and hold -47 ps (TNS -9.9 ns), with 96,312
+  cells at 53.5% of the core (`make cts-lane` on adf34bc, whose flow is that of 1f5f8f5).
 - The top was placed on views of the placed lane, with an ideal clock at both levels. It has no tree, routing, ECO or
   full sign-off run, and its rows in `runs/signoff.csv` are release 1.0's.
 - The lane's mutants score 25 of 30 and the top's 25 of 30 against 26, with survivors that no bench of that level
